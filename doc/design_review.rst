@@ -1,0 +1,164 @@
+Klondike-DWP design review
+==========================
+
+The architecture plan was reviewed before any design work, against the requirements and the plan
+alone. Each row is a fault shown with a concrete failing case, and the plan was changed as the fix
+column says. Rows R1 to R12 come from the first review and rows S1 to S5 from a second review of
+the changed plan. "Planned" marks a test or run that does not exist yet. Smaller points were taken
+into the plan as well: ``WAYS`` is limited to 2, 4 or 8, planes need not be a multiple of 16 rows,
+every mode's clock periods are stated, AXI valid outputs fall at once with ``rst_n``, the cell area
+is estimated with scan flops at their real size, and the AXI pins use M4 and M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With tiles 32 pixels wide and 16 rows tall, a 16-row strip near unit scale needs source rows
+       16j - 1 to 16j + 17, three tile rows, and nothing survives to the next strip (a
+       3,840-pixel strip touches 360 tiles, the cache holds 32). That is 0.19 read beats a pixel,
+       0.90 beats a cycle for eight channels at 0.6 pixels a cycle, and the channels fall to 0.51
+       to 0.58.
+     - high
+     - Tiles of 64 x 8 (still 512 bytes, eight banks and a 46-bit entry) need about 0.125 beats a
+       pixel, 0.6 a cycle. The next block's windows are looked up one block ahead.
+     - top bench run test=workload; channel bench run test=workload
+   * - R2
+     - Mesh beats arrive back to back with two SRAM words each, the single-port mesh SRAM writes
+       one word a cycle, and the read data has no back-pressure, so words are lost on every strip.
+     - high
+     - An 8-beat FIFO in front of the mesh buffer, and at most two mesh bursts in flight.
+     - channel bench run test=mesh_burst (zero read latency)
+   * - R3
+     - The hit latency of 16 cycles was counted to the packer's input. The packer waits for 16
+       pixels, so pixel k of a row reaches the port 29 - k cycles after it left the interpolator,
+       and a pixel behind a full reorder buffer about 46.
+     - medium
+     - Hit latency is defined for the pixel that completes a write, with resident tiles, an empty
+       reorder buffer and no refill beat on the way, and the budget of 16 cycles holds for it
+       (14 planned at the time, 15 with the tag stage's window register).
+     - hit latency assertion in the channel bench (planned); channel bench run test=hits
+   * - R4
+     - The register bridge used a toggle handshake. After ``rst_n`` alone following an odd number
+       of accesses, the held access runs again, and an access answered ERROR during the reset runs
+       after it. After ``hresetn`` alone in mid-access, the next write is answered OKAY and lost.
+     - high
+     - Four-phase request and acknowledge, each side's reset state synchronized to the other,
+       ERROR without a request while the engine is in reset, held address and data not reset, and
+       the outcome of an access cut off by ``hresetn`` stated.
+     - top bench runs test=reset_engine, test=reset_ahb and test=reset_tap
+   * - R5
+     - A BIST start during a frame: refill beats keep arriving while March C- overwrites the mesh,
+       bank and reorder buffer SRAMs, lock counts are lowered on the wrong slots and a set later
+       deadlocks, or good macros read as failed.
+     - high
+     - A run starts only with every channel idle and no AXI transfer outstanding, and is refused
+       otherwise with a REFUSED bit readable through AHB and TAP. Every run ends with a synchronous
+       reset of each channel.
+     - top bench run test=bist
+   * - R6
+     - In BIST the clock gates follow only their functional enables (their test enable is
+       ``scan_en``), so an idle or disabled channel's SRAMs get no clock and read as passing
+       without being tested.
+     - high
+     - Every channel-level and stage-level gate enable includes ``bist_mode``, and every one also
+       includes "reset active".
+     - top bench run test=bist_disabled; BIST run on the final netlist (planned)
+   * - R7
+     - ``hresetn`` through a two-flop synchronizer releases two cycles late, so the first AHB
+       transfer after the reset is dropped and answered OKAY.
+     - high
+     - The internal reset is released directly, in step with ``hresetn`` (its assertion is
+       changed again by S3).
+     - top bench run test=reset_ahb
+   * - R8
+     - With ``tap_trst_n`` synchronized to TCK, the TAP cannot reach Test-Logic-Reset while TCK is
+       stopped, and at power-up its instruction register can decode BIST_CTRL and start a run
+       during boot.
+     - high
+     - The TAP controller and instruction register reset asynchronously on ``tap_trst_n``, as
+       non-scan flops off the chains.
+     - top bench runs test=tap_boot and test=reset_tap; four-state simulation with TCK stopped
+       (planned)
+   * - R9
+     - West of the first hub the spine would carry eight request and write buses and the refill
+       bus, about 1,760 wires, against about 1,230 east-west tracks on M4 and M6 in a 45 um spine.
+     - high
+     - Each hub merges the requests and writes of its four channels round-robin, which leaves
+       about 560 wires in the west half.
+     - top global route without overflow, with its congestion map in runs/ (planned)
+   * - R10
+     - Eight 16.72 x 42 um banks with every pin on one long edge do not fit the far half of the
+       core (140 x 62.5 um), and channels under 14 um between macros get no taps.
+     - high
+     - Two rows of four upright banks, each facing pair around a channel with 14 um of rows,
+       crossbar and filter on the spine side, and a larger core.
+     - macro check after macro placement (``flow/macro_check.tcl``); channel floorplan and
+       placement with signoff --early for taps (planned); ``scripts/check_floorplan.py`` on the
+       placed channel (planned)
+   * - R11
+     - VDD bumps in a 50 um checkerboard are 71 um apart and feed about 12 mA each at 1.25 times
+       the workload, and an M8/M9 mesh of stock strength gives an estimated 2.7 to 3.9% drop at the
+       top, above its 2.0% share.
+     - high
+     - The M7 to M9 grid is sized by calculation, about 1.4 ohm at most from a bump to the
+       farthest partition pin, and checked by an early IR run on the floorplanned top before RTL
+       freeze.
+     - early IR run on the top floorplan (planned); signoff ir at both levels (planned)
+   * - R12
+     - A clock trunk of about 400 um on M4 or M5 costs about 240 ps, and with 35 ps for the
+       channel gate, 300 ps inside a partition and the 5% derate the insertion delay comes to
+       604 ps, over the 590 ps limit.
+     - medium
+     - The trunk runs on M7 and M6 with a non-default rule, the tree builder is given those
+       layers' RC, and the budget is carried with the derate.
+     - flat insertion and skew script on the routed design at every corner (planned)
+   * - S1
+     - A channel could be started during a BIST run and then reset with reads in flight. Software
+       starts channel 3 while a TAP-started run is going, with its SRAMs held by the collars. The
+       run's final reset catches the channel with reads outstanding, and the late beats with its
+       ARIDs are then counted as rows of new refills.
+     - high
+     - Channel register accesses are answered ERROR from BIST acceptance until the final channel
+       reset has ended, and a BIST start is refused while a channel register access is in progress
+       or a START has not yet reached ``busy``.
+     - top bench runs test=bist and test=bist_disabled (a TAP request inside a channel register
+       access); model ``model/read_protocol.m``
+   * - S2
+     - The TAP's flop that carries a BIST request to the engine had no reset while TCK is stopped,
+       so BIST could start by itself at power-up.
+     - high
+     - That flop resets asynchronously on ``tap_trst_n``, off the scan chains, and a four-state
+       simulation with TCK stopped from time zero shows no run and no unknown control output.
+     - top bench run test=tap_boot; four-state simulation with TCK stopped from time zero
+       (planned)
+   * - S3
+     - ``hresetn`` was used as a synchronous reset, but AHB-Lite lets it fall asynchronously. A fall
+       close to an ``hclk`` edge resets the slave and the bridge only in part, which can raise a
+       spurious bridge request or lose a register write that was never passed on.
+     - high
+     - The internal ``hclk`` reset is asserted through a two-flop synchronizer and released
+       directly.
+     - top bench run test=reset_ahb (``hresetn`` falling inside a write's wait states, and a
+       write in the first cycle after the reset)
+   * - S4
+     - The plan turned the mesh buffer SRAM by 90 degrees, which ASAP7, a FinFET process, does
+       not allow for a macro.
+     - high
+     - The mesh buffer stands upright beside the bank block, and the floorplan check allows only
+       R0, MX, MY and R180.
+     - macro check after macro placement (``flow/macro_check.tcl``);
+       ``scripts/check_floorplan.py`` on the placed channel (planned)
+   * - S5
+     - The next-block lookups missed the middle row of tiles. Near unit scale a block's windows
+       cover 19 source rows, and corner windows at rows 2 to 5 and 17 to 20 skip tile row 1, so in
+       four of the eight row alignments a whole refill is lost at every new tile column and starts
+       only when a pixel needs it.
+     - medium
+     - Eight lookahead windows per next block, at pixel rows 0, 5, 10 and 15 on both edges.
+     - channel bench run test=workload; top bench run test=workload

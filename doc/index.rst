@@ -1,0 +1,10 @@
+Klondike-DWP documents
+======================
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

@@ -1,0 +1,805 @@
+Klondike-DWP interface
+======================
+
+This document specifies what can be seen at the ports of the channel partition ``dwp_channel``
+and of the top level ``dwp_top``, their registers, protocols and data formats, and the outcome
+wherever two requests can meet on one address or resource. The design itself is described in the
+specification. Cycles are engine clock cycles at the port concerned unless another clock is
+named, and a signal is sampled on the rising edge of its clock.
+
+Channel ports
+-------------
+
+Every input of ``dwp_channel`` is registered right behind its pin, and every output is driven by
+a register. The exceptions are ``clk``, ``scan_in``, ``test_mode`` and ``scan_en``, which feed
+clock gates, SRAM enables and scan muxes, and ``rdreq_ready`` and ``wr_ready``, which each reach
+only the register of their valid. Every port is on the partition's spine edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 8 65
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - engine clock, already gated at the top by the channel-level gate
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, already synchronized at the top
+   * - ``cfg_req``
+     - in
+     - 1
+     - one-cycle pulse: a register access, with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` valid
+       in the same cycle
+   * - ``cfg_we``
+     - in
+     - 1
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 10
+     - word index of the channel register (byte offset / 4)
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - one-cycle pulse answering each request exactly once, within 8 cycles of ``cfg_req``
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data, valid with ``cfg_ack``; 0 for a write
+   * - ``rdreq_valid``
+     - out
+     - 1
+     - read request
+   * - ``rdreq_ready``
+     - in
+     - 1
+     - the receiver takes the request
+   * - ``rdreq_addr``
+     - out
+     - 32
+     - byte address, 64-byte aligned; one burst of 4 beats of 16 bytes
+   * - ``rdreq_tag``
+     - out
+     - 4
+     - 0 to 7: miss queue entry; 8: mesh fetch
+   * - ``rdrsp_valid``
+     - in
+     - 1
+     - a read beat for this channel
+   * - ``rdrsp_tag``
+     - in
+     - 4
+     - tag of the request that the beat answers
+   * - ``rdrsp_last``
+     - in
+     - 1
+     - fourth beat of a burst
+   * - ``rdrsp_err``
+     - in
+     - 1
+     - error response on this beat (AXI SLVERR or DECERR)
+   * - ``rdrsp_data``
+     - in
+     - 128
+     - beat data; byte k at bits [8k+7:8k]; beat i holds bytes 16i to 16i+15 of the burst
+   * - ``wr_valid``
+     - out
+     - 1
+     - output write
+   * - ``wr_ready``
+     - in
+     - 1
+     - the receiver takes the write
+   * - ``wr_addr``
+     - out
+     - 32
+     - byte address, 16-byte aligned
+   * - ``wr_data``
+     - out
+     - 128
+     - 16 output pixels; pixel k (byte k) goes to address ``wr_addr`` + k
+   * - ``wr_done``
+     - in
+     - 1
+     - one-cycle pulse for each write response, in the order of the writes
+   * - ``wr_err``
+     - in
+     - 1
+     - with ``wr_done``: the response was an error
+   * - ``irq``
+     - out
+     - 1
+     - level: STATUS.DONE and CTRL.IRQ_EN
+   * - ``busy``
+     - out
+     - 1
+     - level: a frame is in progress (see `Channel protocols`_)
+   * - ``bist_mode``
+     - in
+     - 1
+     - BIST run in progress: the collars own the macros and every clock gate is forced on
+   * - ``bist_cmd_valid``
+     - in
+     - 1
+     - one-cycle pulse: apply ``bist_cmd_op`` at ``bist_cmd_addr`` with background
+       ``bist_cmd_bg``
+   * - ``bist_cmd_op``
+     - in
+     - 3
+     - collar operation (table below)
+   * - ``bist_cmd_addr``
+     - in
+     - 8
+     - macro word address
+   * - ``bist_cmd_bg``
+     - in
+     - 1
+     - 0: solid background (all zeros); 1: checkerboard (bit i of the word at address a is
+       (i + a) mod 2)
+   * - ``bist_fail``
+     - out
+     - 10
+     - sticky fail bit per macro: bits 0 to 7 banks 0 to 7, bit 8 mesh buffer, bit 9 reorder
+       buffer
+   * - ``test_mode``
+     - in
+     - 1
+     - scan test: blocks every SRAM chip enable and write enable
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of every clock gate, shift enable of the scan flops
+   * - ``scan_in``
+     - in
+     - 4
+     - scan chain inputs (stitched in layout)
+   * - ``scan_out``
+     - out
+     - 4
+     - scan chain outputs (tied to 0 in the RTL, stitched in layout)
+
+Channel protocols
+-----------------
+
+Register access. The sender raises ``cfg_req`` for one cycle with the access, and sends the next
+request only after the ``cfg_ack`` of the last one. The access takes effect before ``cfg_ack``.
+A START write, for example, has ``busy`` high before its ``cfg_ack``.
+
+Read requests and output writes. Both use the same handshake. The channel raises ``rdreq_valid``
+(``wr_valid``) with the request and holds it, with address, tag and data unchanged, until a cycle
+in which ``rdreq_ready`` (``wr_ready``) is high. The transfer takes place in that cycle, and
+valid is then low for at least one cycle before the next request. The receiver may raise ready
+in any cycle and may keep it low for any time. The channel's requests are in the orders that the
+specification gives: the bursts of a refill in row order on one tag, mesh bursts in address
+order with at most two in flight, and writes in strip, block and row order.
+
+Read data. The receiver presents each beat of a burst on the channel's port exactly once, and
+the channel takes every beat (there is no back-pressure). Bursts of one tag arrive in the order
+requested and their beats in order, and bursts of different tags may arrive in any order and
+interleave beat by beat. A beat must not arrive for a tag with no burst in flight.
+
+Write responses. ``wr_done`` answers the writes in the order they were taken, one pulse each.
+
+Status. ``busy`` rises when a START is accepted and falls when the frame's last write response
+has arrived and no read burst of the channel is in flight, so an idle channel never has a read in
+flight. DONE rises in the cycle in which ``busy`` falls, and ``irq`` follows one cycle later if
+IRQ_EN is set.
+
+BIST commands. Commands act only while ``bist_mode`` is high. Each collar applies one command a
+cycle, in the order received. A macro with fewer words (the 32x46 reorder buffer) ignores a
+write or read at an address at or above its depth. ``bist_fail`` is valid at most 16 cycles
+after the last command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - op
+     - action
+   * - 0
+     - CLEAR: clear every fail bit
+   * - 2
+     - WRITE the background word at the address
+   * - 3
+     - WRITE the inverted background word
+   * - 4
+     - READ and compare with the background word; a mismatch sets the macro's fail bit
+   * - 5
+     - READ and compare with the inverted background word
+   * - 1, 6, 7
+     - no action
+
+Reset. While ``rst_n`` is low, and for two cycles after it rises, every output is idle: the
+valids, ``cfg_ack``, ``irq``, ``busy`` and ``bist_fail`` are low. A register access that is in
+flight when ``rst_n`` falls, or whose ``cfg_req`` comes while ``rst_n`` is low or in the first
+cycle that it is high again, is dropped without ``cfg_ack``.
+``rst_n`` must be low for at least four cycles with ``clk`` running. Every register takes its
+reset value, the coefficient table included.
+
+Channel registers
+-----------------
+
+The AHB byte address of a channel register is 0x8000 + 0x1000 x channel + 4 x index. Bits that
+no field names read 0. Fields reset to 0 unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 14 10 65
+
+   * - index
+     - name
+     - access
+     - fields
+   * - 0x000
+     - CTRL
+     - W, RW
+     - bit 0 START: writing 1 while idle starts a frame; reads 0. Bit 1 IRQ_EN (RW), written by
+       every CTRL write, busy or not
+   * - 0x001
+     - STATUS
+     - R, W1C
+     - bit 0 BUSY (R); bit 1 DONE, the last frame finished; bit 2 RD_ERR, a read beat had an
+       error; bit 3 WR_ERR, a write response was an error; bit 4 CFG_IGNORED, a configuration or
+       coefficient write arrived while busy and was ignored. Writing 1 clears bits 1 to 4
+   * - 0x002
+     - SRC_BASE
+     - RW
+     - [31:6] source plane base, 64-byte aligned
+   * - 0x003
+     - SRC_STRIDE
+     - RW
+     - [15:6] source line stride in bytes, a multiple of 64, at least the width rounded up to 64
+   * - 0x004
+     - SRC_SIZE
+     - RW
+     - [12:0] source width SRC_W (4 to 4096); [28:16] source height SRC_H (4 to 4096)
+   * - 0x005
+     - DST_BASE
+     - RW
+     - [31:4] output plane base, 16-byte aligned
+   * - 0x006
+     - DST_STRIDE
+     - RW
+     - [15:4] output line stride in bytes, a multiple of 16, at least DST_W
+   * - 0x007
+     - DST_SIZE
+     - RW
+     - [11:4] DST_W / 16 (DST_W from 16 to 4080, a multiple of 16); [27:16] output height DST_H
+       (1 to 4095)
+   * - 0x008
+     - MESH_BASE
+     - RW
+     - [31:6] mesh base, 64-byte aligned
+   * - 0x009
+     - MESH_STRIDE
+     - RW
+     - [15:6] mesh row stride in bytes, a multiple of 64, at least 4 (DST_W/16 + 1) rounded up
+       to 64
+   * - 0x100 to 0x13F
+     - COEF
+     - RW
+     - [9:0] signed tap t of phase p at index 0x100 + 4p + t; reset to the table in the
+       specification
+   * - others
+     - 
+     - 
+     - read 0, writes ignored
+
+A START clears DONE and leaves RD_ERR, WR_ERR and CFG_IGNORED as they are. Writes to indices
+0x002 to 0x009 and to COEF while BUSY is high are ignored and set CFG_IGNORED. Software keeps the
+fields within the ranges above, and the output is not specified outside them. The source plane
+and the mesh must not overlap the output plane, because the engine does not order its reads after
+its writes.
+
+Top ports
+---------
+
+Every input of ``dwp_top`` goes to a register right behind its pin, at most through that
+register's own next-state logic (AHB-Lite and AXI handshakes need that), and every output is
+driven by a register. The exceptions are the clocks, the resets, the scan ports, ``tap_tdo`` and
+``tap_tdo_en`` (registers forced low in Test-Logic-Reset) and the AXI valid and ready outputs
+(registers gated by the reset). AXI is on the west edge, ``clk`` and ``rst_n`` at the middle of
+the north edge, and AHB, TAP and test on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 8 63
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - engine clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - engine reset, active low, asynchronous assertion; the AXI link's ARESETn
+   * - ``axi_arvalid``
+     - out
+     - 1
+     - read address valid
+   * - ``axi_arready``
+     - in
+     - 1
+     - read address ready
+   * - ``axi_araddr``
+     - out
+     - 32
+     - read address, 64-byte aligned
+   * - ``axi_arid``
+     - out
+     - 7
+     - {channel[2:0], tag[3:0]}
+   * - ``axi_arlen``
+     - out
+     - 8
+     - 3 (four beats)
+   * - ``axi_arsize``
+     - out
+     - 3
+     - 4 (16 bytes)
+   * - ``axi_arburst``
+     - out
+     - 2
+     - 1 (INCR)
+   * - ``axi_rvalid``
+     - in
+     - 1
+     - read data valid
+   * - ``axi_rready``
+     - out
+     - 1
+     - high whenever the engine is out of reset
+   * - ``axi_rdata``
+     - in
+     - 128
+     - read data, byte k at bits [8k+7:8k]
+   * - ``axi_rid``
+     - in
+     - 7
+     - read ID
+   * - ``axi_rresp``
+     - in
+     - 2
+     - read response; bit 1 set (SLVERR, DECERR) is an error
+   * - ``axi_rlast``
+     - in
+     - 1
+     - last beat of a burst
+   * - ``axi_awvalid``
+     - out
+     - 1
+     - write address valid
+   * - ``axi_awready``
+     - in
+     - 1
+     - write address ready
+   * - ``axi_awaddr``
+     - out
+     - 32
+     - write address, 16-byte aligned
+   * - ``axi_awid``
+     - out
+     - 7
+     - {channel[2:0], 4'b0000}
+   * - ``axi_awlen``
+     - out
+     - 8
+     - 0 (one beat)
+   * - ``axi_awsize``
+     - out
+     - 3
+     - 4 (16 bytes)
+   * - ``axi_awburst``
+     - out
+     - 2
+     - 1 (INCR)
+   * - ``axi_wvalid``
+     - out
+     - 1
+     - write data valid
+   * - ``axi_wready``
+     - in
+     - 1
+     - write data ready
+   * - ``axi_wdata``
+     - out
+     - 128
+     - 16 output pixels, byte k to address ``axi_awaddr`` + k
+   * - ``axi_wstrb``
+     - out
+     - 16
+     - all ones
+   * - ``axi_wlast``
+     - out
+     - 1
+     - 1
+   * - ``axi_bvalid``
+     - in
+     - 1
+     - write response valid
+   * - ``axi_bready``
+     - out
+     - 1
+     - high whenever the engine is out of reset
+   * - ``axi_bid``
+     - in
+     - 7
+     - write response ID
+   * - ``axi_bresp``
+     - in
+     - 2
+     - write response; bit 1 set is an error
+   * - ``hclk``
+     - in
+     - 1
+     - AHB clock, 400 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - AHB reset, active low; may fall asynchronously, rises in step with ``hclk``
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 16
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - IDLE, BUSY, NONSEQ, SEQ
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - 1 for a write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - must be 2 (32 bits)
+   * - ``ahb_hburst``
+     - in
+     - 3
+     - ignored
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - ignored
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - write data, taken in the first cycle of the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - the bus's HREADY
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - this slave's HREADYOUT
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - 0 OKAY, 1 ERROR
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - read data
+   * - ``irq``
+     - out
+     - 1
+     - level, ``hclk`` domain: OR of the eight channels' ``irq``, synchronized to ``hclk``
+   * - ``tap_tck``
+     - in
+     - 1
+     - TCK, 50 MHz, asynchronous to both other clocks
+   * - ``tap_trst_n``
+     - in
+     - 1
+     - TRST, active low, asynchronous
+   * - ``tap_tms``
+     - in
+     - 1
+     - TMS
+   * - ``tap_tdi``
+     - in
+     - 1
+     - TDI
+   * - ``tap_tdo``
+     - out
+     - 1
+     - TDO, changes on the falling edge of TCK; 0 when ``tap_tdo_en`` is low
+   * - ``tap_tdo_en``
+     - out
+     - 1
+     - high in Shift-IR and Shift-DR
+   * - ``test_mode``
+     - in
+     - 1
+     - scan test (shift and capture)
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 32
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 32
+     - scan chain outputs
+
+AXI4
+----
+
+The AXI master reads 64-byte bursts (four beats of 16 bytes) for tile rows and mesh rows, and
+writes each 16-pixel output row of a block as a one-beat burst. ARID is {channel, tag}, where tags
+0 to 7 are miss queue entries and tag 8 is the mesh fetch. AWID is {channel, 4'b0000}. The
+interconnect must keep the AXI ordering rules per ID: bursts of one ID return in order, and bursts
+of different IDs may complete out of order and interleave their beats, which the engine accepts.
+A burst must end with RLAST on its fourth beat. Write responses of a channel return in order,
+because its writes share one AWID.
+
+Every AXI valid is held with its payload unchanged until its ready. AW and W of a write are
+presented in the same cycle, and each waits for its own ready. A channel has at most 66 reads in
+flight (8 tiles of 8 rows and 2 mesh bursts), so the engine has at most 528 in flight on 72 IDs.
+The engine does not limit its writes in flight, and the interconnect must keep them at or below
+1,023. The read and write response channels never stall. The ports have no AxLOCK, AxCACHE,
+AxPROT, AxQOS, AxREGION or user signals. A burst never crosses a 4 KB boundary.
+
+AHB-Lite
+--------
+
+The slave treats NONSEQ and SEQ transfers alike. IDLE and BUSY transfers get a zero-wait OKAY.
+The first data phase cycle of a NONSEQ or SEQ transfer is always a wait state. A transfer that is
+not a word access (``ahb_hsize`` = 2 with ``ahb_haddr[1:0]`` = 0) then gets the ERROR response
+without reaching the engine. A word access inserts wait states until the engine answers, and
+ends with OKAY, with the read data in that last cycle, unless one of the cases below applies. An
+ERROR response is the usual two cycles with ``ahb_hresp`` high, the first with
+``ahb_hreadyout`` low and the second with it high.
+
+A word access gets ERROR when the engine is in reset (no bridge request is raised), when its
+address is unmapped, when it addresses a channel whose CHAN_EN bit is 0, or when it addresses a
+channel register while the channels are being reset or tested: during a BIST run (from the run's
+acceptance until its final channel reset has ended) and after ``rst_n`` until the channels'
+reset has ended. None of these reaches a channel. Accesses to top registers are answered during
+a BIST run.
+
+.. list-table:: Address map and top registers
+   :header-rows: 1
+   :widths: 17 15 9 59
+
+   * - byte address
+     - name
+     - access
+     - fields (reset value 0 unless stated)
+   * - 0x0000
+     - ID
+     - R
+     - 0x4457_0100
+   * - 0x0004
+     - CHAN_EN
+     - RW
+     - [7:0] enable of each channel's clock gate; a channel with its bit at 0 has no clock
+       outside reset and BIST, and its registers answer ERROR
+   * - 0x0008
+     - IRQ_STATUS
+     - R
+     - [7:0] the channels' ``irq`` lines
+   * - 0x000C
+     - BUSY_STATUS
+     - R
+     - [7:0] the channels' ``busy`` lines
+   * - 0x0010
+     - BIST_CTRL
+     - W
+     - bit 0: writing 1 requests a BIST run; reads 0
+   * - 0x0014
+     - BIST_STATUS
+     - R
+     - [0] DONE, [1] PASS, [2] REFUSED, [3] RUNNING, [10:4] number of failing macros (0 to 80),
+       [17:11] first failing macro, the lowest 10 x channel + macro that failed (reset and
+       without a failure 127, so the register resets to 0x0003_F800)
+   * - 0x0018
+     - BIST_MAP0
+     - R
+     - fail map bits 31:0 (bit 10 x channel + macro)
+   * - 0x001C
+     - BIST_MAP1
+     - R
+     - fail map bits 63:32
+   * - 0x0020
+     - BIST_MAP2
+     - R
+     - [15:0] fail map bits 79:64
+   * - 0x0024 to 0x7FFC
+     - 
+     - 
+     - unmapped: ERROR
+   * - 0x8000 to 0xFFFC
+     - channel registers
+     - 
+     - see `Channel registers`_
+
+Writes to the read-only top registers are ignored and answered OKAY.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary-scan register (the
+chip's boundary scan is outside the block). The instruction register captures 4'b0001 and resets
+to IDCODE. Instructions and data registers are shifted LSB first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 58
+
+   * - code
+     - instruction
+     - DR bits
+     - data register
+   * - 4'b0001
+     - IDCODE
+     - 32
+     - captures 0x1D3E_0001: version 4'h1, part 16'hD3E0, manufacturer 11'h000, bit 0 = 1
+   * - 4'b0100
+     - BIST_CTRL
+     - 1
+     - captures 0; Update-DR with 1 requests a BIST run
+   * - 4'b0101
+     - BIST_STATUS
+     - 98
+     - captures [0] DONE, [1] PASS, [2] REFUSED, [3] RUNNING, [10:4] count, [17:11] first
+       failing macro, [97:18] fail map, all from one engine cycle
+   * - 4'b1111 and every other code
+     - BYPASS
+     - 1
+     - captures 0
+
+The manufacturer field of IDCODE is set at chip integration. ``tap_trst_n`` resets the TAP to
+Test-Logic-Reset asynchronously, also with TCK stopped, and in Test-Logic-Reset ``tap_tdo`` and
+``tap_tdo_en`` are low. BIST_STATUS reaches TCK as a copy that the engine refreshes whenever the
+TAP has taken the last one, so Capture-DR reads a consistent word that is at most a few TCK
+cycles old.
+
+BIST
+----
+
+A BIST run is requested by writing 1 to BIST_CTRL or by Update-DR of the TAP's BIST_CTRL with 1.
+The controller accepts a request only when every channel's ``busy`` is low, no AXI transfer is
+outstanding, no channel register access is in progress and no run is in progress. Acceptance
+clears DONE, PASS, REFUSED, the count, the first failing macro (to 127) and the map, and sets
+RUNNING. A request that is not accepted sets REFUSED and changes nothing else. A request that
+arrives while a run is in progress also sets REFUSED, and the run goes on. At the end of the run
+every channel gets a synchronous reset, then RUNNING falls and DONE rises, with PASS set if no
+macro failed. The number of cycles from the request to DONE is printed by the bench as
+``FIGURE bist_cycles``, and the specification gives its limit.
+
+Data formats
+------------
+
+Source plane. 8-bit pixel (x, y) is the byte at SRC_BASE + y SRC_STRIDE + x, for x below SRC_W
+and y below SRC_H. The engine reads whole 64-byte pieces of source rows below SRC_H, within the
+stride.
+
+Output plane. Pixel (x, y) is written to DST_BASE + y DST_STRIDE + x for x below DST_W and y below
+DST_H. Each write carries 16 pixels of one block row, at DST_BASE + y DST_STRIDE + 16 bx, and the
+writes come in strip, block and row order. Rows at or beyond DST_H are not written.
+
+Mesh. There is one node per 16x16 output pixels. Node (i, j) is the source position of output
+pixel (16i, 16j), a 32-bit word at MESH_BASE + j MESH_STRIDE + 4i, with x in bits [15:0] and y in
+bits [31:16], each unsigned 12.4 fixed point (pixels times 16). A row has DST_W/16 + 1 nodes, at
+most 256, and there are ceil(DST_H/16) + 1 rows. For example, node value 0x0064_00A8 places x at
+10.5 and y at 6.25 pixels.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - a refill beat and a window read on one bank in one cycle
+     - the beat's write wins and the reorder buffer sends the read a cycle later
+   * - a refill of a slot and a window read of that slot
+     - cannot meet: a slot being refilled is pending, and no pixel reads a pending slot
+   * - a pixel lookup that hits a tile still in flight
+     - counts as a hit on that slot and takes a lock; the pixel waits in the reorder buffer
+       until the refill ends, and the pixels behind it wait too
+   * - a pixel lookup and a lookahead at the tag stage
+     - the pixel goes first; a lookahead is looked up only in a cycle with no pixel waiting, and a
+       lookahead that meets a pixel ends after its first allocation
+   * - a lookahead for a tile that is resident or in flight
+     - no refill; the LRU state of its set is updated
+   * - a lookahead whose set has no victim, or with the miss queue full
+     - dropped
+   * - a pixel lookup whose set has no victim, or with the miss queue full
+     - the tag stage stalls until a lock falls or an entry frees
+   * - mesh fetch and miss queue requests in one cycle in a channel
+     - the mesh fetch goes first
+   * - a mesh beat's SRAM write and a node read in one cycle
+     - the node read goes first, and the beat waits in the 8-beat FIFO
+   * - read requests (or writes) of two channels in one cycle
+     - round-robin among the four channels at each hub, and between the two hubs at the AXI
+       master; the order between channels is otherwise free
+   * - read beats of bursts with different IDs
+     - may arrive in any order and interleave; each channel takes them as they come
+   * - AHB and TAP BIST requests in the same or consecutive engine cycles
+     - one run, REFUSED stays clear
+   * - a BIST request while any channel is busy, a transfer is outstanding, a channel register
+       access is in progress or a START has not yet reached ``busy``
+     - refused: REFUSED set, nothing else changes, the frame or access goes on
+   * - a BIST request while a run is in progress
+     - refused: REFUSED set, the run goes on
+   * - a channel register access during a BIST run
+     - ERROR, without reaching the channel
+   * - a top register access during a BIST run
+     - performed (BIST_STATUS shows RUNNING)
+   * - a configuration or COEF write to a busy channel
+     - ignored, CFG_IGNORED set
+   * - a START while busy
+     - ignored, IRQ_EN written, CFG_IGNORED unchanged
+   * - a STATUS write that clears a bit in the cycle its event sets it
+     - the event wins and the bit stays set
+   * - an access to a channel whose CHAN_EN bit is 0
+     - ERROR, without reaching the channel
+   * - CHAN_EN cleared while that channel is busy
+     - not allowed: the channel's clock stops, read beats for it are lost and its frame may never
+       end; only ``rst_n`` recovers it
+   * - an AHB access while the engine is in reset
+     - ERROR, without reaching the engine
+   * - a read beat with an error response
+     - written to the cache like any other beat, and RD_ERR is set; the frame completes
+   * - a write with an error response
+     - WR_ERR is set, and the frame completes
+
+Resets at the ports
+-------------------
+
+Each domain can be reset alone, in the middle of traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - reset
+     - what the ports show during it
+     - what happens to an access cut off
+     - first access after it
+   * - ``rst_n``
+     - AXI valids and readies fall at once; AHB accesses get ERROR; the TAP works, and its
+       BIST_STATUS shows the reset values once they have crossed
+     - AXI transfers are abandoned, and the interconnect must reset its side of the link with
+       the same ARESETn; an AHB access waiting on the engine is withdrawn and gets ERROR; a TAP
+       BIST request not yet seen by the engine is dropped
+     - an AHB access that starts within 64 engine cycles after ``rst_n`` rises may get ERROR;
+       one that starts later is performed
+   * - ``hresetn``
+     - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, ``irq`` low; the engine and the TAP go on
+     - an access cut off may or may not take effect, and it never answers a later access
+     - performed (after wait states)
+   * - ``tap_trst_n``
+     - Test-Logic-Reset, IR = IDCODE, ``tap_tdo`` and ``tap_tdo_en`` low; engine and AHB go on
+     - a shift is abandoned; a BIST request not yet seen by the engine is withdrawn, and a run
+       already accepted goes on
+     - normal TAP operation from the first TCK edge
+
+``hresetn`` must stay low for at least three ``hclk`` rising edges, and ``rst_n`` for at least
+32 ``clk`` cycles with ``clk`` running. ``tap_trst_n`` needs no clock.

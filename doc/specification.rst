@@ -1,0 +1,1077 @@
+Klondike-DWP specification
+==========================
+
+Klondike-DWP corrects lens distortion for the eight cameras of a surround-view system. Each
+camera has its own channel. A channel reads one 8-bit source plane from memory through a tile
+cache, finds the source position of every output pixel by interpolating a sparse mesh, filters
+the 4x4 window around that position with a separable bicubic kernel and writes the corrected
+plane back to memory. The top level joins the eight channels to one 128-bit AXI4 master, an
+AHB-Lite register port, an IEEE 1149.1 TAP and the memory BIST controller.
+
+The design is built in ASAP7 for an engine clock of 1.0 GHz. Timing is signed off at SS
+(0.63 V, 100 C), with hold checked at FF (0.77 V, 0 C) as well. The ports, registers and
+protocols are specified in the interface document, and the notes for chip integration are in
+the integration document. Every figure in this document that rests on the SRAMs' Liberty views,
+which exist for the typical corner only, is marked as an estimate.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 22 16 30
+
+   * - level
+     - module
+     - instances
+     - cells (estimate)
+     - macros
+   * - channel partition
+     - ``dwp_channel``
+     - ``u_channel_0`` to ``u_channel_7``
+     - 27,000 each
+     - 9 ``fakeram_256x64``, 1 ``fakeregfile_32x46``
+   * - top
+     - ``dwp_top``
+     - 
+     - 15,000 own
+     - the eight partitions
+
+That is about 231,000 placed cells, 42,000 of them unique, and 80 SRAM macros. The channel is
+hardened once and placed eight times. Channels 0 to 3 form the south row from west to east and
+channels 4 to 7 the north row, which is mirrored. The sign-off configurations are
+``signoff/dwp_channel.toml`` and ``signoff/dwp_top.toml``.
+
+The one sizing parameter is ``WAYS``, the associativity of the tile cache, held in the package
+``dwp_pkg``. It is 4 as planned, and 2 or 8 are accepted (the set count 32/``WAYS`` must be a
+power of two). The channel and ``dwp_tag_stage`` take it as a parameter and the top instantiates
+the channels without an override. Cells are counted at the first synthesis, and ``WAYS`` is then
+set to the accepted value whose channel cell count comes nearest 27,000.
+
+Inside a channel the macros are numbered for BIST: 0 to 7 are banks 0 to 7, 8 is the mesh
+buffer and 9 is the reorder buffer. Their instances lie under ``u_bank_array``,
+``u_mesh_buffer`` and ``u_rob``. Only the wrappers ``dwp_sram_256x64``, ``dwp_sram_32x46``,
+``dwp_clock_gate`` (an ICG with test enable), ``dwp_sync`` (a two-flop synchronizer) and
+``dwp_reset_sync`` instantiate a macro or a library cell.
+
+Channel pipeline
+----------------
+
+A frame is produced in blocks of 16x16 output pixels. Blocks are taken left to right along
+strips of 16 rows, strips top to bottom, and the pixels of a block in raster order, so that the
+source footprint of the current block stays in the cache. The output width is a multiple of 16
+and the height need not be. The last strip of a 1,080-row plane, for example, has 8 rows, and
+its missing rows are neither computed nor written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - unit
+     - module
+     - job
+   * - block sequencer
+     - ``dwp_block_seq``
+     - strip, block and pixel order, mesh row fetch, lookahead
+   * - mesh buffer
+     - ``dwp_mesh_buffer``
+     - two mesh rows in a 256x64 SRAM, behind an 8-beat FIFO
+   * - grid interpolator
+     - ``dwp_grid_interp``
+     - bilinear expansion of a block's four corner nodes to a 12.4 source position per pixel
+   * - tag stage
+     - ``dwp_tag_stage``
+     - the tiles a window touches, lookup and way select in one cycle, LRU, lock counts,
+       miss allocation
+   * - miss queue
+     - ``dwp_miss_queue``
+     - 8 tile refills in flight, 8 row bursts each
+   * - read arbiter
+     - ``dwp_read_arbiter``
+     - mesh fetch before the miss queue, into the registered read request port
+   * - reorder buffer
+     - ``dwp_rob``
+     - 32 parked pixels in the 32x46 two-port SRAM, retired in order
+   * - bank array
+     - ``dwp_bank_array``
+     - eight 256x64 banks, refill writes and window reads
+   * - alignment crossbar
+     - ``dwp_window_xbar``
+     - eight bank words to the 16 window pixels
+   * - bicubic filter
+     - ``dwp_bicubic``
+     - four vertical 4-tap passes, then one horizontal pass
+   * - output packer
+     - ``dwp_out_pack``
+     - 16 pixels of a block row into one 128-bit write, write and response counting
+   * - registers
+     - ``dwp_channel_regs``
+     - configuration, coefficient table, status
+   * - BIST collar
+     - ``dwp_bist_collar``
+     - per macro: port mux, March operations, comparator, sticky fail bit
+
+To follow one pixel through the channel, take output pixel (35, 20) of a frame. It lies in
+block (2, 1) at u = 3, v = 4. The block sequencer has read the block's corner nodes from the
+mesh buffer, and the grid interpolator gives the pixel a source position such as
+(61.25, 6.5). The window then starts at source column 60 and row 5 with phases 4 and 8, so it
+covers columns 60 to 63 and rows 5 to 8, which lie in two tiles, one above the other. The tag
+stage looks both up in one cycle. If both are resident, the pixel passes the reorder buffer
+without waiting, the banks give the window's four row words, the crossbar aligns them into 16 pixels,
+and the filter produces the output byte. The packer places it as byte 3 of the write for row 20
+of block 2.
+
+Block sequencer and mesh buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a frame starts, the block sequencer fetches mesh rows 0 and 1 on tag 8. A mesh row of
+DST_W/16 + 1 nodes takes ceil(4 (DST_W/16 + 1) / 64) bursts, which are requested in address
+order with at most two in flight. A beat carries two SRAM words, and the single-port mesh SRAM
+writes one word a cycle, so beats wait in the 8-beat FIFO, which two bursts cannot overflow.
+Row j is held in half j mod 2 of the SRAM, so node i of row j sits in bits
+[32 (i mod 2) + 31 : 32 (i mod 2)] of the word at address {j mod 2, i >> 1}.
+Row by + 2 is fetched into the half of row by once strip by has read its last corners. A node
+read from the block sequencer takes the SRAM before a FIFO write in the same cycle.
+
+For each block the sequencer reads its corners A = (bx, by) and B = (bx + 1, by) from one half
+and C = (bx, by + 1) and D = (bx + 1, by + 1) from the other, and hands them to the grid
+interpolator with the number of valid rows and the end-of-strip and end-of-frame marks.
+
+Lookahead
+~~~~~~~~~
+
+When the sequencer hands over block bx + 1 of a strip, block bx is just starting, and the
+sequencer sends the tag stage eight lookups without a pixel for block bx + 1. They are the
+windows of pixels (u, v) with u in {0, 15} and v in {0, 5, 10, 15}, omitting rows beyond the
+frame, with positions computed exactly as the grid interpolator would compute them. A lookahead
+allocates and refills like a miss but takes no lock, and it is dropped when its set has no
+victim or the miss queue is full. The sequencer offers the block after bx + 1 only once these
+eight lookups have been taken by the tag stage. The first block of a strip has no lookahead.
+
+Rows five apart matter because a block's windows near unit scale cover 19 source rows, which
+can span three 8-row tiles. Looking up only the corner rows would skip the middle tile row, and
+its refills would start only when a pixel needs them. With v spaced by 5 no 8-row tile between
+the top and bottom windows is skipped up to a vertical scale of about 2.4.
+
+Grid interpolator
+~~~~~~~~~~~~~~~~~
+
+The grid interpolator produces one position a cycle by incremental adders. Each coordinate is
+kept as S + 128 in a 24-bit accumulator, so the rounded 12.4 position is its upper 16 bits. A
+pixel steps the accumulator by R - L, and a row end reloads it from the next row's L, which is
+formed during the row. A block waits in a stage register while its start values are formed, so
+blocks follow each other without a gap. The results are exactly those of the formulas in
+`Arithmetic`_. Each pixel carries four flags, {end_of_frame, end_of_strip, end_of_block,
+end_of_write}, where end_of_write marks u = 15.
+
+Tag stage
+~~~~~~~~~
+
+A 4x4 window with origin (ox, oy) touches one tile, two tiles or four tiles: it crosses into
+the next tile column when ox mod 64 > 60 and into the next tile row when oy mod 8 > 4. Only the
+tiles that the window really covers are looked up. Because the set index is built from the low
+bits of both tile numbers (see `Tile cache`_), the up to four tiles of a window always lie in
+different sets, so each set is read once and all lookups, tag compares and way selects finish
+in one cycle.
+
+For a pixel whose tiles are all present, the tag stage raises the lock count of each slot it
+uses, updates the LRU state of each set and parks the pixel in the reorder buffer. A tile is
+present when its slot holds its tag, resident or still being refilled. A lookup that finds its
+tile in flight is a hit on that slot. It takes a lock and the pixel waits in the reorder buffer
+until the refill ends.
+
+A missing tile gets a victim in its set: an empty way first, otherwise the least recently used
+of the ways that are neither locked nor pending. The tag stage allocates one miss a cycle, in
+the first set that misses and has a victim. It writes the new tag, marks the slot pending and
+hands the tile to the miss queue, and the pixel is looked up again in the next cycle. A pixel
+whose set has no victim, or that finds the miss queue full, stalls the tag stage until a lock
+falls or an entry frees. Pixels have priority. A lookahead enters the tag stage only in a cycle
+with no pixel waiting, and it ends as soon as a pixel arrives, so a lookahead that needs several
+refills may start only the first of them. A lookahead that hits only updates the LRU state.
+
+Lock counts are 6 bits per slot, enough for the 32 parked pixels and the few on their way to
+the reorder buffer. A locked or pending slot is never a victim, so a parked pixel always finds
+its tile. A window never needs two ways of one set, so the stall always ends once the older
+pixels retire, which they do because every refill completes. A START invalidates every slot, so
+a frame never hits tiles of the frame before it. The lock counts and pending flags are already
+zero then, because a frame ends only with the reorder buffer drained and no refill in flight.
+
+Miss queue and refill
+~~~~~~~~~~~~~~~~~~~~~
+
+The miss queue has 8 entries, and the entry number is the read tag (0 to 7). An entry refills
+tile (tx, ty) by reading rows y = 8 ty + r for r = 0 to 7, in that order, one 64-byte burst
+each at SRC_BASE + y SRC_STRIDE + 64 tx, all on its own tag. Rows with y >= SRC_H are skipped.
+Bursts of one tag return in order, so the queue finds the row and beat of each arriving beat by
+counting. Beat i of row r carries words 2i and 2i + 1 of that row, which go to banks {r[1:0], 0}
+and {r[1:0], 1} at address {slot, r[2], i}. The last beat of the last row ends the refill,
+clears the slot's pending flag with its write and frees the entry. The queue reports whether
+any burst is still in flight, which keeps the channel busy (see the interface document).
+
+A beat with an error response is written like any other and sets STATUS.RD_ERR, and the frame
+completes. The read arbiter gives the mesh fetch priority over the miss queue.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+Every pixel passes the reorder buffer, a 32-entry circular buffer in the 32x46 two-port SRAM.
+Entries are read ahead into a three-entry register queue, so the head is always in a register
+and the SRAM's read latency costs nothing at one pixel a cycle. The head retires when none of its
+slots is pending. Retiring sends the bank read, lowers the
+lock of each of its slots and frees the entry, so pixels leave in exactly the order they
+entered. A pixel behind a waiting pixel waits too, even if its own tiles are resident. A cycle
+with a refill beat belongs to the banks' refill write, and the buffer sends no bank read in
+that cycle. The buffer also holds back while the output packer's back_ready is low.
+
+.. list-table:: Reorder buffer entry (46 bits)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - [5:0]
+     - window column within the top-left tile (ox mod 64)
+   * - [8:6]
+     - window row within the top-left tile (oy mod 8)
+   * - [13:9]
+     - slot of the top-left tile
+   * - [18:14]
+     - slot of the tile to the right
+   * - [23:19]
+     - slot of the tile below
+   * - [28:24]
+     - slot of the tile below and to the right
+   * - [32:29]
+     - horizontal phase fx
+   * - [36:33]
+     - vertical phase fy
+   * - [40:37]
+     - pixel flags
+   * - [45:41]
+     - unused, written 0
+
+The slot field of a tile that the window does not reach repeats the slot of the tile beside or
+above it, so the reorder buffer can check all four fields alike. The entry is 41 bits for every
+accepted ``WAYS``, since a slot number is 5 bits whatever the way count.
+
+Bank array, crossbar, filter and packer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank array registers the refill write and the window read in front of the macros. A window
+covers four consecutive rows and at most two consecutive 8-pixel words, so with the mapping of
+`Tile cache`_ each bank serves exactly one word of it, from whichever tile that word lies in.
+Take a window at column 61 and row 6 of a tile. Its columns 61 to 64 lie in word 7 of that tile
+and word 0 of the tile to the right, and its rows 6, 7, 0 and 1 lie in two tile rows. Rows 6, 7,
+0 and 1 map to bank pairs 2, 3, 0 and 1, word 7 to the odd bank of each pair and word 0 to the
+even bank, so all eight banks are read once and four tiles supply the data.
+
+The crossbar first rotates each bank word so that byte j holds window column j, then selects for
+every window pixel the bank of its row and of its column's word parity. The bicubic filter is a
+five-stage pipeline with no stall. The packer gathers the 16 pixels of a block row into one
+write at DST_BASE + y DST_STRIDE + 16 bx. A finished row goes to the port register when that is
+free, otherwise into a two-entry FIFO. The packer lowers back_ready while the pixels already sent
+by the reorder buffer plus 16 more would not fit in its FIFO and port register, which is why no
+stage after the reorder buffer needs back-pressure. It counts writes and their responses and
+reports the last response of the frame to the registers.
+
+The datapath is pipelined for the two wide paths that fight the clock tree's insertion cap. The
+window path runs from the eight bank outputs through one 8:1 byte select into the crossbar's
+first register, and the SRAM's clock-to-output of about 240 ps at SS with the 10% derate
+(estimate) leaves the rest of the cycle for that select and the wire from the bank block. The
+refill data crosses from a spine hub register to the partition's pin register in one cycle.
+
+Tile cache
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - tile
+     - 64 pixels by 8 rows (512 bytes); tile (tx, ty) covers x = 64 tx to 64 tx + 63 and
+       y = 8 ty to 8 ty + 7
+   * - slots
+     - 32, in 32/``WAYS`` sets (8 sets of 4 ways as planned)
+   * - set index
+     - the low log2(32/``WAYS``) bits of {ty[1], tx[1], ty[0], tx[0]}, so any 2x2 group of
+       tiles falls into four different sets for every accepted ``WAYS``
+   * - replacement
+     - LRU within a set, over ways that are neither locked nor pending
+   * - banks
+     - eight 256x64 SRAMs; bank {row[1:0], word[0]} holds the 8-pixel words of its row and word
+       parity at address {slot[4:0], row[2], word[2:1]}, where row and word count within the tile
+   * - lookahead
+     - eight windows of the next block, at u = 0 and 15 and v = 0, 5, 10 and 15; no lock,
+       dropped without a victim or a free miss queue entry
+   * - lock count
+     - 6 bits per slot; raised at the tag stage, lowered when the pixel's bank read is sent
+   * - reorder buffer
+     - 32 entries of 46 bits, in order
+   * - miss queue
+     - 8 entries, each one tile of 8 row bursts of 64 bytes on its own tag
+
+A 64x8 tile fetches about 32 source rows per 16-row strip near unit scale, where the window's
+reach of rows 16j - 1 to 16j + 17 meets four 8-row tile rows. Taller tiles of 16 rows would
+fetch 48. Nothing useful survives between strips, because a 3,840-pixel strip touches far more
+tiles than 32, so the fetch per strip sets the read bandwidth (see `Memory model and
+throughput`_).
+
+Arithmetic
+----------
+
+The reference model in the testbench implements exactly the arithmetic below, and the RTL is
+bit-exact to it.
+
+.. list-table:: Word lengths
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - quantity
+     - format
+     - note
+   * - mesh node coordinate
+     - unsigned 12.4, 16 bits
+     - node word: x in [15:0], y in [31:16]
+   * - L, R
+     - unsigned, 20 bits
+     - at most 16 x 65,535
+   * - S
+     - unsigned, 24 bits
+     - at most 256 x 65,535
+   * - source position pos
+     - unsigned 12.4, 16 bits
+     - before the clamp
+   * - window origin ox, oy
+     - unsigned 12 bits
+     - always inside the plane
+   * - phase fx, fy
+     - 4 bits
+     - 16 phases
+   * - coefficient
+     - signed 10 bits, 8 fraction bits
+     - C[p][t] is COEF[4p + t]
+   * - column sum V
+     - signed 20 bits
+     - exact
+   * - intermediate W
+     - signed 18 bits
+     - the only rounded intermediate word
+   * - row sum H
+     - signed 29 bits
+     - exact
+   * - output pixel
+     - unsigned 8 bits
+     - rounded and clamped
+
+Grid interpolation. Output pixel (16 bx + u, 16 by + v), with u and v in 0 to 15, uses the four
+nodes A = node(bx, by), B = node(bx + 1, by), C = node(bx, by + 1) and D = node(bx + 1, by + 1).
+For each coordinate separately::
+
+    L   = 16 A + v (C - A)
+    R   = 16 B + v (D - B)
+    S   = 16 L + u (R - L)
+    pos = (S + 128) >> 8
+
+All of these are exact integers, and pos is in 12.4. For example, with A = 100, B = 356,
+C = 612 and D = 868, pixel (8, 0) gets pos = 228 (14.25 pixels).
+
+Clamp and window. The position is clamped so that the whole window lies inside the plane::
+
+    px = clamp(pos_x, 16, 16 (SRC_W - 3))       py = clamp(pos_y, 16, 16 (SRC_H - 3))
+    ox = (px >> 4) - 1,  fx = px & 15           oy = (py >> 4) - 1,  fy = py & 15
+
+Window pixel P[i][j] is source pixel (ox + j, oy + i) for i and j in 0 to 3. On a plane 40
+pixels wide, pos_x = 0 gives ox = 0 and fx = 0, and pos_x = 640 gives ox = 36 and fx = 0.
+
+Bicubic filter. With C[p][t] the signed 10-bit coefficient of tap t at phase p::
+
+    V_j = sum over i of C[fy][i] P[i][j]           (exact, 20-bit signed)
+    W_j = (V_j + 2) >>> 2                           (18-bit signed)
+    H   = sum over j of C[fx][j] W_j                (exact)
+    out = clamp((H + 8192) >>> 14, 0, 255)
+
+The 18-bit intermediate word is the length that Evaluation of Image Warping Algorithms for
+Implementation in FPGA, Section 4.3, found to give results as good as 23 bits.
+
+Coefficient table. The table resets to the cubic convolution kernel of Evaluation of Image
+Warping Algorithms for Implementation in FPGA, Section 2.1, with a = -1::
+
+    k(s) = 1 - 2 s^2 + |s|^3              for |s| < 1
+    k(s) = 4 - 8 |s| + 5 s^2 - |s|^3      for 1 <= |s| < 2
+    k(s) = 0                              otherwise
+
+The second branch of the kernel as printed there (Equation 2.4) has a plus sign on the cubic
+term. That is a misprint: with it, k(1) would be 2 instead of 0, the kernel would jump at
+s = 1, and phase 0 would get an outer tap of 512 instead of 0. We use the minus sign. For
+f = p/16, the reset taps are t0 = round(256 k(1 + f)), t2 = round(256 k(1 - f)) and
+t3 = round(256 k(2 - f)), rounded half away from zero, and t1 = 256 - t0 - t2 - t3, so each
+phase sums to 256 and a flat window passes unchanged.
+
+.. list-table:: Reset values of the coefficient table
+   :header-rows: 1
+   :widths: 10 15 15 15 15 10 15 15 15 15
+
+   * - p
+     - t0
+     - t1
+     - t2
+     - t3
+     - p
+     - t0
+     - t1
+     - t2
+     - t3
+   * - 0
+     - 0
+     - 256
+     - 0
+     - 0
+     - 8
+     - -32
+     - 160
+     - 160
+     - -32
+   * - 1
+     - -14
+     - 254
+     - 17
+     - -1
+     - 9
+     - -28
+     - 140
+     - 179
+     - -35
+   * - 2
+     - -25
+     - 249
+     - 36
+     - -4
+     - 10
+     - -23
+     - 119
+     - 198
+     - -38
+   * - 3
+     - -32
+     - 240
+     - 55
+     - -7
+     - 11
+     - -17
+     - 97
+     - 214
+     - -38
+   * - 4
+     - -36
+     - 228
+     - 76
+     - -12
+     - 12
+     - -12
+     - 76
+     - 228
+     - -36
+   * - 5
+     - -38
+     - 214
+     - 97
+     - -17
+     - 13
+     - -7
+     - 55
+     - 240
+     - -32
+   * - 6
+     - -38
+     - 198
+     - 119
+     - -23
+     - 14
+     - -4
+     - 36
+     - 249
+     - -25
+   * - 7
+     - -35
+     - 179
+     - 140
+     - -28
+     - 15
+     - -1
+     - 17
+     - 254
+     - -14
+
+With a programmable table, a 10-bit tap is at most 512 in magnitude, so V stays within
+4 x 512 x 255 and H within 4 x 512 x 130,560, and the word lengths above hold for any table.
+
+Memory model and throughput
+---------------------------
+
+The sustained throughput depends on the memory behind the AXI port, so the testbench's memory
+model is part of this specification. Both benches use it, and the channel bench applies it to
+the channel's ports with the channel's tag in place of the AXI ID.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - model
+   * - read address
+     - accepted at once (arready high)
+   * - read latency
+     - first beat 64 to 128 cycles after acceptance, uniformly distributed, seeded per run
+   * - read order
+     - bursts of one ID return in order; bursts of different IDs may complete out of order and
+       their beats may interleave
+   * - read bandwidth
+     - at most one beat a cycle on the R channel
+   * - write
+     - AW and W accepted at once; B 32 cycles after the W, in order
+   * - errors
+     - error responses on chosen address ranges, in the error runs only
+
+The workload is a barrel distortion (source position = centre + (1 + k r^2) offset, with k
+chosen so that the output corners pull in by about 10%) of a fixed pseudo-random source plane
+with smooth structure, at the reset coefficient table. The output is at least 256 x 40, and one
+run ends with a partial strip.
+
+Near unit scale a tile column of 64 pixels serves 64 output columns of a strip, and the strip
+fetches four tile rows there, 4 x 8 bursts of 4 beats, for 64 x 16 output pixels. That is 0.125
+beats a pixel. The mesh adds 4 bytes per 256 pixels, about 0.001 beats a pixel, and the output
+is one write beat per 16 pixels. Eight channels at 0.6 pixels a cycle then need 0.6 read beats
+and 0.3 write beats a cycle, which leaves 40% of the R channel spare.
+
+Latency is hidden by the lookahead. A block of 256 pixels takes at least 256 cycles, far more
+than the 128 cycles of the slowest first beat plus the 32 beats of a refill, so the next
+block's tiles are normally resident when its first pixel arrives. Latency shows at the first
+block of each strip, which has no lookahead, and costs some 100 to 300 cycles a strip, about 5%
+of a 256-pixel-wide strip of 4,096 pixels. A channel gives one pixel a cycle on hits, and the
+planned sustained figure with all eight channels running is 0.8 to 0.95 pixels a cycle. The
+bench measures it as the lowest channel's output pixels per engine cycle over the workload run,
+printed as ``FIGURE pixels_per_cycle``. An 8-megapixel camera at 30 frames a second in 4:2:0
+needs 0.37.
+
+Hit latency
+-----------
+
+Hit latency is measured for the pixel that completes an output write, from leaving the grid
+interpolator's output register to ``wr_valid`` at the channel port, when its tiles are
+resident, the reorder buffer is empty and no refill beat arrives on the way. Earlier pixels of
+the same write wait for the rest of their block row by construction, and parked pixels wait in
+the reorder buffer, so neither is a hit in this sense.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - stage
+     - cycles
+   * - tag stage (window register, lookup and park register)
+     - 2
+   * - reorder buffer (SRAM write, read, head register)
+     - 3
+   * - bank read (request register, SRAM)
+     - 2
+   * - crossbar
+     - 2
+   * - bicubic filter
+     - 5
+   * - output packer
+     - 1
+   * - planned
+     - 15
+   * - spare
+     - 1
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - unit
+     - module
+     - place and job
+   * - AXI4 master
+     - ``dwp_axi_master``
+     - west end of the spine; takes requests and writes from the two hubs in turn, sends the
+       bursts, decodes read beats and write responses by ID
+   * - spine hubs
+     - ``dwp_hub`` (``u_hub_0``, ``u_hub_1``)
+     - at x = W/4 and 3W/4; one register stage each way for everything between the spine and
+       the four partitions around it; round-robin merge of their read requests and writes
+   * - register bridge
+     - ``dwp_reg_bridge``
+     - AHB clock to engine clock, four-phase request and acknowledge
+   * - AHB-Lite slave
+     - ``dwp_ahb_slave``
+     - east end
+   * - top registers
+     - ``dwp_top_regs``
+     - east end, engine clock; top registers and forwarding of channel accesses
+   * - TAP
+     - ``dwp_tap``
+     - east end; IEEE 1149.1 controller, 4-bit IR
+   * - BIST controller
+     - ``dwp_bist_ctrl``
+     - spine centre; March C- sequencer, fail map, status
+   * - channel clock gates
+     - ``dwp_clock_gate`` x 8
+     - beside each partition's clock pin
+   * - reset synchronizer
+     - ``dwp_reset_sync``
+     - for ``rst_n``
+
+``u_hub_0`` serves channels 0, 1, 4 and 5, and ``u_hub_1`` channels 2, 3, 6 and 7. Each hub
+merges the read requests and the writes of its four channels round-robin into one register each,
+which adds a 2-bit local channel number, so the west half of the spine carries two merged
+request and write buses and the broadcast read data, about 560 wires, instead of eight buses of
+about 1,760 wires. The AXI master serves the two hubs in turn. Read beats go to every channel
+through the hubs, with a valid for the channel that the RID names.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - clock (SDC)
+     - port
+     - period
+     - domain
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - engine: channels, hubs, AXI master, top registers, engine side of the bridge, BIST
+       controller
+   * - ``hclk``
+     - ``hclk``
+     - 2.5 ns
+     - AHB-Lite slave and host side of the bridge, asynchronous to ``clk``
+   * - ``tck``
+     - ``tap_tck``
+     - 20 ns
+     - TAP, asynchronous to both
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 12 12 12 49
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``bist_mode``
+     - ``clk``, ``hclk``, ``tck`` periods
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - 1.0, 2.5, 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - 10, 10, 10 ns, in phase from the tester
+   * - ``capture``
+     - 1
+     - 0
+     - 0
+     - 1.0, 2.5, 20 ns (launch and capture at speed)
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - 1.0, 2.5, 20 ns
+
+Both levels define all four modes under these names. ``bist_mode`` is a register of the BIST
+controller and an input port of the channel.
+
+Clock gates. Gating is at two levels. The top has one channel-level gate per partition, whose
+enable is the channel's CHAN_EN bit, ``bist_mode`` or "reset active". Inside a channel,
+``dwp_channel`` instantiates every stage-level gate and hands each unit its gated clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - gate
+     - units
+     - functional enable
+   * - ``u_gate_front``
+     - block sequencer, mesh buffer, grid interpolator
+     - busy
+   * - ``u_gate_cache``
+     - tag stage, miss queue, reorder buffer, bank array
+     - busy
+   * - ``u_gate_back``
+     - crossbar, bicubic filter, output packer
+     - busy
+   * - ``u_gate_regs``
+     - registers, port registers, reset pipeline
+     - always
+
+Every enable is ORed with ``bist_mode``, so that a BIST run clocks every macro, and with "reset
+active", so that synchronous resets reach gated registers. The test enable of every gate is
+``scan_en``. Every register of a channel sits behind exactly one stage-level gate, the
+always-enabled one included, so gated and free branches of the tree have the same depth.
+
+Clock tree. The engine clock enters at the middle of the top's north edge, runs down the channel
+between partitions 5 and 6 to the spine's centre and is spread from there by a balanced tree to
+the eight partition clock pins, each at the middle of its partition's spine edge. The trunk runs
+on M7 down the channel and on M6 along the spine, with a non-default rule, and the tree builder
+is given those layers' resistance and capacitance. On M4 or M5 the same trunk would cost about
+60 ps more. The SRAM clock pins hang on the register tree, not on a separate macro tree. The
+SRAMs need 50 ps of hold on every input at every corner (estimate), and their clock pins are
+scheduled somewhat early within the skew limit, which costs their inputs nothing in setup and
+saves hold buffers. The top's own registers are delayed to the partitions' mean internal
+arrival.
+
+The longest trunk path runs from the clock port (321.3, 321.3) down 160.7 um to the spine's
+centre line, 244.6 um west to partition 0's clock pin at x = 76.7 and 28.9 um to the spine
+edge, about 434 um in all. A clock pin on the west edge would need about 595 um.
+
+.. list-table:: Insertion delay budget at SS
+   :header-rows: 1
+   :widths: 60 20
+
+   * - segment
+     - planned
+   * - trunk, about 434 um at 0.45 ps/um
+     - 196 ps
+   * - channel-level clock gate
+     - 35 ps
+   * - inside a partition, through one stage gate (estimate for the SRAM pins)
+     - 300 ps
+   * - sum
+     - 531 ps
+   * - with the 5% late derate
+     - 558 ps
+
+That leaves 32 ps of the insertion limit (see `Budgets`_).
+
+Resets
+------
+
+Each of the three domains has its own reset and can be reset alone.
+
+``rst_n`` (engine). ``dwp_reset_sync`` asserts its output asynchronously and releases it two
+``clk`` cycles after ``rst_n`` rises, and ``test_mode`` bypasses it. Every other engine register,
+the channels' included, has a synchronous reset from a pipelined copy of that output, so every
+one of them can be a scan flop. The clock must run while ``rst_n`` is low. ``rst_n`` resets the
+channels, hubs, AXI master, top registers, BIST controller and the engine side of the bridge.
+It is the ARESETn of the AXI link, and the AXI valid and ready outputs are gated with the
+synchronizer's asynchronous output, so they fall at once. A transfer in progress is abandoned.
+The AHB side sees the engine in reset through the bridge: an access gets ERROR without raising a
+request, and a request already raised is withdrawn before ERROR is given. A request from before
+the reset is never carried out after it. The TAP keeps working, its BIST_STATUS shows the reset
+values once they have crossed, and a TAP BIST request that the engine has not yet seen is
+dropped.
+
+Each channel takes its reset from its hub, which carries both the engine reset and the BIST
+controller's channel reset. After an engine reset the channels stay in reset for 16 more cycles,
+and their clock gates stay open for 15 cycles after that so that the reset reaches every gated
+register. A register access that reached a channel still in reset would never be acknowledged,
+so channel register accesses are answered ERROR until the channels' reset has run out.
+
+``hresetn`` (AHB). The internal hclk reset is asserted through a two-flop synchronizer and
+released directly, because AHB-Lite allows ``hresetn`` to fall asynchronously but makes it rise
+in step with ``hclk``. A glitch-free internal reset and an access in the first cycle after the
+reset both work. ``hresetn`` resets the AHB slave, the host side of the bridge and the ``irq``
+output register. The engine is not reset. An access cut off by ``hresetn`` may or may not take
+effect, since the engine side may already have taken it. The engine finishes such an access
+without acknowledging it, and the host side waits after its reset until the engine side is
+idle, so a cut-off access never answers a later one.
+
+``tap_trst_n`` (TAP). It resets asynchronously, also with TCK stopped, the TAP state machine
+(to Test-Logic-Reset), the instruction register (to IDCODE) and the flop that carries a BIST
+request from ``tck`` to ``clk``. These flops have asynchronous resets and stay off the scan
+chains. The request crosses as a level that the engine acknowledges, so a reset can withdraw a
+request the engine has not yet seen but can never create one, and a TAP with TCK stopped never
+starts a run. A run already accepted continues. The engine and the AHB side are not affected.
+
+BIST end. Every BIST run ends with a synchronous reset of every channel, which clears tags,
+lock counts, reorder buffer pointers and mesh state. Channel register accesses are answered
+ERROR from the run's acceptance until this reset has ended, and a run is accepted only with
+every channel idle, so no channel can start during a run or have a read in flight when the reset
+arrives.
+
+Test
+----
+
+Scan. The design has full mux-D scan. Each channel has four chains. Each of the top's 32 chains
+is a segment of the top's own flops, a lockup latch (``DLLx1``) at the partition edge and one
+channel chain, in at ``scan_in[k]`` and out at ``scan_out[k]``. Lockup latches also go wherever a
+chain changes clock domain. Chains are ordered by placement and balanced to 2% within each
+level. With a sixth of each level's cells as flops, a channel chain holds about 1,125 flops and
+a top chain about 1,200. ``test_mode`` blocks every SRAM chip and write enable, so scan never
+disturbs memory contents, and bypasses the ``rst_n`` synchronizer. The ``rst_n`` synchronizer
+and the TAP's state machine, instruction register and BIST request flop stay off the chains,
+because they keep their asynchronous resets and ASAP7 has no scan flop with one. ASAP7's scan flop ``SDFH`` has only an inverted output, so the chains invert.
+
+BIST. A run starts from the AHB register BIST_CTRL or the TAP instruction BIST_CTRL. It is
+accepted only when every channel is idle, no AXI transfer is outstanding, no channel register
+access is in progress, no START is on its way to busy and no run is in progress, and is refused
+otherwise. Requests from AHB and TAP in the same cycle start one run. During a run
+``bist_mode`` is high, the collars own the macros, and every clock gate is forced on. The
+controller broadcasts one operation a cycle through the hubs, each collar applies it to its macro
+at speed, skips addresses its macro lacks (the 32-word reorder buffer takes addresses 0 to 31
+only) and compares the read data with the expected word. Each channel returns a sticky fail bit
+per macro.
+
+March C- runs over addresses 0 to 255 on all 80 macros together, once with the solid background
+(all zeros) and once with the checkerboard (bit i of the word at address a is (i + a) mod 2),
+where 0 is the background and 1 its inverse::
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+That is 10 operations an address, 5,120 cycles for both backgrounds. With the clearing command,
+the command pipeline, the last compare and the final channel reset, a run takes about 5,200
+cycles from the request to DONE. The pass flag, the number of failing macros, the first failing
+macro (the lowest failing number 10 x channel + macro) and the 80-bit fail map are readable through
+AHB and through the TAP. The bench prints ``FIGURE bist_cycles``, and the run is also simulated
+on the final netlist.
+
+Floorplan
+---------
+
+Partition. The first estimate puts a channel at 27,000 cells, a sixth of them scan flops. The
+4,500 flops at 0.36 um2 (``SDFHx1``) come to 1,640 um2 and the 22,500 other cells at about
+0.078 um2 to 1,760 um2, so the standard cells need about 3,400 um2. The nine 256x64 macros
+(16.72 x 42 um) and the 32x46 macro (6.08 x 16.8 um) add 6,422 um2.
+
+The bank SRAMs have every pin on one long edge (the west edge, on M4, as the LEF stands). The
+eight banks therefore stand upright in two rows of four at the far side of the partition from the
+spine. Banks 2r and 2r + 1, which a refill beat writes together, face each other across a
+channel that holds their address, refill and BIST logic, bank 2r mirrored (MY) with its pins to
+the east and bank 2r + 1 unmirrored with its pins to the west. Rows narrower than 14 um beside a
+macro get no tap cells, so each channel holds 14.04 um of rows between two 1.08 um keep-outs,
+16.2 um from macro to macro. The bank block is then 4 x 16.72 + 2 x 16.2 = 99.28 um wide and
+2 x 42 = 84 um tall, and it sits flush with the core's east and far edges.
+
+The core is the bank block, 49.76 um beside it and a 44.52 um strip along the spine edge,
+149.04 x 128.52 um (476 rows of 0.27 um). In the 49.76 um beside the bank block the mesh buffer
+stands upright, flush with the core's west edge and level with the upper bank row, mirrored (MY)
+so its pins face east into the block sequencer and grid interpolator. It is never turned by 90
+degrees, because ASAP7 is a FinFET process in which a macro may be mirrored but not rotated, so
+every macro is placed as R0, MX, MY or R180 and the floorplan check rejects anything else. The
+crossbar and filter sit on the bank block's spine side. The strip along the spine edge holds the
+reorder buffer (upright, 5.4 um above the bank block over its middle, where its read entry fans
+out to all eight banks), the tag stage, the miss queue, the registers, the output packer and the
+port registers. With a 1.08 um margin the partition outline is 151.2 x 130.68 um, 484 rows, an
+even number, so the mirrored copies keep the rail order.
+
+Partition utilization is standard cells, taps and macros over the core. The first estimate gives
+(3,400 + 6,422) / 19,155 = 51%, and the 8% or so that cells grow from the scan netlist to the
+routed layout brings it to the planned 53%. The first synthesis sets the real figures. Every
+port of the partition is on its spine edge, with the clock pin at the middle of that edge.
+
+Top. The top is a 2:1 outline with four partitions above an east-west spine and four below it.
+The north row is mirrored (MX), so every partition's ports face the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - dimension
+     - derivation
+   * - channel between partitions
+     - 11.88 um (220 sites); wires only, since rows this narrow would get no taps
+   * - die width
+     - 4 x 151.2 + 3 x 11.88 + 2 x 1.08 = 642.6 um
+   * - die height
+     - half the width, 321.3 um (1,190 rows)
+   * - spine
+     - 321.3 - 2 x 130.68 - 2 x 1.08 = 57.78 um (214 rows)
+   * - partition origins
+     - x = 1.08 + 163.08 k for k = 0 to 3; south row at y = 1.08, north row at y = 189.54
+
+The spine offers 1,203 east-west tracks on M4 and 902 on M6, about 1,580 at 75% use, against
+about 560 wires of the merged buses in its west half. The top's 15,000 cells need about
+1,900 um2 of its 37,000 um2. AXI enters on the west edge within the spine's height, on M4 and
+M6. AHB, TAP and test enter on the east edge, and the clock at the middle of the north edge.
+The first estimate had put the core at 145 x 128 um and the die at 625 x 312 um. The keep-outs
+that give each bank channel 14 um of rows widen the partition, and the die and spine above follow
+from it.
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+
+Power
+-----
+
+Partitions have M1 and M2 rails on every row and M5 and M6 straps on a 5.4 um pitch across the
+whole partition, macros included, with the supply pins on M6. The SRAMs' own supply pins on M4
+are picked up by the M5 straps. The top adds M7 straps and an M8/M9 mesh fed from bumps on a
+50 um pitch over the whole die, VDD and VSS alternating in a checkerboard. Each bump is modelled
+as source points on the M9 straps under its 16 um pad, not as one point.
+
+IR budget. IR drop is judged at the typical corner (0.70 V) at 1.25 times the power of the
+sustained workload on all channels, taking 2.5 mW for each 256x64 macro and 0.8 mW for each
+32x46 macro. Where a macro's Liberty power in the workload falls short of that figure, the IR
+run adds the difference. Static drop is linear in current, so the 3% limit at 1.25 times the
+workload is 2.4% at the workload itself. Since the drops of the two levels add, that is split
+as 0.4% inside a partition (2.8 mV) and 2.0% from the bumps to the partition pins (14 mV).
+
+Current per bump. A partition draws 9 x 2.5 + 0.8 = 23.3 mW in its macros and about 5 mW in its
+logic (estimate until the first power run), 28.3 mW on 19,759 um2, or 2.56 uA/um2 at 0.70 V and
+1.25 times the workload. In the checkerboard, bumps of one rail are 70.7 um apart and each feeds
+a square of 5,000 um2 turned by 45 degrees, whose farthest point (a bump of the other rail) is
+50 um away. A VDD bump over a partition therefore feeds about 12.8 mA. The top's share at 1.25
+times the workload is 2.5% of 0.70 V, 17.5 mV, which allows 17.5 / 12.8 = 1.37 ohm, about
+1.4 ohm, from a bump to the farthest partition pin.
+
+.. list-table:: Top power grid
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - layer
+     - direction
+     - width
+     - pitch
+   * - M9
+     - vertical
+     - 0.64 um
+     - VDD and VSS alternating every 4 um (8 um for each rail); two straps of each rail under
+       every pad
+   * - M8
+     - horizontal
+     - 0.64 um
+     - VDD and VSS alternating every 4 um
+   * - M7
+     - vertical
+     - 1.0 um
+     - VDD and VSS alternating every 5.4 um, over the partitions and the spine
+   * - M5, M6
+     - 
+     - 
+     - in the spine, as in a partition
+
+The grid is sized by calculation, with the 0.40 ohm a square that the sign-off extraction uses on
+M7 to M9 and 6.3 ohm for each V8 cut and 8.2 ohm for each V7 and V6 cut.
+
+1. Spreading in the M8/M9 mesh. A mesh of 0.64 um straps every 8 um behaves as a sheet of
+   0.40 x 8 / 0.64 = 5.0 ohm a square. Replace the bump's 5,000 um2 by a disk of radius
+   R = 39.9 um fed over the pad's equivalent radius a = 9.0 um, with the current drawn evenly.
+   The drop at the disk's edge is
+   I x 5.0 / (2 pi) x (ln(R/a) - (1 - a^2/R^2) / 2) = I x 0.796 x 1.014 = I x 0.81 ohm.
+   The farthest pin lies at 50 um rather than 39.9 um, which we allow for with 10%, giving
+   0.89 ohm.
+2. Under the pad. The current that leaves east and west turns into M8 through the four
+   crossings under the pad, each of 0.64 x 0.64 um with 36 V8 cuts (0.175 ohm). Half the bump
+   current through 0.044 ohm is worth 0.02 ohm.
+3. Down to the farthest pin, which carries only local current. A V7 crossing (at least 16 cuts,
+   0.51 ohm) feeds 8 x 10.8 um2, 0.22 mA, and drops 0.11 mV. The 8 um of M7 between two M8
+   crossings (3.2 ohm, fed from both ends) drops 0.22 mA x 3.2 / 8 = 0.09 mV. A V6 crossing onto
+   the partition's M6 pin (at least 6 cuts, 1.37 ohm) feeds 10.8 x 5.4 um2, 0.15 mA, and drops
+   0.20 mV. Together 0.40 mV, worth 0.03 ohm.
+
+The total is 0.94 ohm, so the drop is 12.8 mA x 0.94 = 12.0 mV, 1.7% at 1.25 times the workload
+and 1.4% at the workload, within the 2.0% of the top. The margin covers the die's edges and
+corners, where the bump array ends and one rail's nearest bump is farther away. An early IR run
+on the floorplanned top, with estimated power, checks the calculation before RTL freeze.
+
+Protocol models
+---------------
+
+The tag stage, lock counts, miss queue and reorder buffer form a small protocol with ordering
+rules, so that protocol is model-checked in Murphi before its RTL, in two models that
+``make model`` runs.
+
+``model/read_protocol.m`` models the request and refill messages between one channel and the
+read master, with two miss queue entries of up to two rows, two beats a burst, a mesh fetch of
+three bursts with at most two in flight, the register bridge's START and the BIST controller's
+start check and final reset. A message that a state does not expect is an error. It checks that
+bursts of one tag are requested and answered in order, that every beat lands in the row and beat
+it belongs to, that an idle channel has no read in flight, that BIST runs only on an idle channel
+and never meets a START or a beat, and that every request is answered and the channel returns to
+idle.
+
+``model/tag_pipeline.m`` models the tag stage, miss queue and reorder buffer cycle by cycle at
+two sets of two ways, a four-entry reorder buffer, a two-entry miss queue and four beats a
+refill. Every decision in a cycle reads the state as it was at the start of the cycle. It checks
+that a lock count equals the parked pixels that use the slot, that a pending slot has exactly
+one refill, that a parked pixel's slots still hold its tiles, that a pixel reads the tile it
+looked up, that pixels leave in order, and that the buffer drains and every refill completes.
+
+Decisions that the models fixed: the tag stage allocates one miss a cycle, so a window missing
+two tiles takes two cycles. A pixel takes the tag stage before a lookahead. A victim is never
+locked or pending, and an empty way is taken first. A refill beat's cycle
+belongs to the banks. The pending flag clears with the write of the last beat. A BIST start is
+refused while a channel register access is on its way. What the models leave out: the read
+model has one channel, two miss queue entries and refills of at most two rows of two beats, and
+reduces the bridge and hub latencies to one step each. The pipeline model lets a window touch at
+most two tiles (a tile and its neighbour in the next set) rather than four, counts a refill in
+beats rather than rows, and ignores the lookahead's positions. Neither models pixel data.
+
+Budgets
+-------
+
+Limits are the specification's, and planned values are what the design is built to. Measured
+values are recorded with the runs, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - limit
+     - planned
+   * - engine clock period (SS, 0.63 V, 100 C; hold also at FF)
+     - 1.0 ns
+     - 
+   * - setup uncertainty, hold uncertainty
+     - 3% of the period, 10 ps
+     - 
+   * - derate, early and late
+     - 5% on cells and nets, 10% on the SRAMs (typical Liberty only)
+     - 
+   * - AXI, AHB, TAP input and output delay, from the mean clock arrival
+     - 400 ps, 1.0 ns, 8 ns
+     - 
+   * - channel port delay outside the partition (func, capture, bist)
+     - 
+     - 500 ps of the 970 ps
+   * - scan shift port delay
+     - 30% of the 10 ns period
+     - 
+   * - port driver, port load
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+     - 
+   * - clock insertion delay at SS with derate, to every flop and SRAM clock pin
+     - 590 ps
+     - 558 ps (estimate at the SRAM pins)
+   * - clock skew over the same pins, at every corner
+     - 100 ps
+     - 
+   * - hit latency
+     - 16 cycles
+     - 15 cycles
+   * - sustained throughput, lowest channel, workload
+     - at least 0.6 pixels a cycle
+     - 0.8 to 0.95
+   * - BIST run, request to DONE
+     - 10,000 cycles
+     - about 5,200 cycles
+   * - partition utilization (final layout)
+     - 53%
+     - 51% at the first estimate
+   * - channel between partitions
+     - 12 um
+     - 11.88 um
+   * - SLVT cells, at each level
+     - 35%
+     - 
+   * - static IR drop at 1.25 times the workload, per rail
+     - 3%
+     - 
+   * - static IR drop at the workload, partition and top
+     - 0.4% and 2.0%
+     - top 1.4% (calculated)
+   * - scan chain balance, within each level
+     - 2%
+     - 
