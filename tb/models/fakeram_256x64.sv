@@ -1,0 +1,26 @@
+// Simulation model of the 256x64 single-port SRAM macro
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] mem [256];
+
+  // A write replaces the word; the read port returns the old word in that cycle.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (^{we_in, addr_in} === 1'bx) begin
+        rd_out <= 'x;
+      end else begin
+        rd_out <= mem[addr_in];
+        if (we_in)
+          mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
