@@ -1,0 +1,29 @@
+# Command lines of the team's tools. flow/flow.mk and the Makefile call these variables only.
+
+# synthesis: gatesyn
+SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTH_REFERENCE = gatesyn ref --threads 8
+
+# place and route: laypnr, under OpenROAD-flow-scripts or on a script of its own
+LAYOUT_EXE = /usr/local/bin/laypnr
+LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads 8
+
+# equivalence: eqcheck, on a job file made from tools/eqcheck_channel.yaml
+EQUIV_JOB_TEMPLATE = tools/eqcheck_channel.yaml
+EQUIV_CHECK = eqcheck --config
+
+# simulation: Poppy
+SIMULATE = poppy sim
+
+# Equivalence with the RTL, scan held off and scan_out taken off both sides. The checker
+# refuses linked paths, so the job runs in the build folder's real place.
+channel_equiv_job = mkdir -p $(CHANNEL_BUILD) && job=$$(cd $(CHANNEL_BUILD) && pwd -P)/equiv/$(1) && \
+  rm -rf $$job && mkdir -p $$job/in && \
+  $(SYNTH_REFERENCE) --top dwp_channel $(addprefix --lib ,$(CHANNEL_LIBERTY)) --remove-port scan_out \
+    --findings $$job/in/ref.findings -o $$job/in/ref.v $(CHANNEL_RTL) > $$job/reference.log 2>&1 && \
+  python3 tools/equiv_netlist.py $(2) scan_out $$job/in/net.v && \
+  cp -r $(CHANNEL_SYNTH)/stages $$job/in/stages && \
+  sed -e "s|@LIBERTY@|$(foreach lib,$(CHANNEL_LIBERTY),'$(lib)',)|; s|,]|]|" \
+      -e "s|@HINTS@|'in/stages'|" $(EQUIV_JOB_TEMPLATE) > $$job/job.yaml && \
+  cd $$job && $(EQUIV_CHECK) job.yaml > run.log 2>&1; status=$$?; \
+  grep -h 'Verdict' $$job/eqcheck.log | tail -1; exit $$status
