@@ -1,0 +1,18 @@
+# Top level, at-speed scan capture mode (ps, fF)
+
+set top_clk_period 1000
+set top_hclk_period 2500
+set top_tck_period 20000
+source constraints/dwp_top_clocks.sdc
+
+# Scan capture: test_mode blocks every SRAM enable and bypasses the reset synchronizer.
+set_case_analysis 1 [get_ports test_mode]
+# Scan capture: the flops take D for the launch and capture pulses.
+set_case_analysis 0 [get_ports scan_en]
+
+set top_axi_budget 400
+set top_ahb_budget 1000
+set top_tap_budget 8000
+set top_test_budget 300
+source constraints/dwp_top_ports.sdc
+source constraints/dwp_top_crossings.sdc
