@@ -1,0 +1,65 @@
+# Top level dwp_top on OpenROAD-flow-scripts, asap7
+
+flow_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+project_dir := $(abspath $(flow_dir)/..)
+
+export DESIGN_NAME = dwp_top
+export DESIGN_NICKNAME = dwp_top
+export PLATFORM = asap7
+
+# The netlist comes from our own synthesis run (TOP_NETLIST, set by flow/top.mk), with the
+# channel partition as a black box of its timing view (TOP_CHANNEL_VIEW).
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(project_dir)/constraints/dwp_top_layout.sdc
+
+# Slow corner through placement; every Vt for repair, RVT first for taps, ties and fillers.
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+
+export ADDITIONAL_LEFS = $(TOP_CHANNEL_VIEW)/dwp_channel.lef
+export ADDITIONAL_LIBS = $(TOP_CHANNEL_VIEW)/dwp_channel_ss.lib
+
+# Floorplan. The outline follows the partition's abstract: two rows of four partitions with
+# PARTITION_CHANNEL between neighbours, PARTITION_EDGE_MARGIN to the north and south edges and
+# a spine of SPINE_HEIGHT between the rows give the height, in whole rows; the width is twice
+# that. The partitions are centred across it, which leaves the spine's west and east ends
+# wider for the AXI master and for the AHB and TAP logic. The core keeps 1.08 um (4 rows) from
+# the die edge.
+export PARTITION_EDGE_MARGIN = 2.16
+export PARTITION_CHANNEL = 9.504
+export SPINE_HEIGHT = 48.6
+partition_size := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TOP_CHANNEL_VIEW)/dwp_channel.lef)
+die_size := $(shell echo $(partition_size) | awk -v margin=$(PARTITION_EDGE_MARGIN) -v spine=$(SPINE_HEIGHT) \
+  '{rows = int((2 * margin + 2 * $$2 + spine) / 0.27 + 0.999); printf "%.3f %.3f", 2 * rows * 0.27, rows * 0.27}')
+export DIE_AREA := 0 0 $(die_size)
+export CORE_AREA := $(shell echo $(die_size) | awk '{printf "1.08 1.08 %.3f %.3f", $$1 - 1.08, $$2 - 1.08}')
+
+# Rows stop 1.08 um short of every partition, and row pieces under 14 um (the channels between
+# partitions) are dropped, because they could not get a tap.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+export MACRO_PLACEMENT_TCL = $(flow_dir)/top_partitions.tcl
+export POST_MACRO_PLACE_TCL = $(flow_dir)/top_regions.tcl
+export TAPCELL_TCL = $(flow_dir)/top_tapcell.tcl
+export PDN_TCL = $(flow_dir)/top_pdn.tcl
+export POST_PDN_TCL = $(flow_dir)/supply_check.tcl
+
+# Routing: M1 to M7; M8 and M9 carry only the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# Scan: swap after the floorplan; the chains are stitched later.
+export POST_FLOORPLAN_TCL = $(flow_dir)/top_scan_swap.tcl
+
+# Pins: AXI on the west edge, AHB, TAP and test on the east edge, all within the spine;
+# clk and rst_n at the middle of the north edge.
+export PRE_IO_PLACEMENT_TCL = $(flow_dir)/top_pins.tcl
+export SPINE_PIN_INSET = 2.16
+
+# Placement, with setup repair ahead of legalisation
+export PLACE_DENSITY = 0.35
+export POST_RESIZE_TCL = $(flow_dir)/top_place_repair.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,127 @@
+# Channel partition: synthesis, floorplan, scan and placement, with their checks.
+# The Makefile includes tools/tools.mk ahead of this file.
+
+CHANNEL_BUILD = build/flow_channel
+CHANNEL_SYNTH = $(CHANNEL_BUILD)/synth
+CHANNEL_NETLIST = $(abspath $(CHANNEL_SYNTH))/dwp_channel.v
+CHANNEL_WORK = $(abspath $(CHANNEL_BUILD))/orfs
+CHANNEL_RESULTS = $(CHANNEL_WORK)/results/asap7/dwp_channel/base
+CHANNEL_LOGS = $(CHANNEL_WORK)/logs/asap7/dwp_channel/base
+CHANNEL_PLACED = $(CHANNEL_RESULTS)/3_5_place_dp.odb
+
+# The RTL is the design file's list, so that synthesis and signoff read the same sources.
+CHANNEL_DESIGN = designs/dwp_channel.json
+CHANNEL_RTL ?= $(if $(wildcard $(CHANNEL_DESIGN)),$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHANNEL_DESIGN)),\
+  rtl/dwp_pkg.sv $(filter-out rtl/dwp_pkg.sv,$(wildcard rtl/*.sv)))
+
+CHANNEL_SDC = constraints/dwp_channel_layout.sdc
+CHANNEL_SDC_PARTS = constraints/dwp_channel_clock.sdc constraints/dwp_channel_ports.sdc
+CHANNEL_MODES = func shift capture bist
+
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+CHANNEL_LIBERTY = $(wildcard $(foreach vt,RVT LVT SLVT,$(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+  $(ASAP7)/lib/NLDM/fakeram_256x64.lib $(ASAP7)/lib/NLDM/fakeregfile_32x46.lib
+CHANNEL_LEFS = $(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeregfile_32x46.lef \
+  $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# The kit's bars, and the plain flops without a scan twin.
+CHANNEL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+CHANNEL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/dwp_channel.mk) WORK_HOME=$(CHANNEL_WORK) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=8 CHANNEL_NETLIST=$(CHANNEL_NETLIST) \
+  DONT_USE_CELLS='$(CHANNEL_DONT_USE)'
+
+CHANNEL_HOOKS = $(addprefix flow/,channel_macros.tcl macro_check.tcl tapcell.tcl channel_pdn.tcl \
+  supply_check.tcl scan_swap.tcl scan_stitch.tcl channel_pins.tcl write_def.tcl)
+
+CHANNEL_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+.PHONY: channel-synth channel-place channel-picture channel-timing channel-constraints \
+  channel-floorplan-check channel-floorplan-check-bad channel-checks-bad channel-equiv channel-equiv-placed \
+  channel-early channel-ci
+
+# synthesis at SS
+channel-synth: $(CHANNEL_NETLIST)
+
+$(CHANNEL_NETLIST): $(CHANNEL_RTL) $(CHANNEL_SDC) $(CHANNEL_SDC_PARTS) tools/synth.tcl
+	mkdir -p $(CHANNEL_SYNTH)
+	printf '%s\n' $(CHANNEL_RTL) > $(CHANNEL_SYNTH)/files.f
+	$(SYNTHESIZE) dwp_channel $(CHANNEL_SYNTH)/files.f $(CHANNEL_SDC) $(CHANNEL_SYNTH) \
+	  > $(CHANNEL_SYNTH)/synth.log 2>&1 || { tail -20 $(CHANNEL_SYNTH)/synth.log; exit 1; }
+	cat $(CHANNEL_SYNTH)/results.txt
+
+# floorplan, power grid, scan and placement, with a DEF of every stage
+channel-place: $(CHANNEL_BUILD)/placed.def
+
+$(CHANNEL_BUILD)/placed.def: $(CHANNEL_NETLIST) flow/dwp_channel.mk $(CHANNEL_HOOKS) \
+  $(CHANNEL_SDC) $(CHANNEL_SDC_PARTS)
+	rm -rf $(CHANNEL_WORK)
+	$(CHANNEL_ORFS) synth
+	$(CHANNEL_ORFS) -o $(CHANNEL_RESULTS)/1_2_yosys.v -o $(CHANNEL_RESULTS)/1_2_yosys.sdc place
+	for stage in $(CHANNEL_STAGES); do \
+	  LAYOUT_IN=$(CHANNEL_RESULTS)/$$stage.odb LAYOUT_DEF=$(CHANNEL_RESULTS)/$$stage.def \
+	  $(LAYOUT_RUN) flow/write_def.tcl > $(CHANNEL_LOGS)/$$stage.def.log 2>&1 || exit 1; \
+	done
+	LAYOUT_IN=$(CHANNEL_PLACED) LAYOUT_DEF=$@ LAYOUT_NETLIST=$(CHANNEL_BUILD)/placed.v \
+	  $(LAYOUT_RUN) flow/write_def.tcl > $(CHANNEL_LOGS)/placed.log 2>&1
+
+# layout picture of the placed channel
+channel-picture: $(CHANNEL_BUILD)/placed.png
+
+$(CHANNEL_BUILD)/placed.png: $(CHANNEL_BUILD)/placed.def flow/picture.tcl
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(CHANNEL_BUILD)/picture.log 2>&1
+
+# placed timing at SS, with the worst paths by start and end point
+channel-timing: $(CHANNEL_BUILD)/placed.def
+	LAYOUT_IN=$(CHANNEL_PLACED) LAYOUT_SDC=$(CHANNEL_SDC) LAYOUT_REPORTS=$(CHANNEL_BUILD)/timing \
+	  $(LAYOUT_RUN) flow/timing_report.tcl > $(CHANNEL_BUILD)/timing.log 2>&1
+	cat $(CHANNEL_BUILD)/timing/summary.txt
+
+# every mode's constraints on the placed channel: no name that matches nothing, no gap
+channel-constraints: $(CHANNEL_BUILD)/placed.def
+	for mode in layout $(CHANNEL_MODES); do \
+	  LAYOUT_IN=$(CHANNEL_PLACED) LAYOUT_SDC=constraints/dwp_channel_$$mode.sdc \
+	  $(LAYOUT_RUN) flow/constraint_check.tcl > $(CHANNEL_BUILD)/constraints_$$mode.log 2>&1 \
+	  || { tail -20 $(CHANNEL_BUILD)/constraints_$$mode.log; exit 1; }; \
+	  tail -1 $(CHANNEL_BUILD)/constraints_$$mode.log; \
+	done
+
+# The checks' own bad cases, each of which must fail.
+channel-checks-bad: $(CHANNEL_BUILD)/placed.def
+	for sdc in tests/cases/constraints_bad/*.sdc; do \
+	  log=$(CHANNEL_BUILD)/bad_$$(basename $$sdc .sdc).log; \
+	  ! LAYOUT_IN=$(CHANNEL_PLACED) LAYOUT_SDC=$$sdc $(LAYOUT_RUN) flow/constraint_check.tcl > $$log 2>&1 \
+	  && grep 'constraint check: ' $$log || { echo "$$sdc was not refused by the check"; exit 1; }; \
+	done
+	for script in tests/cases/layout_bad/*.tcl; do \
+	  log=$(CHANNEL_BUILD)/bad_$$(basename $$script .tcl).log; \
+	  ! LAYOUT_IN=$(CHANNEL_RESULTS)/2_4_floorplan_pdn.odb $(LAYOUT_RUN) $$script > $$log 2>&1 \
+	  && grep -E '(macro|supply) check: ' $$log || { echo "$$script was not refused by the check"; exit 1; }; \
+	done
+
+# floorplan and scan targets, and the check's own bad case, which must fail
+channel-floorplan-check: $(CHANNEL_BUILD)/placed.def
+	python3 scripts/check_floorplan.py --def $< --config flow/dwp_channel.mk \
+	  $(addprefix --lef ,$(CHANNEL_LEFS))
+
+channel-floorplan-check-bad:
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
+	  --config tests/cases/floorplan_bad/settings.mk $(addprefix --lef ,$(CHANNEL_LEFS))
+
+# Equivalence with the RTL: channel_equiv_job is in tools/tools.mk.
+channel-equiv: $(CHANNEL_NETLIST)
+	$(call channel_equiv_job,synth,$(CHANNEL_NETLIST))
+
+channel-equiv-placed: $(CHANNEL_BUILD)/placed.def
+	$(call channel_equiv_job,placed,$(abspath $(CHANNEL_BUILD))/placed.v)
+
+# constraints and taps on the placed DEF, by the sign-off command
+channel-early: $(CHANNEL_BUILD)/placed.def
+	signoff run signoff/dwp_channel.toml --early $<
+
+channel-ci: channel-place channel-constraints channel-floorplan-check channel-floorplan-check-bad \
+  channel-checks-bad channel-equiv-placed

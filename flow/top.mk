@@ -1,0 +1,141 @@
+# Top level: channel views, synthesis, floorplan, power grid and placement, with their checks.
+# The Makefile includes tools/tools.mk and flow/flow.mk ahead of this file.
+
+TOP_BUILD = build/flow_top
+TOP_SYNTH = $(TOP_BUILD)/synth
+TOP_NETLIST = $(abspath $(TOP_SYNTH))/dwp_top.v
+TOP_CHANNEL_VIEW = $(abspath $(TOP_BUILD))/channel_view
+TOP_WORK = $(abspath $(TOP_BUILD))/orfs
+TOP_RESULTS = $(TOP_WORK)/results/asap7/dwp_top/base
+TOP_LOGS = $(TOP_WORK)/logs/asap7/dwp_top/base
+TOP_THREADS ?= 8
+
+TOP_UNITS = dwp_sync dwp_clock_gate dwp_reset_sync dwp_reg_bridge dwp_ahb_slave dwp_top_regs \
+  dwp_tap dwp_bist_ctrl dwp_hub dwp_axi_master
+TOP_RTL = rtl/dwp_pkg.sv $(TOP_UNITS:%=rtl/%.sv) rtl/dwp_top.sv
+
+TOP_SDC = constraints/dwp_top_layout.sdc
+TOP_SDC_PARTS = constraints/dwp_top_clocks.sdc constraints/dwp_top_ports.sdc \
+  constraints/dwp_top_crossings.sdc
+TOP_MODES = func shift capture bist
+
+# The channel's views come from its latest layout database, which its placed DEF follows.
+TOP_CHANNEL_SOURCE ?= $(CHANNEL_RESULTS)/3_5_place_dp.odb
+TOP_CHANNEL_CORNERS = SS TT FF
+
+# The kit's bars, and the flops without a scan twin but the asynchronous-reset one.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/dwp_top.mk) WORK_HOME=$(TOP_WORK) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOP_THREADS) TOP_NETLIST=$(TOP_NETLIST) \
+  TOP_CHANNEL_VIEW=$(TOP_CHANNEL_VIEW) DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+TOP_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+.PHONY: top-views top-synth top-place top-picture top-timing top-constraints \
+  top-floorplan-check top-route top-ir early-top top-ci
+
+# channel abstract and timing views, one corner a session, from a copy of its database
+top-views: $(TOP_CHANNEL_VIEW)/dwp_channel_ss.lib
+
+$(TOP_CHANNEL_VIEW)/dwp_channel_ss.lib: $(CHANNEL_BUILD)/placed.def flow/top_channel_view.tcl \
+  constraints/dwp_top_channel_view.sdc constraints/dwp_channel_clock.sdc
+	mkdir -p $(TOP_CHANNEL_VIEW)
+	cp $(TOP_CHANNEL_SOURCE) $(TOP_CHANNEL_VIEW)/channel.odb
+	for corner in $(TOP_CHANNEL_CORNERS); do \
+	  CHANNEL_VIEW_CORNER=$$corner CHANNEL_DB=$(TOP_CHANNEL_VIEW)/channel.odb \
+	  CHANNEL_VIEW_SDC=constraints/dwp_top_channel_view.sdc CHANNEL_VIEW_DIR=$(TOP_CHANNEL_VIEW) \
+	  $(LAYOUT_RUN) flow/top_channel_view.tcl > $(TOP_CHANNEL_VIEW)/view_$$corner.log 2>&1 \
+	  || { tail -5 $(TOP_CHANNEL_VIEW)/view_$$corner.log; exit 1; }; \
+	done
+
+# synthesis at SS, the channel a black box of its view
+top-synth: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_SDC_PARTS) tools/synth.tcl \
+  $(TOP_CHANNEL_VIEW)/dwp_channel_ss.lib
+	mkdir -p $(TOP_SYNTH)
+	printf '%s\n' $(TOP_RTL) > $(TOP_SYNTH)/files.f
+	$(SYNTHESIZE) dwp_top $(TOP_SYNTH)/files.f $(TOP_SDC) $(TOP_SYNTH) \
+	  $(TOP_CHANNEL_VIEW)/dwp_channel_ss.lib > $(TOP_SYNTH)/synth.log 2>&1 \
+	  || (tail -20 $(TOP_SYNTH)/synth.log; exit 1)
+	grep -E 'FLOW-040|PROOF-001' $(TOP_SYNTH)/synth.log
+
+# floorplan with the eight partitions, power grid, scan swap and placement; a DEF of every stage
+top-place: $(TOP_BUILD)/placed.def
+
+TOP_HOOKS = $(addprefix flow/top_,scan_swap.tcl partitions.tcl regions.tcl tapcell.tcl pdn.tcl pins.tcl \
+  place_repair.tcl) flow/supply_check.tcl
+
+$(TOP_BUILD)/placed.def: $(TOP_NETLIST) flow/dwp_top.mk $(TOP_HOOKS) flow/write_def.tcl $(TOP_SDC) $(TOP_SDC_PARTS)
+	rm -rf $(TOP_WORK)
+	$(TOP_ORFS) synth
+	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place
+	for stage in $(TOP_STAGES); do \
+	  LAYOUT_IN=$(TOP_RESULTS)/$$stage.odb LAYOUT_DEF=$(TOP_RESULTS)/$$stage.def \
+	  $(LAYOUT_RUN) flow/write_def.tcl > $(TOP_LOGS)/$$stage.def.log 2>&1 || exit 1; \
+	done
+	LAYOUT_IN=$(TOP_RESULTS)/3_5_place_dp.odb LAYOUT_DEF=$(TOP_BUILD)/placed.def \
+	  LAYOUT_NETLIST=$(TOP_BUILD)/placed.v \
+	  $(LAYOUT_RUN) flow/write_def.tcl > $(TOP_LOGS)/placed.log 2>&1
+
+# layout picture of the placed top
+top-picture: $(TOP_BUILD)/placed.png
+
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/top_picture.tcl
+	LAYOUT_DEF=$(TOP_BUILD)/placed.def LAYOUT_IMAGE=$@ TOP_CHANNEL_VIEW=$(TOP_CHANNEL_VIEW) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top_picture.tcl \
+	  > $(TOP_BUILD)/picture.log 2>&1
+
+# placed timing at SS, worst paths by start and end point
+top-timing: $(TOP_BUILD)/placed.def
+	LAYOUT_IN=$(TOP_RESULTS)/3_5_place_dp.odb LAYOUT_SDC=$(TOP_SDC) \
+	  CHANNEL_LIB=$(TOP_CHANNEL_VIEW)/dwp_channel_ss.lib LAYOUT_REPORTS=$(TOP_BUILD)/timing \
+	  $(LAYOUT_RUN) flow/top_timing_report.tcl > $(TOP_BUILD)/timing.log 2>&1
+	cat $(TOP_BUILD)/timing/summary.txt
+
+# every mode's constraints on the placed top: no name that matches nothing, no unconstrained
+# endpoint
+top-constraints: $(TOP_BUILD)/placed.def
+	for mode in layout $(TOP_MODES); do \
+	  LAYOUT_IN=$(TOP_RESULTS)/3_5_place_dp.odb LAYOUT_SDC=constraints/dwp_top_$$mode.sdc \
+	  CHANNEL_LIB=$(TOP_CHANNEL_VIEW)/dwp_channel_ss.lib \
+	  $(LAYOUT_RUN) flow/top_constraint_check.tcl > $(TOP_BUILD)/constraints_$$mode.log 2>&1 \
+	  || { tail -5 $(TOP_BUILD)/constraints_$$mode.log; exit 1; }; \
+	  tail -1 $(TOP_BUILD)/constraints_$$mode.log; \
+	done
+
+# global route of the placed top, for the spine's congestion map
+top-route: $(TOP_BUILD)/routed_global.txt
+
+$(TOP_BUILD)/routed_global.txt: $(TOP_BUILD)/placed.def flow/top_global_route.tcl
+	LAYOUT_IN=$(TOP_RESULTS)/3_5_place_dp.odb LAYOUT_REPORTS=$(TOP_BUILD)/congestion \
+	  $(LAYOUT_RUN) flow/top_global_route.tcl > $(TOP_BUILD)/global_route.log 2>&1
+	cp $(TOP_BUILD)/congestion/summary.txt $@
+
+# constraints and taps before routing, on the placed top
+early-top: $(TOP_BUILD)/placed.def
+	$(SIGNOFF) run signoff/dwp_top.toml --early $(TOP_BUILD)/placed.def
+
+top-ci: top-place top-constraints early-top
+
+# early static IR drop of the placed top at TT, with estimated power
+TOP_ACTIVITY ?= 0.1
+
+top-ir: $(TOP_BUILD)/ir/summary.txt
+
+$(TOP_BUILD)/ir/summary.txt: $(TOP_BUILD)/placed.def $(TOP_CHANNEL_VIEW)/dwp_channel_ss.lib \
+  flow/top_channel_power.tcl flow/top_ir.tcl
+	mkdir -p $(TOP_BUILD)/ir
+	CHANNEL_DB=$(TOP_CHANNEL_VIEW)/channel.odb CHANNEL_VIEW_SDC=constraints/dwp_top_channel_view.sdc \
+	  TOP_ACTIVITY=$(TOP_ACTIVITY) CHANNEL_POWER_FILE=$(TOP_BUILD)/ir/channel_cells.txt \
+	  $(LAYOUT_RUN) flow/top_channel_power.tcl > $(TOP_BUILD)/ir/channel_power.log 2>&1
+	LAYOUT_IN=$(TOP_RESULTS)/3_5_place_dp.odb LAYOUT_SDC=$(TOP_SDC) \
+	  CHANNEL_LIB=$(TOP_CHANNEL_VIEW)/dwp_channel_tt.lib TOP_ACTIVITY=$(TOP_ACTIVITY) \
+	  CHANNEL_POWER_FILE=$(TOP_BUILD)/ir/channel_cells.txt LAYOUT_REPORTS=$(TOP_BUILD)/ir \
+	  $(LAYOUT_RUN) flow/top_ir.tcl > $(TOP_BUILD)/ir/ir.log 2>&1
+	grep -hE 'channel cells:|each partition|bumps:|^Total|PSM-0|drop' $(TOP_BUILD)/ir/channel_power.log \
+	  $(TOP_BUILD)/ir/ir.log > $@
+	cat $@

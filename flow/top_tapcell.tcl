@@ -1,0 +1,10 @@
+# Taps and end caps. Row pieces under 14 um (the channels between partitions and the die
+# margins) would get no tap, so they are dropped rather than left untapped.
+
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width 14
