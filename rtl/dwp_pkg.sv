@@ -2,7 +2,8 @@
 package dwp_pkg;
 
   // cache geometry
-  localparam int WAYS = 4;
+  // Set from the first synthesis: 2 ways gave the channel count nearest the plan's estimate.
+  localparam int WAYS = 2;
   localparam int SLOTS = 32;
   localparam int SLOT_BITS = 5;
   localparam int TILE_X_BITS = 6;
