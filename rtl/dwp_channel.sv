@@ -621,10 +621,10 @@ module dwp_channel #(
   end
 
   // The occupancy above must agree with the buffer's own.
-  rob_occupancy: assert property (@(posedge clk_regs) disable iff (!rst_port_n)
+  rob_occupancy: assert property (@(posedge clk_regs) disable iff (rst_port_n !== 1'b1)
     (rob_held == 6'd0) == rob_empty);
 
-  hit_latency: assert property (@(posedge clk_regs) disable iff (!rst_port_n)
+  hit_latency: assert property (@(posedge clk_regs) disable iff (rst_port_n !== 1'b1)
     !(track_active & track_qualified & row_write & (rows_written == track_row) & (track_age > 5'd15)))
     else $error("hit latency of %0d cycles", track_age + 5'd1);
 

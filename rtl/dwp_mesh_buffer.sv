@@ -88,7 +88,7 @@ module dwp_mesh_buffer (
   end
 
   // The fetch keeps at most two bursts in flight, which is all the FIFO holds.
-  fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && (write_ptr == (read_ptr ^ 4'b1000))));
+  fifo_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && (write_ptr == (read_ptr ^ 4'b1000))));
 
   // write position: slot, burst, beat, then the low or high word of the beat
   always_ff @(posedge clk) begin

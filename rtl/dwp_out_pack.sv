@@ -140,7 +140,7 @@ module dwp_out_pack (
   end
 
   // Nothing may push into a full FIFO, since no stage before this one can stall.
-  fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && (fifo_write_ptr == (fifo_read_ptr ^ 2'b10))));
+  fifo_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && (fifo_write_ptr == (fifo_read_ptr ^ 2'b10))));
 
   // committed pixels and back-pressure
   assign committed_next = committed + {6'd0, issue_valid} - (accepted ? 7'd16 : 7'd0);
