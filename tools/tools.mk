@@ -6,7 +6,9 @@ SYNTH_REFERENCE = gatesyn ref --threads 8
 
 # place and route: laypnr, under OpenROAD-flow-scripts or on a script of its own
 LAYOUT_EXE = /usr/local/bin/laypnr
-LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads 8
+LAYOUT_THREADS ?= 8
+LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
+CHANNEL_GDS_SCRIPT = tools/channel_gds.tcl
 
 # equivalence: eqcheck, on a job file made from tools/eqcheck_channel.yaml
 EQUIV_JOB_TEMPLATE = tools/eqcheck_channel.yaml
@@ -27,3 +29,10 @@ channel_equiv_job = mkdir -p $(CHANNEL_BUILD) && job=$$(cd $(CHANNEL_BUILD) && p
       -e "s|@HINTS@|'in/stages'|" $(EQUIV_JOB_TEMPLATE) > $$job/job.yaml && \
   cd $$job && $(EQUIV_CHECK) job.yaml > run.log 2>&1; status=$$?; \
   grep -h 'Verdict' $$job/eqcheck.log | tail -1; exit $$status
+
+# The project's own check runs, four threads each. $(call simulate_rtl,TOP,FILES,ARGS) runs RTL
+# in four states and $(call simulate_netlist,TOP,FILES,ARGS) a netlist on the kit's cell models.
+CHECK_THREADS = 4
+simulate_rtl = $(SIMULATE) --threads $(CHECK_THREADS) $(2) --top $(1) $(3)
+simulate_netlist = $(SIMULATE) --threads $(CHECK_THREADS) -nospecify $(2) --top $(1) $(3)
+CHECK_LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads $(CHECK_THREADS)
