@@ -1,0 +1,141 @@
+# SLVT share, utilization and the channels between partitions of a final layout
+#
+# Environment: LAYOUT_DEF, LAYOUT_LEFS (technology LEF first), LEVEL, SLVT_LIMIT_PCT, and where the
+# level has them UTILIZATION_LIMIT_PCT and PARTITION_MASTER with CHANNEL_LIMIT_UM.
+
+proc fail_to_run {message} {
+  puts "layout targets: FAIL cannot run: $message"
+  exit 1
+}
+
+foreach name {LAYOUT_DEF LAYOUT_LEFS LEVEL SLVT_LIMIT_PCT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail_to_run "$name is not set"
+  }
+}
+foreach path [concat $::env(LAYOUT_LEFS) $::env(LAYOUT_DEF)] {
+  if {![file readable $path]} {
+    fail_to_run "no file $path"
+  }
+}
+set level $::env(LEVEL)
+
+if {[catch {
+  foreach lef $::env(LAYOUT_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(LAYOUT_DEF)
+} message]} {
+  fail_to_run $message
+}
+
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  fail_to_run "the DEF gave no design"
+}
+set dbu [$block getDbUnitsPerMicron]
+set faults {}
+set figures {}
+
+# cell classes: physical-only cells count for area, never as logic cells
+set logic_cells 0
+set slvt_cells 0
+set used_area 0.0
+set partitions {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set used_area [expr {$used_area + $area}]
+    if {[info exists ::env(PARTITION_MASTER)] && $name eq $::env(PARTITION_MASTER)} {
+      lappend partitions [list [$inst getName] [$inst getBBox]]
+    }
+    continue
+  }
+  if {[regexp {^(FILLER|DECAP)} $name]} {
+    continue
+  }
+  set used_area [expr {$used_area + $area}]
+  if {[regexp {^(TAPCELL|ENDCAP)} $name] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  incr logic_cells
+  if {[string match "*_ASAP7_75t_SL" $name]} {
+    incr slvt_cells
+  }
+}
+if {$logic_cells == 0} {
+  fail_to_run "no standard cells in [$block getName]"
+}
+
+# SLVT share of the level's own logic cells
+set slvt [expr {100.0 * $slvt_cells / $logic_cells}]
+lappend figures [format "SLVT %.1f%% of %d cells" $slvt $logic_cells]
+if {$slvt > $::env(SLVT_LIMIT_PCT)} {
+  lappend faults [format "SLVT cells are %.1f%%, over %s%%" $slvt $::env(SLVT_LIMIT_PCT)]
+}
+
+# utilization: standard cells, taps and macros over the core
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set utilization [expr {100.0 * $used_area / $core_area}]
+lappend figures [format "utilization %.1f%% of a %.0f um2 core" $utilization $core_area]
+if {[info exists ::env(UTILIZATION_LIMIT_PCT)] && $::env(UTILIZATION_LIMIT_PCT) ne ""} {
+  if {$utilization > $::env(UTILIZATION_LIMIT_PCT)} {
+    lappend faults [format "utilization %.1f%% is over %s%%" $utilization $::env(UTILIZATION_LIMIT_PCT)]
+  }
+}
+
+# Channels between partitions: neighbours in a row are partitions whose spans in y overlap,
+# taken west to east. The spine between the rows is no channel.
+if {[info exists ::env(PARTITION_MASTER)] && $::env(PARTITION_MASTER) ne ""} {
+  if {[llength $partitions] < 2} {
+    fail_to_run "[llength $partitions] partitions of $::env(PARTITION_MASTER) in [$block getName]"
+  }
+  set boxes [lsort -real -index 1 [lmap item $partitions {
+    lassign $item name box
+    list $name [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+  }]]
+  set widest 0.0
+  set narrowest ""
+  set channels 0
+  foreach west $boxes {
+    lassign $west west_name x0 y0 x1 y1
+    set nearest ""
+    foreach east $boxes {
+      lassign $east east_name ex0 ey0 ex1 ey1
+      if {$east_name eq $west_name || $ey0 >= $y1 || $ey1 <= $y0 || $ex0 < $x0} continue
+      if {$nearest eq "" || $ex0 < [lindex $nearest 1]} {
+        set nearest $east
+      }
+    }
+    if {$nearest eq ""} continue
+    set gap [expr {[lindex $nearest 1] - $x1}]
+    incr channels
+    if {$gap > $widest} {
+      set widest $gap
+    }
+    if {$narrowest eq "" || $gap < $narrowest} {
+      set narrowest $gap
+    }
+    if {$gap < 0.0} {
+      lappend faults [format "%s overlaps %s by %.3f um" $west_name [lindex $nearest 0] [expr {-$gap}]]
+    } elseif {$gap > $::env(CHANNEL_LIMIT_UM)} {
+      lappend faults [format "channel of %.3f um between %s and %s, over %s um" $gap $west_name \
+        [lindex $nearest 0] $::env(CHANNEL_LIMIT_UM)]
+    }
+  }
+  if {$channels == 0} {
+    fail_to_run "no two partitions side by side"
+  }
+  lappend figures [format "%d partitions, %d channels of %.3f to %.3f um" [llength $partitions] $channels \
+    $narrowest $widest]
+}
+
+foreach fault $faults {
+  puts "layout targets: $fault"
+}
+puts "layout targets $level: [expr {[llength $faults] ? {FAIL} : {PASS}}] [join $figures {, }]"
+exit [expr {[llength $faults] ? 1 : 0}]

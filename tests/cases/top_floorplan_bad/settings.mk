@@ -1,0 +1,3 @@
+# Bad flow settings for the top floorplan check: signals routed up to M8
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M8
