@@ -15,4 +15,5 @@ set top_ahb_budget 1000
 set top_tap_budget 8000
 set top_test_budget 300
 source constraints/dwp_top_ports.sdc
+set top_hold_across_clocks 0
 source constraints/dwp_top_crossings.sdc

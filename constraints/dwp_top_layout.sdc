@@ -14,6 +14,9 @@ set top_ahb_budget 1000
 set top_tap_budget 8000
 set top_test_budget 300
 source constraints/dwp_top_ports.sdc
+# Hold between the clocks stays timed here, as if they ran in phase: the shift mode clocks all
+# three together, and the D paths between their domains get their hold repair from this file.
+set top_hold_across_clocks 1
 source constraints/dwp_top_crossings.sdc
 
 # test_mode and scan_en are held constant in every at-speed mode and change only between

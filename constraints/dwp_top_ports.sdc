@@ -49,14 +49,16 @@ set_output_delay {*}$engine -min 0 [get_ports {scan_out[*]}]
 # asynchronous resets
 # rst_n asserts at once at the reset synchronizer and is released through it, and in the test
 # modes it passes the synchronizer's bypass to the engine reset register and the AXI valid gates.
-# Its wire is bounded to one engine period.
-set_input_delay {*}$engine 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1000
+# Its wire is bounded to one engine period of the mode. The bound ignores clock latency at both
+# ends, so the port's delay takes no reference pin, whose latency would count at the start only.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $top_clk_period
 # No clock launches it, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 # tap_trst_n clears the TAP controller, its instruction register and the BIST request flop at
-# once, with TCK stopped too. Its wire is bounded like rst_n's.
-set_input_delay {*}$tap 0 [get_ports tap_trst_n]
-set_max_delay -ignore_clock_latency -from [get_ports tap_trst_n] 1000
+# once, with TCK stopped too. Its wire is bounded like rst_n's, and its delay has no reference
+# pin for the same reason.
+set_input_delay -clock tck 0 [get_ports tap_trst_n]
+set_max_delay -ignore_clock_latency -from [get_ports tap_trst_n] $top_clk_period
 # No clock launches it, so it has no hold check.
 set_false_path -hold -from [get_ports tap_trst_n]

@@ -56,27 +56,31 @@ set channel [expr {(ceil(($::env(BANK_CHANNEL_ROWS) + 2 * $halo_x) / $site - 1e-
 set pair_width [expr {2 * $width + $channel}]
 set block_lx [expr {$core_ux - 2 * $pair_width}]
 
+# The bank rows stand BANK_ROW_GAP apart. A north bank's rd_out[0] pin lies 48 nm above its
+# bottom edge, so with the rows abutting its wire broke M4 spacing to the south bank below.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set row_pitch [expr {$height + $::env(BANK_ROW_GAP)}]
+
 # banks: R0 has its pins on the west edge, MY on the east edge
 dict for {number inst} $banks {
   set row [expr {$number / 4}]
   set pair [expr {($number % 4) / 2}]
   set side [expr {$number % 2}]
   set x [expr {$block_lx + $pair * $pair_width + $side * ($width + $channel)}]
-  set y [expr {$core_ly + $row * $height}]
+  set y [expr {$core_ly + $row * $row_pitch}]
   set orientation [expr {$side ? "R0" : "MY"}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
 # mesh buffer: flush with the west core edge, level with the north bank row, pins east
-set mesh_y [expr {$core_ly + $height}]
+set mesh_y [expr {$core_ly + $row_pitch}]
 place_macro -macro_name [[lindex $mesh 0] getName] -location [list $core_lx $mesh_y] -orientation MY
 
 # reorder buffer: 20 rows above the bank block, over its middle, pins west
 set rob_master [[lindex $rob 0] getMaster]
 set rob_width [expr {[$rob_master getWidth] / double($dbu)}]
 set rob_x [expr {$block_lx + $pair_width - $rob_width / 2}]
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-set rob_y [expr {$core_ly + 2 * $height + 20 * $row_height}]
+set rob_y [expr {$core_ly + $height + $row_pitch + 20 * $row_height}]
 place_macro -macro_name [[lindex $rob 0] getName] -location [list $rob_x $rob_y] -orientation R0
 
 foreach inst [$block getInsts] {

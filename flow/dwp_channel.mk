@@ -40,6 +40,8 @@ export CORE_AREA = 1.08 1.08 161.136 151.74
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export BANK_CHANNEL_ROWS = 14.26
+# The two bank rows stand two keep-outs (eight rows) apart: a channel for wires, without rows.
+export BANK_ROW_GAP = 2.16
 
 export MACRO_PLACEMENT_TCL = $(flow_dir)/channel_macros.tcl
 export POST_MACRO_PLACE_TCL = $(flow_dir)/macro_check.tcl

@@ -19,6 +19,11 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(TOP_CHANNEL_VIEW)/dwp_channel.lef
 export ADDITIONAL_LIBS = $(TOP_CHANNEL_VIEW)/dwp_channel_ss.lib
 
+# Both corners in every step, each with the partition's own view: setup at SS, hold at SS and FF.
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_CHANNEL_VIEW)/dwp_channel_ss.lib
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_CHANNEL_VIEW)/dwp_channel_ff.lib
+
 # Floorplan. The outline follows the partition's abstract: two rows of four partitions with
 # PARTITION_CHANNEL between neighbours, PARTITION_EDGE_MARGIN to the north and south edges and
 # a spine of SPINE_HEIGHT between the rows give the height, in whole rows; the width is twice
@@ -40,6 +45,9 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
 export MACRO_PLACEMENT_TCL = $(flow_dir)/top_partitions.tcl
+# The macro placer that runs after it leaves the placed partitions as they are; without this
+# it puts 10 um soft blockages round them, over the clock gates' places in the spine.
+export MACRO_PLACE_HALO = 0 0
 export POST_MACRO_PLACE_TCL = $(flow_dir)/top_regions.tcl
 export TAPCELL_TCL = $(flow_dir)/top_tapcell.tcl
 export PDN_TCL = $(flow_dir)/top_pdn.tcl
@@ -51,8 +59,9 @@ export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 
-# Scan: swap after the floorplan; the chains are stitched later.
+# Scan: swap after the floorplan, stitch by location after the first global placement.
 export POST_FLOORPLAN_TCL = $(flow_dir)/top_scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/top_scan_stitch.tcl
 
 # Pins: AXI on the west edge, AHB, TAP and test on the east edge, all within the spine;
 # clk and rst_n at the middle of the north edge.
@@ -63,3 +72,36 @@ export SPINE_PIN_INSET = 2.16
 export PLACE_DENSITY = 0.35
 export POST_RESIZE_TCL = $(flow_dir)/top_place_repair.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree: our own trunk to four column taps, the tree builder for the register trees of
+# clk (one per tap) and for hclk and tck, then the register trees delayed to the partitions'
+# mean internal arrival. Timing repair follows in the same hook, once the SDC has been read
+# again with the built tree.
+export PRE_CTS_TCL = $(flow_dir)/top_clock_trunk.tcl
+export CLOCK_TRUNK_ROOT_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_REGISTER_ROOT_CELL = BUFx8_ASAP7_75t_L
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
+export CTS_ARGS = -clk_nets {clock_registers_0 clock_registers_1 clock_registers_2 clock_registers_3 hclk tap_tck} \
+  -apply_ndr none -max_slew 70
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(flow_dir)/top_clock_balance.tcl
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+export CLOCK_BALANCE_TOLERANCE = 10
+export TOP_LAYOUT_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 5
+export TOP_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# Global route, with repair at both corners; the spine must route without overflow.
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/top_global_route.tcl
+export TOP_STAGE_REPORT = $(flow_dir)/top_stage_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_STAGE_REPORT)
+export TOP_LAYER_ADJUSTMENT = 0.25
+
+# Detailed route, then timing on extracted wires with repair at both corners.
+export POST_DETAIL_ROUTE_TCL = $(flow_dir)/top_route_repair.tcl
+
+# Final report and GDS: the partitions' layout comes from the partition's own GDS.
+export PRE_FINAL_REPORT_TCL = $(flow_dir)/top_final_report.tcl
+export ADDITIONAL_GDS = $(TOP_CHANNEL_GDS)
+export GDS_ALLOW_EMPTY = fake.*

@@ -28,10 +28,15 @@ CHANNEL_LEFS = $(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeregfile_32x46.le
 # The kit's bars, and the plain flops without a scan twin.
 CHANNEL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
-CHANNEL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/dwp_channel.mk) WORK_HOME=$(CHANNEL_WORK) \
+# The flow with the settings of a stage: dwp_channel.mk through placement, dwp_channel_cts.mk
+# for the clock tree, dwp_channel_route.mk from global routing on. Each includes the one before.
+channel_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)) WORK_HOME=$(CHANNEL_WORK) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=8 CHANNEL_NETLIST=$(CHANNEL_NETLIST) \
   DONT_USE_CELLS='$(CHANNEL_DONT_USE)'
+CHANNEL_ORFS = $(call channel_orfs,dwp_channel.mk)
+CHANNEL_ORFS_CTS = $(call channel_orfs,dwp_channel_cts.mk)
+CHANNEL_ORFS_ROUTE = $(call channel_orfs,dwp_channel_route.mk)
 
 CHANNEL_HOOKS = $(addprefix flow/,channel_macros.tcl macro_check.tcl tapcell.tcl channel_pdn.tcl \
   supply_check.tcl scan_swap.tcl scan_stitch.tcl channel_pins.tcl write_def.tcl)
@@ -125,3 +130,88 @@ channel-early: $(CHANNEL_BUILD)/placed.def
 
 channel-ci: channel-place channel-constraints channel-floorplan-check channel-floorplan-check-bad \
   channel-checks-bad channel-equiv-placed
+
+# Clock tree to GDS. Each stage starts from the database of the one before and leaves a DEF,
+# so make redoes a stage only when that DEF or the stage's own settings and hooks change.
+CHANNEL_FINAL = $(CHANNEL_RESULTS)/6_final.odb
+CHANNEL_VIEWS = $(CHANNEL_BUILD)/views
+CHANNEL_CORNERS = ss tt ff
+CHANNEL_CTS_HOOKS = $(addprefix flow/,channel_cts_pre.tcl channel_cts_post.tcl clock_report.tcl)
+
+channel_def = LAYOUT_IN=$(CHANNEL_RESULTS)/$(1).odb LAYOUT_DEF=$(2) \
+  $(LAYOUT_RUN) flow/write_def.tcl > $(CHANNEL_LOGS)/$(1).def.log 2>&1
+
+.PHONY: channel-cts channel-grt channel-route channel-final channel-final-timing channel-gds \
+  channel-views channel-routed-picture channel-backend
+
+# clock tree, then setup and hold repair at both corners
+channel-cts: $(CHANNEL_BUILD)/cts.def
+
+$(CHANNEL_BUILD)/cts.def: $(CHANNEL_BUILD)/placed.def flow/dwp_channel_cts.mk $(CHANNEL_CTS_HOOKS) \
+  $(CHANNEL_SDC) $(CHANNEL_SDC_PARTS)
+	$(CHANNEL_ORFS_CTS) do-cts
+	$(call channel_def,4_cts,$@)
+
+# global route, with repair on its wires
+channel-grt: $(CHANNEL_BUILD)/grt.def
+
+$(CHANNEL_BUILD)/grt.def: $(CHANNEL_BUILD)/cts.def flow/dwp_channel_route.mk flow/channel_grt_post.tcl
+	$(CHANNEL_ORFS_ROUTE) do-5_1_grt
+	$(call channel_def,5_1_grt,$@)
+
+# detailed route on M2 to M6
+channel-route: $(CHANNEL_BUILD)/routed.def
+
+$(CHANNEL_BUILD)/routed.def: $(CHANNEL_BUILD)/grt.def
+	$(CHANNEL_ORFS_ROUTE) do-5_2_route
+	$(call channel_def,5_2_route,$@)
+
+# fill cells, then the final database, DEF, netlist and parasitics
+channel-final: $(CHANNEL_BUILD)/final.def
+
+$(CHANNEL_BUILD)/final.def: $(CHANNEL_BUILD)/routed.def
+	$(CHANNEL_ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	cp $(CHANNEL_FINAL) $(CHANNEL_BUILD)/final.odb
+	cp $(CHANNEL_RESULTS)/6_final.def $@
+
+# final timing at both corners on the extracted wires
+channel-final-timing: $(CHANNEL_BUILD)/final_timing/summary.txt
+
+$(CHANNEL_BUILD)/final_timing/summary.txt: $(CHANNEL_BUILD)/final.def flow/final_timing.tcl \
+  flow/clock_report.tcl $(CHANNEL_SDC) $(CHANNEL_SDC_PARTS)
+	LAYOUT_IN=$(CHANNEL_FINAL) LAYOUT_SPEF=$(CHANNEL_RESULTS)/6_final.spef LAYOUT_SDC=$(CHANNEL_SDC) \
+	  LAYOUT_REPORTS=$(dir $@) $(LAYOUT_RUN) flow/final_timing.tcl > $(CHANNEL_BUILD)/final_timing.log 2>&1
+	cat $@
+
+# layout for the top: GDS with the SRAMs as empty cells
+channel-gds: $(CHANNEL_BUILD)/final.gds
+
+$(CHANNEL_BUILD)/final.gds: $(CHANNEL_BUILD)/final.def $(CHANNEL_GDS_SCRIPT)
+	LAYOUT_IN=$(CHANNEL_FINAL) LAYOUT_GDS=$@ $(LAYOUT_RUN) $(CHANNEL_GDS_SCRIPT) \
+	  > $(CHANNEL_BUILD)/gds.log 2>&1 || { tail -20 $(CHANNEL_BUILD)/gds.log; exit 1; }
+
+# abstract and timing views for the top, one corner a session
+channel-views: $(CHANNEL_VIEWS)/dwp_channel.lef $(CHANNEL_CORNERS:%=$(CHANNEL_VIEWS)/dwp_channel_%.lib)
+
+CHANNEL_VIEW_INPUTS = $(CHANNEL_BUILD)/final.def flow/channel_view.tcl constraints/dwp_channel_view.sdc \
+  constraints/dwp_channel_clock.sdc
+
+channel_view = mkdir -p $(CHANNEL_VIEWS) && \
+  LAYOUT_IN=$(CHANNEL_FINAL) LAYOUT_SPEF=$(CHANNEL_RESULTS)/6_final.spef LAYOUT_VIEW=$(1) \
+  LAYOUT_SDC=constraints/dwp_channel_view.sdc \
+  $(LAYOUT_RUN) flow/channel_view.tcl > $(basename $(1)).log 2>&1 || { tail -20 $(basename $(1)).log; exit 1; }
+
+$(CHANNEL_VIEWS)/dwp_channel.lef: $(CHANNEL_VIEW_INPUTS)
+	$(call channel_view,$@)
+
+$(CHANNEL_VIEWS)/dwp_channel_%.lib: $(CHANNEL_VIEW_INPUTS)
+	$(call channel_view,$@)
+
+# picture of the routed channel
+channel-routed-picture: $(CHANNEL_BUILD)/routed.png
+
+$(CHANNEL_BUILD)/routed.png: $(CHANNEL_BUILD)/final.def flow/picture.tcl
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(CHANNEL_BUILD)/routed_picture.log 2>&1
+
+channel-backend: channel-final channel-final-timing channel-gds channel-views channel-routed-picture

@@ -4,7 +4,12 @@
 TOP_BUILD = build/flow_top
 TOP_SYNTH = $(TOP_BUILD)/synth
 TOP_NETLIST = $(abspath $(TOP_SYNTH))/dwp_top.v
-TOP_CHANNEL_VIEW = $(abspath $(TOP_BUILD))/channel_view
+# The partition's routed views (LEF, SS/TT/FF Liberty) once its flow has written them; until then
+# views of its placement, made here.
+TOP_ROUTED_VIEW = $(abspath $(CHANNEL_BUILD))/views
+TOP_PLACED_VIEW = $(abspath $(TOP_BUILD))/channel_view
+TOP_CHANNEL_VIEW = $(if $(wildcard $(TOP_ROUTED_VIEW)/dwp_channel_ss.lib),$(TOP_ROUTED_VIEW),$(TOP_PLACED_VIEW))
+TOP_CHANNEL_ROUTED_DB ?= $(CHANNEL_RESULTS)/6_final.odb
 TOP_WORK = $(abspath $(TOP_BUILD))/orfs
 TOP_RESULTS = $(TOP_WORK)/results/asap7/dwp_top/base
 TOP_LOGS = $(TOP_WORK)/logs/asap7/dwp_top/base
@@ -35,20 +40,22 @@ TOP_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorpl
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
 .PHONY: top-views top-synth top-place top-picture top-timing top-constraints \
-  top-floorplan-check top-route top-ir early-top top-ci
+  top-floorplan-check top-floorplan-check-bad top-cts top-grt top-route top-final top-ir early-top top-ci \
+  top-congestion-picture top-routed-picture top-scan-view top-clock-report top-ir-routed
 
-# channel abstract and timing views, one corner a session, from a copy of its database
+# channel abstract and timing views of its placement, one corner a session, from a copy of its
+# database, for as long as the routed views are missing
 top-views: $(TOP_CHANNEL_VIEW)/dwp_channel_ss.lib
 
-$(TOP_CHANNEL_VIEW)/dwp_channel_ss.lib: $(CHANNEL_BUILD)/placed.def flow/top_channel_view.tcl \
+$(TOP_PLACED_VIEW)/dwp_channel_ss.lib: $(CHANNEL_BUILD)/placed.def flow/top_channel_view.tcl \
   constraints/dwp_top_channel_view.sdc constraints/dwp_channel_clock.sdc
-	mkdir -p $(TOP_CHANNEL_VIEW)
-	cp $(TOP_CHANNEL_SOURCE) $(TOP_CHANNEL_VIEW)/channel.odb
+	mkdir -p $(TOP_PLACED_VIEW)
+	cp $(TOP_CHANNEL_SOURCE) $(TOP_PLACED_VIEW)/channel.odb
 	for corner in $(TOP_CHANNEL_CORNERS); do \
-	  CHANNEL_VIEW_CORNER=$$corner CHANNEL_DB=$(TOP_CHANNEL_VIEW)/channel.odb \
-	  CHANNEL_VIEW_SDC=constraints/dwp_top_channel_view.sdc CHANNEL_VIEW_DIR=$(TOP_CHANNEL_VIEW) \
-	  $(LAYOUT_RUN) flow/top_channel_view.tcl > $(TOP_CHANNEL_VIEW)/view_$$corner.log 2>&1 \
-	  || { tail -5 $(TOP_CHANNEL_VIEW)/view_$$corner.log; exit 1; }; \
+	  CHANNEL_VIEW_CORNER=$$corner CHANNEL_DB=$(TOP_PLACED_VIEW)/channel.odb \
+	  CHANNEL_VIEW_SDC=constraints/dwp_top_channel_view.sdc CHANNEL_VIEW_DIR=$(TOP_PLACED_VIEW) \
+	  $(LAYOUT_RUN) flow/top_channel_view.tcl > $(TOP_PLACED_VIEW)/view_$$corner.log 2>&1 \
+	  || { tail -5 $(TOP_PLACED_VIEW)/view_$$corner.log; exit 1; }; \
 	done
 
 # synthesis at SS, the channel a black box of its view
@@ -66,8 +73,8 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_SDC_PARTS) tools/synth.tcl \
 # floorplan with the eight partitions, power grid, scan swap and placement; a DEF of every stage
 top-place: $(TOP_BUILD)/placed.def
 
-TOP_HOOKS = $(addprefix flow/top_,scan_swap.tcl partitions.tcl regions.tcl tapcell.tcl pdn.tcl pins.tcl \
-  place_repair.tcl) flow/supply_check.tcl
+TOP_HOOKS = $(addprefix flow/top_,scan_swap.tcl scan_stitch.tcl partitions.tcl regions.tcl tapcell.tcl pdn.tcl \
+  pins.tcl place_repair.tcl) flow/supply_check.tcl
 
 $(TOP_BUILD)/placed.def: $(TOP_NETLIST) flow/dwp_top.mk $(TOP_HOOKS) flow/write_def.tcl $(TOP_SDC) $(TOP_SDC_PARTS)
 	rm -rf $(TOP_WORK)
@@ -107,29 +114,22 @@ top-constraints: $(TOP_BUILD)/placed.def
 	  tail -1 $(TOP_BUILD)/constraints_$$mode.log; \
 	done
 
-# global route of the placed top, for the spine's congestion map
-top-route: $(TOP_BUILD)/routed_global.txt
-
-$(TOP_BUILD)/routed_global.txt: $(TOP_BUILD)/placed.def flow/top_global_route.tcl
-	LAYOUT_IN=$(TOP_RESULTS)/3_5_place_dp.odb LAYOUT_REPORTS=$(TOP_BUILD)/congestion \
-	  $(LAYOUT_RUN) flow/top_global_route.tcl > $(TOP_BUILD)/global_route.log 2>&1
-	cp $(TOP_BUILD)/congestion/summary.txt $@
-
 # constraints and taps before routing, on the placed top
 early-top: $(TOP_BUILD)/placed.def
 	$(SIGNOFF) run signoff/dwp_top.toml --early $(TOP_BUILD)/placed.def
 
-top-ci: top-place top-constraints early-top
+top-ci: top-place top-constraints top-floorplan-check top-floorplan-check-bad early-top
 
 # early static IR drop of the placed top at TT, with estimated power
 TOP_ACTIVITY ?= 0.1
+TOP_CHANNEL_DB = $(if $(filter $(TOP_ROUTED_VIEW),$(TOP_CHANNEL_VIEW)),$(TOP_CHANNEL_ROUTED_DB),$(TOP_PLACED_VIEW)/channel.odb)
 
 top-ir: $(TOP_BUILD)/ir/summary.txt
 
 $(TOP_BUILD)/ir/summary.txt: $(TOP_BUILD)/placed.def $(TOP_CHANNEL_VIEW)/dwp_channel_ss.lib \
   flow/top_channel_power.tcl flow/top_ir.tcl
 	mkdir -p $(TOP_BUILD)/ir
-	CHANNEL_DB=$(TOP_CHANNEL_VIEW)/channel.odb CHANNEL_VIEW_SDC=constraints/dwp_top_channel_view.sdc \
+	CHANNEL_DB=$(TOP_CHANNEL_DB) CHANNEL_VIEW_SDC=constraints/dwp_top_channel_view.sdc \
 	  TOP_ACTIVITY=$(TOP_ACTIVITY) CHANNEL_POWER_FILE=$(TOP_BUILD)/ir/channel_cells.txt \
 	  $(LAYOUT_RUN) flow/top_channel_power.tcl > $(TOP_BUILD)/ir/channel_power.log 2>&1
 	LAYOUT_IN=$(TOP_RESULTS)/3_5_place_dp.odb LAYOUT_SDC=$(TOP_SDC) \
@@ -138,4 +138,119 @@ $(TOP_BUILD)/ir/summary.txt: $(TOP_BUILD)/placed.def $(TOP_CHANNEL_VIEW)/dwp_cha
 	  $(LAYOUT_RUN) flow/top_ir.tcl > $(TOP_BUILD)/ir/ir.log 2>&1
 	grep -hE 'channel cells:|each partition|bumps:|^Total|PSM-0|drop' $(TOP_BUILD)/ir/channel_power.log \
 	  $(TOP_BUILD)/ir/ir.log > $@
+	cat $@
+
+# clock tree: trunk, register trees, balance to the partitions, SDC again, repair at both corners
+top-cts: $(TOP_RESULTS)/4_cts.def
+
+$(TOP_RESULTS)/4_cts.def: $(TOP_BUILD)/placed.def flow/top_clock_trunk.tcl flow/top_clock_balance.tcl
+	rm -f $(TOP_RESULTS)/4_*
+	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc cts
+	LAYOUT_IN=$(TOP_RESULTS)/4_cts.odb LAYOUT_DEF=$@ \
+	  $(LAYOUT_RUN) flow/write_def.tcl > $(TOP_LOGS)/4_cts.def.log 2>&1
+
+# global route with repair at both corners, and its segments for the congestion map
+top-grt: $(TOP_RESULTS)/5_1_grt.def
+
+$(TOP_RESULTS)/5_1_grt.def: $(TOP_RESULTS)/4_cts.def flow/top_global_route.tcl flow/top_route_segments.tcl
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/route.guide
+	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc grt
+	LAYOUT_IN=$(TOP_RESULTS)/5_1_grt.odb LAYOUT_DEF=$@ LAYOUT_SEGMENTS=$(TOP_RESULTS)/5_1_grt.segments \
+	  $(LAYOUT_RUN) flow/top_route_segments.tcl > $(TOP_LOGS)/5_1_grt.def.log 2>&1
+
+# floorplan and scan targets of the top (the placed DEF, or TOP_CHECK_DEF), and the check's own
+# bad case, which must fail
+TOP_CHECK_DEF ?= $(TOP_BUILD)/placed.def
+
+top-floorplan-check: $(TOP_CHECK_DEF)
+	python3 scripts/check_top_floorplan.py --def $(TOP_CHECK_DEF) --config flow/dwp_top.mk \
+	  --lef $(TOP_CHANNEL_VIEW)/dwp_channel.lef
+
+top-floorplan-check-bad:
+	! python3 scripts/check_top_floorplan.py --def tests/cases/top_floorplan_bad/layout.def \
+	  --config tests/cases/top_floorplan_bad/settings.mk --lef tests/cases/top_floorplan_bad/partition.lef \
+	  --chains 2
+
+# congestion map of the global route
+top-congestion-picture: $(TOP_BUILD)/congestion.png
+
+$(TOP_BUILD)/congestion.png: $(TOP_RESULTS)/5_1_grt.def flow/top_congestion_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ TOP_CHANNEL_VIEW=$(TOP_CHANNEL_VIEW) TOP_LAYER_ADJUSTMENT=0.25 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
+	  flow/top_congestion_picture.tcl > $(TOP_BUILD)/congestion_picture.log 2>&1
+	grep -A12 'Final congestion report' $(TOP_RESULTS)/../../../../logs/asap7/dwp_top/base/5_1_grt.log \
+	  > $(TOP_BUILD)/congestion.txt
+	grep 'GRT-9010\|GRT-9011' $(TOP_LOGS)/5_1_grt.log >> $(TOP_BUILD)/congestion.txt || true
+	cat $(TOP_BUILD)/congestion.txt
+
+# detailed route, fill cells, and repair on extracted wires
+top-route: $(TOP_RESULTS)/5_route.def
+
+$(TOP_RESULTS)/5_route.def: $(TOP_RESULTS)/5_1_grt.def flow/top_route_repair.tcl
+	rm -f $(TOP_RESULTS)/5_2* $(TOP_RESULTS)/5_3* $(TOP_RESULTS)/5_route.*
+	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc route
+	LAYOUT_IN=$(TOP_RESULTS)/5_route.odb LAYOUT_DEF=$@ \
+	  $(LAYOUT_RUN) flow/write_def.tcl > $(TOP_LOGS)/5_route.def.log 2>&1
+
+# final report and the GDS merged with the partition's, copied to the build folder
+TOP_CHANNEL_GDS = $(abspath $(CHANNEL_BUILD))/final.gds
+
+top-final: $(TOP_BUILD)/final.gds
+
+$(TOP_BUILD)/final.gds: $(TOP_RESULTS)/5_route.def flow/top_final_report.tcl $(TOP_CHANNEL_GDS)
+	rm -f $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
+	  TOP_CHANNEL_GDS=$(TOP_CHANNEL_GDS) finish
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_BUILD)/final.sdc
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# layout picture of the routed top
+top-routed-picture: $(TOP_BUILD)/routed.png
+
+$(TOP_BUILD)/routed.png: $(TOP_BUILD)/final.gds flow/top_picture.tcl
+	LAYOUT_DEF=$(TOP_BUILD)/final.def LAYOUT_IMAGE=$@ TOP_CHANNEL_VIEW=$(TOP_CHANNEL_VIEW) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top_picture.tcl \
+	  > $(TOP_BUILD)/routed_picture.log 2>&1
+
+# scan chain hand-off view of the routed top: SCANDEF and a plain listing
+TOP_CHANNEL_CHAINS ?= $(CHANNEL_RESULTS)/scan_chains.txt
+
+top-scan-view: $(TOP_BUILD)/dwp_top.scandef
+
+$(TOP_BUILD)/dwp_top.scandef: $(TOP_BUILD)/final.gds flow/top_scan_view.tcl
+	LAYOUT_IN=$(TOP_RESULTS)/6_final.odb CHANNEL_SCAN_LIST=$(TOP_CHANNEL_CHAINS) SCAN_DEF=$@ \
+	  SCAN_LIST=$(TOP_BUILD)/scan_chains.txt $(LAYOUT_RUN) flow/top_scan_view.tcl > $(TOP_BUILD)/scan_view.log 2>&1 \
+	  || { tail -3 $(TOP_BUILD)/scan_view.log; exit 1; }
+	tail -1 $(TOP_BUILD)/scan_view.log
+
+# engine clock insertion delay and skew of the routed top at SS and FF, the partitions' internal
+# latency included
+top-clock-report: $(TOP_BUILD)/final.gds flow/top_clock_report.tcl
+	for corner in SS FF; do \
+	  CLOCK_CORNER=$$corner LAYOUT_IN=$(TOP_RESULTS)/6_final.odb LAYOUT_SDC=$(TOP_SDC) \
+	  LAYOUT_SPEF=$(TOP_RESULTS)/6_final.spef TOP_CHANNEL_VIEW=$(TOP_CHANNEL_VIEW) \
+	  CLOCK_REPORT=$(TOP_BUILD)/clock_$$corner.txt \
+	  $(LAYOUT_RUN) flow/top_clock_report.tcl > $(TOP_BUILD)/clock_$$corner.log 2>&1 \
+	  || { tail -5 $(TOP_BUILD)/clock_$$corner.log; exit 1; }; \
+	done
+	cat $(TOP_BUILD)/clock_SS.txt $(TOP_BUILD)/clock_FF.txt
+
+# static IR drop of the routed top at TT from the bumps' pads: each partition at its cells'
+# estimate from its routed database and the stated SRAM power, all at 1.25 times
+
+top-ir-routed: $(TOP_BUILD)/ir_routed/summary.txt
+
+$(TOP_BUILD)/ir_routed/summary.txt: $(TOP_BUILD)/final.gds flow/top_channel_power.tcl flow/top_ir.tcl
+	mkdir -p $(TOP_BUILD)/ir_routed
+	CHANNEL_DB=$(TOP_CHANNEL_ROUTED_DB) CHANNEL_VIEW_SDC=constraints/dwp_top_channel_view.sdc \
+	  TOP_ACTIVITY=$(TOP_ACTIVITY) CHANNEL_POWER_FILE=$(TOP_BUILD)/ir_routed/channel_cells.txt \
+	  $(LAYOUT_RUN) flow/top_channel_power.tcl > $(TOP_BUILD)/ir_routed/channel_power.log 2>&1
+	LAYOUT_IN=$(TOP_RESULTS)/6_final.odb LAYOUT_SDC=$(TOP_SDC) \
+	  CHANNEL_LIB=$(TOP_CHANNEL_VIEW)/dwp_channel_tt.lib TOP_ACTIVITY=$(TOP_ACTIVITY) \
+	  CHANNEL_POWER_FILE=$(TOP_BUILD)/ir_routed/channel_cells.txt LAYOUT_REPORTS=$(TOP_BUILD)/ir_routed \
+	  $(LAYOUT_RUN) flow/top_ir.tcl > $(TOP_BUILD)/ir_routed/ir.log 2>&1
+	grep -hE 'channel cells:|each partition|bumps:|^Total|PSM-0|drop' $(TOP_BUILD)/ir_routed/channel_power.log \
+	  $(TOP_BUILD)/ir_routed/ir.log > $@
 	cat $@

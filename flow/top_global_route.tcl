@@ -1,22 +1,19 @@
-# Global route of the placed top, for the congestion of the spine: M2 to M7 for signals
+# Global route settings of the top: signals on M2 to M7, the clock trunk on M6 and M7
+#
+# The trunk nets keep their non-default rule from the clock tree step; their layers are given
+# again here because the routers take them from this session.
 
-read_db $::env(LAYOUT_IN)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_routing_layers -signal M2-M7
-set_global_routing_layer_adjustment M2-M7 0.3
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 $::env(TOP_LAYER_ADJUSTMENT)
 
-set out $::env(LAYOUT_REPORTS)
-file mkdir $out
-with_output_to_variable routing {
-  global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
-}
-puts $routing
-write_guides $out/route.guide
-
-set summary [open $out/summary.txt w]
-foreach line [split $routing \n] {
-  if {[regexp {^(M[0-9]|Layer|Total|-{10})|GRT-(9010|9011|0018|0014)} $line]} {
-    puts $summary $line
+set trunk {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend trunk [$net getName]
   }
 }
-close $summary
+if {![llength $trunk]} {
+  error "global route: no net carries the clock trunk's rule"
+}
+set_net_routing -layers M6-M7 $trunk
+puts "global route: [llength $trunk] trunk nets on M6-M7, layer adjustment $::env(TOP_LAYER_ADJUSTMENT)"

@@ -27,9 +27,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc unit_region {block name lx ly ux uy patterns} {
+proc unit_region {block name boxes patterns} {
+  set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round($lx)}] [expr {round($ly)}] [expr {round($ux)}] [expr {round($uy)}]
+  foreach box $boxes {
+    lassign $box lx ly ux uy
+    odb::dbBox_create $region [expr {round($lx)}] [expr {round($ly)}] [expr {round($ux)}] [expr {round($uy)}]
+  }
   set members 0
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
@@ -45,23 +49,55 @@ proc unit_region {block name lx ly ux uy patterns} {
     error "placement regions: $name has no member ($patterns)"
   }
   puts [format "region %-14s %5d cells in x %7.2f..%7.2f um" $name $members \
-    [expr {$lx / [$block getDbUnitsPerMicron]}] [expr {$ux / [$block getDbUnitsPerMicron]}]]
+    [expr {[lindex $boxes 0 0] / $dbu}] [expr {[lindex $boxes end 2] / $dbu}]]
 }
 
-# Units along the spine, by their share of its width. They keep off the strips along the
-# spine's edges where the channel clock gates go, since no cell can stand in a region that
-# is not its own.
+# The spine from lx to ux, over its whole height but for the clock gates' places, which are
+# strips of reach deep at the partition edges, reach either side of each column's clock pin.
+proc spine_boxes {lx ux ly uy reach gate_x} {
+  set boxes {}
+  foreach x [lsort -real $gate_x] {
+    set hole_lx [expr {$x - $reach}]
+    set hole_ux [expr {$x + $reach}]
+    if {$hole_ux <= $lx || $hole_lx >= $ux} continue
+    if {$hole_lx > $lx} {
+      lappend boxes [list $lx $ly $hole_lx $uy]
+    }
+    lappend boxes [list [expr {max($lx, $hole_lx)}] [expr {$ly + $reach}] [expr {min($ux, $hole_ux)}] [expr {$uy - $reach}]]
+    set lx [expr {min($ux, $hole_ux)}]
+  }
+  if {$lx < $ux} {
+    lappend boxes [list $lx $ly $ux $uy]
+  }
+  return $boxes
+}
+
+# the columns' clock pins
 set reach [expr {round(6.0 * $dbu)}]
-set unit_ly [expr {$spine_ly + $reach}]
-set unit_uy [expr {$spine_uy - $reach}]
+set gate_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dwp_channel" || [$inst getOrient] ne "R0"} continue
+  set pin [[$inst findITerm clk] getBBox]
+  lappend gate_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+}
+
+# Units along the spine, by their share of its width. Each hub's region is centred on its
+# quarter and reaches towards both pairs of partitions it serves: in a narrower one (8% of the
+# width) the hub's registers for each pair gathered at the region's edge nearest to their
+# pins, and all their wires crowded the spine there. One that spans all four partitions' pins
+# (34%) left too little of the spine for the logic between the units, which no region takes,
+# and pushed it out to the die's ends. No cell can stand in a region that is not its own, so
+# the units also leave the clock gates' places free.
 set core_lx [$core xMin]
 set core_ux [$core xMax]
-unit_region $block axi_master $core_lx $unit_ly [expr {0.07 * $width}] $unit_uy {u_axi_master.*}
-unit_region $block hub_0 [expr {0.21 * $width}] $unit_ly [expr {0.29 * $width}] $unit_uy {u_hub_0.*}
-unit_region $block bist_centre [expr {0.44 * $width}] $unit_ly [expr {0.56 * $width}] $unit_uy {u_bist_ctrl.* u_reset_sync.*}
-unit_region $block hub_1 [expr {0.71 * $width}] $unit_ly [expr {0.79 * $width}] $unit_uy {u_hub_1.*}
-unit_region $block host_east [expr {0.90 * $width}] $unit_ly $core_ux $unit_uy \
-  {u_ahb_slave.* u_top_regs.* u_reg_bridge.* u_tap.*}
+foreach {name from to patterns} [list \
+  axi_master $core_lx [expr {0.07 * $width}] {u_axi_master.*} \
+  hub_0 [expr {0.15 * $width}] [expr {0.35 * $width}] {u_hub_0.*} \
+  bist_centre [expr {0.44 * $width}] [expr {0.56 * $width}] {u_bist_ctrl.* u_reset_sync.*} \
+  hub_1 [expr {0.65 * $width}] [expr {0.85 * $width}] {u_hub_1.*} \
+  host_east [expr {0.90 * $width}] $core_ux {u_ahb_slave.* u_top_regs.* u_reg_bridge.* u_tap.*}] {
+  unit_region $block $name [spine_boxes $from $to $spine_ly $spine_uy $reach $gate_x] $patterns
+}
 
 # channel clock gates, each within 6 um of its partition's clock pin
 foreach inst [$block getInsts] {
@@ -76,6 +112,6 @@ foreach inst [$block getInsts] {
     set ly [expr {$spine_uy - $reach}]
     set uy $spine_uy
   }
-  unit_region $block channel_gate_$number [expr {$x - $reach}] $ly [expr {$x + $reach}] $uy \
+  unit_region $block channel_gate_$number [list [list [expr {$x - $reach}] $ly [expr {$x + $reach}] $uy]] \
     [list u_channel_gate_$number.*]
 }

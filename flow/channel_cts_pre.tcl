@@ -1,0 +1,21 @@
+# Before the clock tree: clock wire estimate and SRAM clock pins
+
+# The platform estimates clock wires at about 51 ohm/um. The tree is routed on M4 to M6,
+# which have 12 to 20, so the tree is built with M5's values.
+set_wire_rc -clock -layer M5
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of
+# the registers. Their clock pins leave the gated nets here and go onto leaf nets of the
+# register tree once it stands (channel_cts_post.tcl).
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off for the tree"

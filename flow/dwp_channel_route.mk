@@ -1,0 +1,5 @@
+# Channel partition, routing and final stages, on top of the clock tree settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))dwp_channel_cts.mk
+
+export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/channel_grt_post.tcl

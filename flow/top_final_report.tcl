@@ -1,0 +1,5 @@
+# Final report of the top: the platform gives M8 and M9 no resistance, which would stop the
+# supply analysis; these are the extraction rules' values.
+
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
