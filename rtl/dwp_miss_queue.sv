@@ -30,10 +30,7 @@ module dwp_miss_queue (
   // read beats
   input  logic         beat_valid,
   input  logic [3:0]   beat_tag,
-  // Rows and beats come from the entry's own beat count, so the last flag is not needed.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         beat_last,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [127:0] beat_data,
 
   // bank refill write
@@ -213,6 +210,17 @@ module dwp_miss_queue (
       end else if (beat_hit & (beat_entry == 3'(e))) begin
         entry_beats[e] <= entry_beats[e] + 5'd1;
       end
+    end
+  end
+
+  // Rows and beats come from the entry's own beat count; the last flag only checks the order.
+  always_ff @(posedge clk) begin
+    if (rst_n & beat_hit) begin
+      assert (busy[beat_entry]);
+      assert (beat_last == (fill_beat == 2'd3));
+    end
+    if (rst_n & alloc_valid) begin
+      assert (~&busy);
     end
   end
 

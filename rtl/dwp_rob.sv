@@ -65,6 +65,12 @@ module dwp_rob (
   assign rob_empty = held == 6'd0;
 
   always_ff @(posedge clk) begin
+    if (rst_n & park_valid & ~issue) begin
+      assert (held != 6'(DEPTH));
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= 6'd0;
     end else if (park_valid & ~issue) begin

@@ -1,9 +1,8 @@
-// Tag stage of the tile cache: window origin, tag lookup, way select, locks and miss allocation.
-// The window logic clamps the source position, finds the 2x2 tiles the 4x4 window really covers and
-// registers them as lookup candidates. In the next cycle every slot compares its tag with the candidate
-// of its own set, so lookup and way select of all four tiles take one cycle. A pixel that hits every
-// tile (resident or in flight) locks its slots and parks; a miss allocates one victim a cycle while the
-// pixel is held. Lookaheads use the lookup only when no pixel is waiting and never take a lock.
+// Tag stage of the tile cache: window origin, lookup of the tiles the window covers, locks and miss allocation.
+// The window logic clamps the position and registers one candidate tile for each set, so in the next cycle
+// every slot compares its tag with its own set's candidate and lookup and way select take one cycle.
+// A pixel that hits every tile, resident or in flight, locks its slots and parks, while a miss takes one
+// victim a cycle with the pixel held. Lookaheads are looked up only when no pixel waits and never lock.
 module dwp_tag_stage #(
   parameter int WAYS = dwp_pkg::WAYS
 ) (
@@ -65,7 +64,7 @@ module dwp_tag_stage #(
     return i * WAYS - i * (i + 1) / 2 + (j - i - 1);
   endfunction
 
-  // lookup candidates of one window; tiles are numbered top-left, top-right, bottom-left, bottom-right
+  // lookup candidates of one window (tiles top-left, top-right, bottom-left, bottom-right)
   typedef struct packed {
     logic [3:0]               flags;
     logic [3:0]               fy;
@@ -141,6 +140,8 @@ module dwp_tag_stage #(
   logic [SLOTS-1:0]    valid;
   logic [SLOTS-1:0]    pending;
   logic [5:0]          lock [SLOTS];
+  logic [SLOTS-1:0]    lock_raise;
+  logic [SLOTS-1:0]    lock_lower;
   logic [PAIRS-1:0]    older [SETS];
 
   // lookup
@@ -321,7 +322,7 @@ module dwp_tag_stage #(
     end
   end
 
-  // candidate of each set: the tile of the window whose key has this set index, if it is touched
+  // candidate tile of each set
   always_comb begin
     for (int s = 0; s < SETS; s++) begin
       logic [14:0] key;
@@ -333,7 +334,7 @@ module dwp_tag_stage #(
     end
   end
 
-  // every slot against its own set's candidate; a slot in flight counts as a hit
+  // tag compare, slots in flight included
   always_comb begin
     for (int s = 0; s < SETS; s++) begin
       for (int w = 0; w < WAYS; w++) begin
@@ -458,6 +459,9 @@ module dwp_tag_stage #(
   assign slot_pending = pending;
 
   // lock counts: raised when the pixel parks, lowered when its bank read issues
+  assign lock_raise = {SLOTS{accept}} & hit;
+  assign lock_lower = {SLOTS{unlock_valid}} & unlock_slots;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < SLOTS; i++) begin
@@ -465,15 +469,26 @@ module dwp_tag_stage #(
       end
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
-        logic raise;
-        logic lower;
-        raise = accept & hit[i];
-        lower = unlock_valid & unlock_slots[i];
-        if (raise & ~lower) begin
+        if (lock_raise[i] & ~lock_lower[i]) begin
           lock[i] <= lock[i] + 6'd1;
-        end else if (lower & ~raise) begin
+        end else if (lock_lower[i] & ~lock_raise[i]) begin
           lock[i] <= lock[i] - 6'd1;
         end
+      end
+    end
+  end
+
+  // A count never passes the reorder buffer depth, and a victim is never locked or pending.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (rst_n & lock_raise[i] & ~lock_lower[i]) begin
+        assert (lock[i] != 6'(dwp_pkg::ROB_DEPTH));
+      end
+      if (rst_n & lock_lower[i] & ~lock_raise[i]) begin
+        assert (lock[i] != 6'd0);
+      end
+      if (rst_n & alloc_write[i]) begin
+        assert (~valid[i] | ((lock[i] == 6'd0) & ~pending[i]));
       end
     end
   end

@@ -6,8 +6,10 @@ module channel_tb;
   import dwp_bench_pkg::*;
 
   // The reset passes the pin register and one pipeline stage before the output registers, so the outputs are
-  // judged from the third rising edge with rst_n low.
+  // judged from the third rising edge with rst_n low. At power-up the clock gates start random and the reset
+  // is only promised after four cycles, so the first reset is judged from the eighth edge.
   localparam int RESET_SETTLE = 3;
+  localparam int POWER_UP_SETTLE = 8;
   localparam int CFG_TIMEOUT = 8;
 
   localparam int OP_CLEAR = 0;
@@ -135,6 +137,7 @@ module channel_tb;
   bit cfg_waiting;
   int reset_cycles;
   int release_cycles;
+  bit powered_up;
   bit expect_no_ack;
 
   // engine clock
@@ -148,8 +151,9 @@ module channel_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
-  // Memory port: every bench process samples and drives at the falling edge, half a cycle from the DUT's edge.
-  always @(negedge clk) begin
+  // Memory port. Every bench process samples and drives at the falling edge, half a cycle from the DUT's edge,
+  // and judges nothing at time zero, where a random start can give the clock a falling edge.
+  always @(negedge clk) if ($time > 0) begin
     int unsigned address;
     int id;
     bit last;
@@ -314,11 +318,11 @@ module channel_tb;
   end
 
   // port monitors
-  always @(negedge clk) begin
+  always @(negedge clk) if ($time > 0) begin
     if (reset_cycles > 0) begin
       if (expect_no_ack && cfg_ack === 1'b1)
         bench_error("request in flight at reset was acknowledged");
-      if (reset_cycles >= RESET_SETTLE &&
+      if (reset_cycles >= (powered_up ? RESET_SETTLE : POWER_UP_SETTLE) &&
           (rdreq_valid !== 1'b0 || wr_valid !== 1'b0 || cfg_ack !== 1'b0 || irq !== 1'b0 || busy !== 1'b0 || bist_fail !== 10'b0))
         bench_error("an output is not idle during reset");
       busy_before = 1'b0;
@@ -927,9 +931,11 @@ module channel_tb;
     check_done(STATUS_DONE, 1'b0);
     register_write(REG_STATUS, STATUS_DONE);
 
-    // scattered nodes: every block needs new tiles, with more tiles in reach than the cache holds
-    reads.latency_min = 64;
-    reads.latency_max = 128;
+    // Scattered nodes: every block needs new tiles, more than the cache holds. Fast refills and output
+    // back-pressure keep pixels parked while their sets are refilled.
+    reads.latency_min = 0;
+    reads.latency_max = 4;
+    write_stalls = 2;
     setup = new_frame("scatter", 320, 160, 64, 32);
     scatter_mesh(setup.model, random, 2, 300, 2, 150);
     setup.place(32'h0005_0000, 32'h0000_C000, 32'h0009_0000);
@@ -937,13 +943,16 @@ module channel_tb;
     run_frame(setup, 1'b0, cycles);
     check_done(STATUS_DONE, 1'b0);
     register_write(REG_STATUS, STATUS_DONE);
+    write_stalls = 0;
+    reads.latency_min = 64;
+    reads.latency_max = 128;
 
     // Each block row sweeps five tiles of each of two sets, three pixels a tile, with output back-pressure and
     // fast refills, so that pixels parked on a resident tile meet a miss that needs a victim in its set.
     reads.latency_min = 0;
     reads.latency_max = 4;
     write_stalls = 2;
-    setup = new_frame("five_ways", 64, 96, 16, 48);
+    setup = new_frame("five_tiles", 64, 96, 16, 48);
     for (int j = 0; j < setup.model.node_rows; j++)
       for (int i = 0; i < setup.model.nodes_per_row; i++)
         setup.model.set_node(i, j, 16 * 30 + 8 * j, 16 * 3 + 8 + 16 * 80 * i);
@@ -1015,6 +1024,7 @@ module channel_tb;
     cfg_waiting = 1'b0;
     reset_cycles = 0;
     release_cycles = 0;
+    powered_up = 1'b0;
     irq_due = -1;
     irq_expected = 1'b0;
     read_taken = 1'b0;
@@ -1038,6 +1048,7 @@ module channel_tb;
 
     repeat (12) @(negedge clk);
     rst_n = 1'b1;
+    powered_up = 1'b1;
     repeat (RESET_SETTLE + 4) @(negedge clk);
 
     case (test)

@@ -238,7 +238,7 @@ module top_tb;
     cycle <= cycle + 1;
 
   // AXI memory: bench processes sample and drive at the falling edge of clk
-  always @(negedge clk) begin
+  always @(negedge clk) if ($time > 0) begin
     int unsigned address;
     int id;
     bit last;
@@ -372,7 +372,7 @@ module top_tb;
   endfunction
 
   // AXI valids fall with rst_n, without a clock edge
-  always @(negedge rst_n) begin
+  always @(negedge rst_n) if ($time > 0) begin
     #0.001;
     if (axi_arvalid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_rready !== 1'b0 ||
         axi_bready !== 1'b0)
@@ -380,18 +380,18 @@ module top_tb;
   end
 
   // TAP output enable only while shifting, never in reset
-  always @(negedge tap_trst_n) begin
+  always @(negedge tap_trst_n) if ($time > 0) begin
     #0.001;
     if (tap_tdo_en !== 1'b0 || tap_tdo !== 1'b0)
       bench_error("tap_tdo or tap_tdo_en high with tap_trst_n asserted");
   end
 
   always @(posedge tap_tck)
-    if (tap_trst_n === 1'b0 && (tap_tdo_en !== 1'b0 || tap_tdo !== 1'b0))
+    if ($time > 0 && tap_trst_n === 1'b0 && (tap_tdo_en !== 1'b0 || tap_tdo !== 1'b0))
       bench_error("tap_tdo or tap_tdo_en high with tap_trst_n asserted");
 
   // AHB slave rests ready during hresetn, once the internal reset has been taken
-  always @(negedge hclk) begin
+  always @(negedge hclk) if ($time > 0) begin
     if (hresetn === 1'b0) begin
       hreset_cycles++;
       if (hreset_cycles >= 4 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || irq !== 1'b0))
