@@ -1,0 +1,33 @@
+# Klondike-DWP: build, layout and sign-off targets
+# The tools' own command lines live in tools/tools.mk.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := test
+
+SIGNOFF ?= signoff
+SIGNOFF_OUT = build/signoff
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/top.mk
+include scripts/checks.mk
+include model/model.mk
+
+# checks that need only the sources
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: test function function-channel function-top early
+
+function: function-channel function-top
+
+function-channel:
+	$(SIGNOFF) run signoff/dwp_channel.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/dwp_channel.function
+
+function-top:
+	$(SIGNOFF) run signoff/dwp_top.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/dwp_top.function
+
+# constraints and taps before routing, on each level's placed design
+early: channel-early early-top
+
+# the README's test command
+test: function channel-ci channel-early top-ci
