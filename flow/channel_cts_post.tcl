@@ -1,5 +1,4 @@
-# After the clock tree: SRAM clock pins onto the register tree, port budgets from the
-# built tree, then setup and hold repair at both corners
+# After the clock tree
 
 set block [ord::get_db_block]
 

@@ -1,12 +1,12 @@
-# Before the clock tree: clock wire estimate and SRAM clock pins
+# Before the clock tree
 
 # The platform estimates clock wires at about 51 ohm/um. The tree is routed on M4 to M6,
 # which have 12 to 20, so the tree is built with M5's values.
 set_wire_rc -clock -layer M5
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of
-# the registers. Their clock pins leave the gated nets here and go onto leaf nets of the
-# register tree once it stands (channel_cts_post.tcl).
+# the registers. Their clock pins leave the gated nets here and go onto the register tree
+# once it stands (channel_cts_post.tcl).
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -1,6 +1,4 @@
-# One view of the routed channel for the top: the abstract LEF, or the Liberty timing model
-# of one corner. Each model is written in a session with that corner alone, since with
-# several corners loaded every model takes the slow clock-to-output.
+# One view of the routed channel for the top: the abstract LEF or one corner's timing model
 
 source [file join [file dirname [info script]] load_corner.tcl]
 set view $::env(LAYOUT_VIEW)
@@ -9,6 +7,8 @@ if {[file extension $view] eq ".lef"} {
   read_db $::env(LAYOUT_IN)
   write_abstract_lef -bloat_occupied_layers $view
 } elseif {[regexp {_(ss|tt|ff)\.lib$} $view -> corner]} {
+  # This session loads the one corner: with several, every model would take the slow
+  # clock-to-output and hide hold at the top.
   read_corner_libraries [string toupper $corner]
   read_db $::env(LAYOUT_IN)
   read_spef $::env(LAYOUT_SPEF)

@@ -1,4 +1,4 @@
-# Clock tree and slack report of the loaded design, one section a corner
+# Clock tree and slack report, one section a corner
 
 # The mean arrival comes from the helper that the constraints use for the port budgets.
 if {[info commands mean_clock_arrival] eq ""} {

@@ -8,14 +8,15 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# One tree under the four stage gates, in LVT buffers, whose delay varies less with load
-# than RVT's and keeps the insertion near the 300 ps that the partition is given.
+# One tree under the four stage gates, in LVT buffers, which keep the insertion well under
+# the 300 ps that the partition is given.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL = $(flow_dir)/channel_cts_pre.tcl
 export POST_CTS_TCL = $(flow_dir)/channel_cts_post.tcl
 
 # The hook repairs after reading the constraints again, since the port budgets follow the
-# tree's mean arrival; the flow's own repair would run on the old ones.
+# tree's mean arrival and the flow's own repair would run on the old ones. The flow drops
+# SDC_FILE after the floorplan, so the hook gets the path under a name of its own.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CHANNEL_SDC_FILE = $(SDC_FILE)
 export CHANNEL_FLOW_DIR = $(flow_dir)

@@ -1,5 +1,4 @@
-# Final timing of the routed channel at SS and FF on the wires that the final report
-# extracted, and the figures of the layout
+# Final timing at SS and FF, and the figures of the layout
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/load_corner.tcl

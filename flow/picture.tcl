@@ -1,4 +1,4 @@
-# Picture of the placed channel: cells, macros and pins, without the power grid
+# Picture of the channel from its DEF: cells, macros, pins and wires, without the power grid
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef

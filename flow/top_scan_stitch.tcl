@@ -4,13 +4,17 @@
 # and chain j of u_channel_c, from scan_in[4c + j] to scan_out[4c + j]. The top's flops are
 # cut into four column stripes of equal count from west to east, each stripe into its south
 # and north half (the partitions of that column), and each half into four segments by x, in
-# the order of the partition's scan inputs. A segment runs clk flops first, then hclk, then
-# tck (falling edge before rising edge), and a lockup latch goes wherever the clock changes.
-# The scan inputs count from the engine clock, so a segment that begins on clk keeps their
-# paths within one clock. Within a clock each segment is ordered greedily backwards from the
-# partition pin, so that it ends at the pin. A synchronizer's second stage follows its first
-# stage at once, so that the first stage feeds no other flop. SDFH and SDFL have only QN, so
-# every chain inverts at each flop.
+# the order of the partition's scan inputs. Within a clock each segment is ordered greedily
+# backwards from the partition pin, so that it ends at the pin.
+#
+# A segment runs clk flops first, then hclk, then tck (rising edge before falling edge), and a
+# lockup latch goes wherever the clock changes ahead of a rising-edge flop. The scan inputs
+# count from the engine clock, so a segment that begins on clk keeps their paths within one
+# clock. A falling-edge flop takes its data half a shift cycle after the rising edge that
+# launched it, which is the lockup's own margin; a latch there would open on the very edge
+# that the flop samples. A synchronizer's second stage follows its first stage at once, so
+# that the first stage feeds no other flop. SDFH and SDFL have only QN, so every chain
+# inverts at each flop.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -62,7 +66,7 @@ proc centre {object} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# scan flops: {name clock rank x y}, clk first, then hclk, then tck (falling edge first)
+# scan flops: {name clock rank x y}, clk first, then hclk, then tck (falling edge last)
 set rank_of {clk 0 hclk 1 tap_tck 3}
 set flops {}
 foreach inst [$block getInsts] {
@@ -74,7 +78,7 @@ foreach inst [$block getInsts] {
   }
   set rank [dict get $rank_of $root]
   if {[string match SDFL* [$master getName]]} {
-    incr rank -1
+    incr rank
   }
   lassign [centre $inst] x y
   dict set flops [$inst getName] [list $root $rank $x $y]
@@ -250,7 +254,8 @@ foreach k [lsort -integer [dict keys $plan]] {
   puts $listing "chain $k scan_in\[$k\] u_channel_$channel/scan_in\[$j\] u_channel_$channel/scan_out\[$j\] scan_out\[$k\]"
   foreach unit [order_segment $group $x $y] {
     lassign $unit members root
-    if {$previous ne "" && $root ne [lindex $previous 0]} {
+    set rising [string match SDFH* [[[$block findInst [lindex $members 0]] getMaster] getName]]
+    if {$previous ne "" && $root ne [lindex $previous 0] && $rising} {
       set net [add_lockup $block $lockup_master "scan_lockup_${k}_[incr lockups]" $net [lindex $previous 1]]
       puts $listing "  scan_lockup_${k}_$lockups lockup $root"
     }
