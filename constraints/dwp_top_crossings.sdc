@@ -41,3 +41,13 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] 
 if {!$top_hold_across_clocks} {
   set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 }
+
+# scan chains from hclk into tck flops
+# Some chains pass from hclk flops into tck flops, through a lockup latch or straight into a
+# falling-edge flop; no functional path joins the two clocks. In the at-speed modes scan_en is
+# low and these paths carry nothing, so they are only bounded, to one engine period.
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks tck] 1000
+# Hold has no meaning between unrelated clocks.
+if {!$top_hold_across_clocks} {
+  set_false_path -hold -from [get_clocks hclk] -to [get_clocks tck]
+}
