@@ -4,11 +4,11 @@
 TOP_BUILD = build/flow_top
 TOP_SYNTH = $(TOP_BUILD)/synth
 TOP_NETLIST = $(abspath $(TOP_SYNTH))/dwp_top.v
-# The partition's routed views (LEF, SS/TT/FF Liberty) once its flow has written them; until then
-# views of its placement, made here.
+# The partition's routed views (LEF, SS/TT/FF Liberty), made by its own flow. Views of its
+# placement can stand in for a trial (TOP_CHANNEL_VIEW=$(TOP_PLACED_VIEW)).
 TOP_ROUTED_VIEW = $(abspath $(CHANNEL_BUILD))/views
 TOP_PLACED_VIEW = $(abspath $(TOP_BUILD))/channel_view
-TOP_CHANNEL_VIEW = $(if $(wildcard $(TOP_ROUTED_VIEW)/dwp_channel_ss.lib),$(TOP_ROUTED_VIEW),$(TOP_PLACED_VIEW))
+TOP_CHANNEL_VIEW ?= $(TOP_ROUTED_VIEW)
 TOP_CHANNEL_ROUTED_DB ?= $(CHANNEL_RESULTS)/6_final.odb
 TOP_WORK = $(abspath $(TOP_BUILD))/orfs
 TOP_RESULTS = $(TOP_WORK)/results/asap7/dwp_top/base
@@ -43,9 +43,11 @@ TOP_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorpl
   top-floorplan-check top-floorplan-check-bad top-cts top-grt top-route top-final top-ir early-top top-ci \
   top-congestion-picture top-routed-picture top-scan-view top-clock-report top-ir-routed
 
-# channel abstract and timing views of its placement, one corner a session, from a copy of its
-# database, for as long as the routed views are missing
+# The routed channel's views come from its own flow (make channel-views). Views of its
+# placement, one corner a session, from a copy of its database, serve a trial before routing.
 top-views: $(TOP_CHANNEL_VIEW)/dwp_channel_ss.lib
+
+$(TOP_ROUTED_VIEW)/dwp_channel_ss.lib: $(CHANNEL_VIEWS)/dwp_channel_ss.lib $(CHANNEL_VIEWS)/dwp_channel.lef
 
 $(TOP_PLACED_VIEW)/dwp_channel_ss.lib: $(CHANNEL_BUILD)/placed.def flow/top_channel_view.tcl \
   constraints/dwp_top_channel_view.sdc constraints/dwp_channel_clock.sdc

@@ -54,3 +54,8 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
+
+[[allow]]
+what = "constant_output"
+names = ["wr_addr[0]", "wr_addr[1]", "wr_addr[2]", "wr_addr[3]"]
+reason = "output writes are 16-byte aligned by the interface, so the low four address bits are zero"
