@@ -4,10 +4,16 @@ Klondike-DWP design review
 The architecture plan was reviewed before any design work, against the requirements and the plan
 alone. Each row is a fault shown with a concrete failing case, and the plan was changed as the fix
 column says. Rows R1 to R12 come from the first review and rows S1 to S5 from a second review of
-the changed plan. "Planned" marks a test or run that does not exist yet. Smaller points were taken
-into the plan as well: ``WAYS`` is limited to 2, 4 or 8, planes need not be a multiple of 16 rows,
-every mode's clock periods are stated, AXI valid outputs fall at once with ``rst_n``, the cell area
-is estimated with scan flops at their real size, and the AXI pins use M4 and M6.
+the changed plan. Smaller points were taken into the plan as well: ``WAYS`` is limited to 2, 4 or
+8, planes need not be a multiple of 16 rows, every mode's clock periods are stated, AXI valid
+outputs fall at once with ``rst_n``, the cell area is estimated with scan flops at their real
+size, and the AXI pins use M4 and M6.
+
+The last column names what covers each row. A channel bench run or top bench run is a ``+test``
+run of ``channel_tb`` or ``top_tb``, a run record is one in ``runs/``, a ``make`` target is one of
+the project's own checks, and "signoff" names a check of the sign-off command. "Planned" marks a
+test or run that does not exist yet or has not yet run on the data named, and "open" a fault that
+the design does not yet meet.
 
 .. list-table::
    :header-rows: 1
@@ -27,13 +33,15 @@ is estimated with scan flops at their real size, and the AXI pins use M4 and M6.
      - high
      - Tiles of 64 x 8 (still 512 bytes, eight banks and a 46-bit entry) need about 0.125 beats a
        pixel, 0.6 a cycle. The next block's windows are looked up one block ahead.
-     - top bench run test=workload; channel bench run test=workload
+     - top bench run ``workload`` and channel bench run ``workload``, which print
+       ``FIGURE pixels_per_cycle``; signoff bench at each level
    * - R2
      - Mesh beats arrive back to back with two SRAM words each, the single-port mesh SRAM writes
        one word a cycle, and the read data has no back-pressure, so words are lost on every strip.
      - high
      - An 8-beat FIFO in front of the mesh buffer, and at most two mesh bursts in flight.
-     - channel bench run test=mesh_burst (zero read latency)
+     - channel bench runs ``mesh_burst`` (zero read latency, back-to-back beats) and ``findings``
+       (rows of five mesh bursts); assertion ``fifo_overflow`` in the mesh buffer
    * - R3
      - The hit latency of 16 cycles was counted to the packer's input. The packer waits for 16
        pixels, so pixel k of a row reaches the port 29 - k cycles after it left the interpolator,
@@ -42,7 +50,8 @@ is estimated with scan flops at their real size, and the AXI pins use M4 and M6.
      - Hit latency is defined for the pixel that completes a write, with resident tiles, an empty
        reorder buffer and no refill beat on the way, and the budget of 16 cycles holds for it
        (14 planned at the time, 15 with the tag stage's window register).
-     - hit latency assertion in the channel bench (planned); channel bench run test=hits
+     - assertion ``hit_latency`` in ``dwp_channel``, on in every channel bench run; channel bench
+       run ``hits``, which arranges its condition
    * - R4
      - The register bridge used a toggle handshake. After ``rst_n`` alone following an odd number
        of accesses, the held access runs again, and an access answered ERROR during the reset runs
@@ -51,7 +60,7 @@ is estimated with scan flops at their real size, and the AXI pins use M4 and M6.
      - Four-phase request and acknowledge, each side's reset state synchronized to the other,
        ERROR without a request while the engine is in reset, held address and data not reset, and
        the outcome of an access cut off by ``hresetn`` stated.
-     - top bench runs test=reset_engine, test=reset_ahb and test=reset_tap
+     - top bench runs ``reset_engine``, ``reset_ahb`` and ``reset_tap``
    * - R5
      - A BIST start during a frame: refill beats keep arriving while March C- overwrites the mesh,
        bank and reorder buffer SRAMs, lock counts are lowered on the wrong slots and a set later
@@ -60,7 +69,8 @@ is estimated with scan flops at their real size, and the AXI pins use M4 and M6.
      - A run starts only with every channel idle and no AXI transfer outstanding, and is refused
        otherwise with a REFUSED bit readable through AHB and TAP. Every run ends with a synchronous
        reset of each channel.
-     - top bench run test=bist
+     - top bench runs ``bist`` (requests during frames refused, runs after them, checked frames
+       after each run) and ``bist_disabled``
    * - R6
      - In BIST the clock gates follow only their functional enables (their test enable is
        ``scan_en``), so an idle or disabled channel's SRAMs get no clock and read as passing
@@ -68,14 +78,17 @@ is estimated with scan flops at their real size, and the AXI pins use M4 and M6.
      - high
      - Every channel-level and stage-level gate enable includes ``bist_mode``, and every one also
        includes "reset active".
-     - top bench run test=bist_disabled; BIST run on the final netlist (planned)
+     - top bench run ``bist_disabled`` (``test_mode`` over the second background makes all 80
+       macros fail, the disabled channels' included); ``make bist-channel`` on the routed channel
+       and ``make bist-top`` on the placed top; ``make bist-top`` on the routed top (planned)
    * - R7
      - ``hresetn`` through a two-flop synchronizer releases two cycles late, so the first AHB
        transfer after the reset is dropped and answered OKAY.
      - high
      - The internal reset is released directly, in step with ``hresetn`` (its assertion is
        changed again by S3).
-     - top bench run test=reset_ahb
+     - top bench runs ``reset_ahb`` (a write in the first cycle after ``hresetn``) and
+       ``registers``
    * - R8
      - With ``tap_trst_n`` synchronized to TCK, the TAP cannot reach Test-Logic-Reset while TCK is
        stopped, and at power-up its instruction register can decode BIST_CTRL and start a run
@@ -83,24 +96,26 @@ is estimated with scan flops at their real size, and the AXI pins use M4 and M6.
      - high
      - The TAP controller and instruction register reset asynchronously on ``tap_trst_n``, as
        non-scan flops off the chains.
-     - top bench runs test=tap_boot and test=reset_tap; four-state simulation with TCK stopped
-       (planned)
+     - top bench runs ``tap_boot`` and ``reset_tap``; ``make reset-x-rtl`` and
+       ``make reset-x-netlist``, four-state runs with TCK stopped and the TAP held in reset
    * - R9
      - West of the first hub the spine would carry eight request and write buses and the refill
        bus, about 1,760 wires, against about 1,230 east-west tracks on M4 and M6 in a 45 um spine.
      - high
      - Each hub merges the requests and writes of its four channels round-robin, which leaves
        about 560 wires in the west half.
-     - top global route without overflow, with its congestion map in runs/ (planned)
+     - run record "Top placement" (global route of the placed top); open, since the routed top's
+       global route still leaves gcell edges over the adjusted capacity, although its detailed
+       route is clean; congestion map in ``runs/`` (planned)
    * - R10
      - Eight 16.72 x 42 um banks with every pin on one long edge do not fit the far half of the
        core (140 x 62.5 um), and channels under 14 um between macros get no taps.
      - high
      - Two rows of four upright banks, each facing pair around a channel with 14 um of rows,
        crossbar and filter on the spine side, and a larger core.
-     - macro check after macro placement (``flow/macro_check.tcl``); channel floorplan and
-       placement with signoff --early for taps (planned); ``scripts/check_floorplan.py`` on the
-       placed channel (planned)
+     - run record "Channel placement" (bank channels with rows, outline resized for the first
+       synthesis); macro check after macro placement; ``make channel-floorplan-check`` in CI;
+       signoff --early placement (taps) on the placed channel; ``make layout-targets-channel``
    * - R11
      - VDD bumps in a 50 um checkerboard are 71 um apart and feed about 12 mA each at 1.25 times
        the workload, and an M8/M9 mesh of stock strength gives an estimated 2.7 to 3.9% drop at the
@@ -109,7 +124,8 @@ is estimated with scan flops at their real size, and the AXI pins use M4 and M6.
      - The M7 to M9 grid is sized by calculation, about 1.4 ohm at most from a bump to the
        farthest partition pin, and checked by an early IR run on the floorplanned top before RTL
        freeze.
-     - early IR run on the top floorplan (planned); signoff ir at both levels (planned)
+     - calculation in the specification (Power); early IR in run record "Top placement";
+       signoff ir at the channel; signoff ir at the top (planned)
    * - R12
      - A clock trunk of about 400 um on M4 or M5 costs about 240 ps, and with 35 ps for the
        channel gate, 300 ps inside a partition and the 5% derate the insertion delay comes to
@@ -117,7 +133,8 @@ is estimated with scan flops at their real size, and the AXI pins use M4 and M6.
      - medium
      - The trunk runs on M7 and M6 with a non-default rule, the tree builder is given those
        layers' RC, and the budget is carried with the derate.
-     - flat insertion and skew script on the routed design at every corner (planned)
+     - signoff clocks at each level; ``make flat-timing`` at every corner on the routed levels
+       (planned, the routed top's parasitics are not yet in)
    * - S1
      - A channel could be started during a BIST run and then reset with reads in flight. Software
        starts channel 3 while a TAP-started run is going, with its SRAMs held by the collars. The
@@ -127,16 +144,17 @@ is estimated with scan flops at their real size, and the AXI pins use M4 and M6.
      - Channel register accesses are answered ERROR from BIST acceptance until the final channel
        reset has ended, and a BIST start is refused while a channel register access is in progress
        or a START has not yet reached ``busy``.
-     - top bench runs test=bist and test=bist_disabled (a TAP request inside a channel register
-       access); model ``model/read_protocol.m``
+     - top bench runs ``bist`` and ``bist_disabled`` (a TAP request placed inside an AHB START
+       write); ``make model``, counterexamples ``read_protocol.hclk_bist_check`` and
+       ``read_protocol.bist_ignores_access``
    * - S2
      - The TAP's flop that carries a BIST request to the engine had no reset while TCK is stopped,
        so BIST could start by itself at power-up.
      - high
      - That flop resets asynchronously on ``tap_trst_n``, off the scan chains, and a four-state
        simulation with TCK stopped from time zero shows no run and no unknown control output.
-     - top bench run test=tap_boot; four-state simulation with TCK stopped from time zero
-       (planned)
+     - top bench run ``tap_boot``; ``make reset-x-rtl`` and ``make reset-x-netlist`` (TCK
+       stopped from time zero)
    * - S3
      - ``hresetn`` was used as a synchronous reset, but AHB-Lite lets it fall asynchronously. A fall
        close to an ``hclk`` edge resets the slave and the bridge only in part, which can raise a
@@ -144,7 +162,7 @@ is estimated with scan flops at their real size, and the AXI pins use M4 and M6.
      - high
      - The internal ``hclk`` reset is asserted through a two-flop synchronizer and released
        directly.
-     - top bench run test=reset_ahb (``hresetn`` falling inside a write's wait states, and a
+     - top bench run ``reset_ahb`` (``hresetn`` falling inside a write's wait states, and a
        write in the first cycle after the reset)
    * - S4
      - The plan turned the mesh buffer SRAM by 90 degrees, which ASAP7, a FinFET process, does
@@ -153,12 +171,15 @@ is estimated with scan flops at their real size, and the AXI pins use M4 and M6.
      - The mesh buffer stands upright beside the bank block, and the floorplan check allows only
        R0, MX, MY and R180.
      - macro check after macro placement (``flow/macro_check.tcl``);
-       ``scripts/check_floorplan.py`` on the placed channel (planned)
+       ``make channel-floorplan-check`` on the placed channel, in CI; run record "Channel
+       placement"
    * - S5
      - The next-block lookups missed the middle row of tiles. Near unit scale a block's windows
        cover 19 source rows, and corner windows at rows 2 to 5 and 17 to 20 skip tile row 1, so in
        four of the eight row alignments a whole refill is lost at every new tile column and starts
        only when a pixel needs it.
      - medium
-     - Eight lookahead windows per next block, at pixel rows 0, 5, 10 and 15 on both edges.
-     - channel bench run test=workload; top bench run test=workload
+     - Eight lookahead windows per next block, at pixel rows 0, 5, 10 and 15 on both edges. A
+       lookahead that misses a tile takes the tag stage ahead of new pixels, since the pixel
+       stream leaves no gaps for it.
+     - channel bench runs ``workload`` and ``findings``; top bench run ``workload``

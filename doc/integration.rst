@@ -35,8 +35,10 @@ Clocks
 Every crossing between the three clocks goes through the block's own synchronizers, so no phase
 relation is needed between them. If the chip derives ``hclk`` by division, it gives the block that
 divided clock at the ``hclk`` port, so the AHB port is timed against the clock its registers use.
-In scan shift the tester drives all three clocks in phase at 100 MHz. In capture and BIST they run
-at their functional frequencies.
+In scan shift the tester drives all three clocks in phase at 100 MHz, and the scan chains pass
+from one clock to the next. The block delays its ``hclk`` and ``tck`` trees to the mean arrival of
+its engine registers, so the three clock ports need no skew between them beyond the tester's
+own. In capture and BIST the clocks run at their functional frequencies.
 
 Resets
 ------
@@ -63,7 +65,9 @@ The three resets may be asserted and released in any order, and each may be used
 we expect all three asserted together. ``tap_trst_n`` must be asserted at power-up (tie it to the
 chip's TRST or power-on reset), so that the TAP starts in Test-Logic-Reset even if TCK never runs.
 After ``rst_n`` has been released, AHB accesses may get ERROR for a short time (the interface
-document gives the bound), so boot software reads ID until it answers OKAY with 0x4457_0100.
+document gives the bound), and channel registers answer ERROR until the channels' own reset has
+run out. Boot software therefore reads ID until it answers OKAY with 0x4457_0100, and then a
+channel's STATUS until that answers OKAY too.
 
 Port timing
 -----------
@@ -105,49 +109,64 @@ Clock insertion delay and skew
 
 The engine clock reaches every flop and SRAM clock pin of the block within 590 ps of the ``clk``
 port at SS with the 5% late derate, with at most 100 ps of skew between them at every corner.
-The clock port sits at the middle of the north edge. The chip balances its neighbour on the
-network on chip to the block's mean insertion delay, which the Liberty views of the hand-off carry,
-so that the AXI budget of 400 ps holds on both sides. The ``hclk`` and ``tck`` trees are small, and
-their latencies are in the same views.
+The clock port sits at the middle of the north edge, over the channel between partitions 5 and
+6, and the trunk runs from there on M7 and M6 to the eight partitions and the top's own
+registers, which are delayed to the partitions' mean internal arrival. The chip balances its
+neighbour on the network on chip to the block's mean insertion delay, which the Liberty views of
+the hand-off carry, so that the AXI budget of 400 ps holds on both sides. The ``hclk`` and
+``tck`` trees are small, delayed to the engine registers' mean arrival for scan shift, and their
+latencies are in the same views.
 
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout.
+``make`` builds the views from a clean checkout. The table names the target of each, and the
+views of the top that have no target yet are marked planned.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 20 56 24
 
    * - view
      - content
+     - target
    * - GDS
      - the top with the eight partitions merged in
+     - ``top-final``
    * - LEF
-     - abstract of the top: outline 642.6 x 321.3 um, pins, and obstructions on M1 to M9
+     - abstract of the top: outline 717.12 x 358.56 um, pins, and obstructions on M1 to M9
+     - planned
    * - Liberty
      - one timing view per corner: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C);
        each written in a session with that corner alone and without the port driving cell in its
        arcs; arcs through the SRAMs are estimates, since the SRAMs have typical views only
+     - planned for the top; ``channel-views`` for the partition
    * - netlist
      - Verilog of the top and the channel partition, with the scan chains stitched
+     - ``top-final``, ``channel-final``
    * - SPEF
-     - extracted parasitics per corner, for the top and for the partition
+     - extracted parasitics of the top and of the partition
+     - ``channel-final``; planned for the top
    * - SDC
      - one file per mode: ``func``, ``shift``, ``capture`` and ``bist``
+     - in ``constraints/``
    * - scan chain definitions
-     - the 32 chains with their ports, lengths, order and lockup latches
+     - SCANDEF of the 32 chains with their ports, order, lockup latches and inversions, and a
+       plain listing
+     - ``top-scan-view``
    * - test results
-     - the scan shift simulation through every chain and the BIST run, both on the final
-       netlists
+     - the scan shift simulation through every chain and the BIST run, on the final netlists
+     - ``scan-shift-top``, ``bist-top``
 
 Scan
 ----
 
-The block has 32 full mux-D scan chains, from ``scan_in[k]`` to ``scan_out[k]``, each about 1,200
-flops long and balanced to 2%. A chain runs through a segment of the top's flops, a lockup latch
-at the partition edge and one channel chain. The scan flops have only an inverted output, so a
-chain inverts the data that passes an odd number of them, which the chain definitions state.
+The block has 32 full mux-D scan chains, from ``scan_in[k]`` to ``scan_out[k]``, each about 1,850
+bits long and balanced to 2%. Chain k runs through a segment of 68 or 69 of the top's flops, a
+lockup latch at the partition edge and chain k mod 4 of channel floor(k / 4), about 1,780 flops.
+Twelve more lockup latches sit where a top segment passes from ``clk`` to ``hclk`` or from
+``hclk`` to ``tck`` flops. The scan flops have only an inverted output, so a chain inverts the
+data that passes an odd number of them, which the chain definitions state.
 
 .. list-table::
    :header-rows: 1
@@ -177,18 +196,24 @@ BIST
 
 March C- runs on all 80 SRAMs in parallel at speed, in about 5,200 engine cycles. It can be started
 and read both from AHB and from the TAP, so a tester needs only the TAP. A run needs every channel
-idle and the AXI port quiet, and it ends with a reset of every channel, which returns their
-registers, coefficient tables included, to their reset values.
+idle, the AXI port quiet and no channel register access in flight, and it ends with a reset of
+every channel, which returns their registers, coefficient tables included, to their reset
+values.
 
 Power and bumps
 ---------------
 
 The block has one supply, VDD at 0.70 V nominal (0.63 V at SS, 0.77 V at FF), and VSS. It expects
 bumps on a 50 um pitch over the whole die, VDD and VSS alternating in a checkerboard, each with a
-16 um pad on the block's M9 straps. Its workload power is about 0.23 W (estimate), which is 12 to
-13 mA a VDD bump at 1.25 times the workload. The block keeps its static IR drop within 2.4% of VDD
-at the workload, 2.0% from the bumps to the partition pins and 0.4% inside a partition, and the
-drop in the package and the bumps is the chip's. There are no power switches and no retention.
+16 um pad on the block's M9 straps. The bumps are centred on the die, 14 columns by 7 rows, 49
+for each net, the first (a VDD bump) at (33.56, 29.28) um from the lower left corner, and each
+pad lies over two 1.6 um M9 straps of its net. The plan put the workload power at about 0.23 W
+(estimate), some 10 to 13 mA a VDD bump at 1.25 times the workload. The SRAMs' Liberty power
+(2.8 mW for a 256x64 and 5.5 mW for the 32x46) is above the figures the plan took for them, and
+the IR runs use it, so the sign-off power of the block is higher than the plan's. The block keeps
+its static IR drop within 2.4% of VDD at the workload, 2.0% from the bumps to the partition pins
+and 0.4% inside a partition, and the drop in the package and the bumps is the chip's. There are no
+power switches and no retention.
 
 AXI master
 ----------
@@ -297,10 +322,13 @@ Run BIST from AHB:
    the reorder buffer), and BIST_MAP0 to BIST_MAP2 the full map.
 5. Configure the channels again before the next frame.
 
-While the run lasts, channel registers answer ERROR and top registers answer normally.
+While the run lasts, channel registers answer ERROR and top registers answer normally. A
+channel register access sent in the same engine cycle as the BIST request wins, and the request
+is then refused.
 
 Run BIST from the TAP: shift 4'b0100 (BIST_CTRL) into the instruction register, shift a 1 through
-Shift-DR and pass Update-DR, which requests the run. Then shift 4'b0101 (BIST_STATUS) into the
+Shift-DR and pass Update-DR, which requests the run on the rising TCK edge that leaves
+Update-DR. Then shift 4'b0101 (BIST_STATUS) into the
 instruction register and read the 98-bit data register, LSB first, until bit 0 (DONE) or bit 2
 (REFUSED) is set. A run takes about 5.2 us, some 260 TCK cycles at 50 MHz, so the first reads
 show RUNNING (bit 3).
@@ -311,5 +339,6 @@ IDCODE manufacturer field
 IDCODE reads 0x1D3E_0001: version 1 in bits [31:28], part number 0xD3E0 in bits [27:12] and bit 0
 set. The manufacturer identity in bits [11:1] is 0 in the delivered block, and chip integration
 must set it to the JEDEC code of the chip's maker. The field is a constant of ``dwp_tap``
-(``IDCODE_VALUE``), so setting it means changing that constant and building the top again, or an
-engineering change of the delivered netlist where synthesis has left those bits on tie cells.
+(``IDCODE_VALUE``) inside the hardened top, with no port or strap to set it. Integration can
+change it only by changing that constant and building the top again, or by an engineering change
+of the delivered netlist where synthesis has left those bits on tie cells.

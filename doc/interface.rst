@@ -13,7 +13,7 @@ Channel ports
 Every input of ``dwp_channel`` is registered right behind its pin, and every output is driven by
 a register. The exceptions are ``clk``, ``scan_in``, ``test_mode`` and ``scan_en``, which feed
 clock gates, SRAM enables and scan muxes, and ``rdreq_ready`` and ``wr_ready``, which each reach
-only the register of their valid. Every port is on the partition's spine edge.
+only the register of their valid, through one gate. Every port is on the partition's spine edge.
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +52,7 @@ only the register of their valid. Every port is on the partition's spine edge.
      - out
      - 1
      - one-cycle pulse answering each request exactly once, within 8 cycles of ``cfg_req``
+       (three cycles in this design)
    * - ``cfg_rdata``
      - out
      - 32
@@ -177,9 +178,11 @@ A START write, for example, has ``busy`` high before its ``cfg_ack``.
 
 Read requests and output writes. Both use the same handshake. The channel raises ``rdreq_valid``
 (``wr_valid``) with the request and holds it, with address, tag and data unchanged, until a cycle
-in which ``rdreq_ready`` (``wr_ready``) is high. The transfer takes place in that cycle, and
-valid is then low for at least one cycle before the next request. The receiver may raise ready
-in any cycle and may keep it low for any time. The channel's requests are in the orders that the
+in which ``rdreq_ready`` (``wr_ready``) is high. The transfer takes place in that cycle, valid
+falls at the next edge, and it stays low for at least one cycle before the next request. The
+receiver may raise ready in any cycle and may keep it low for any time, and ready while valid is
+low has no effect. In the top, each hub gives ready as a one-cycle pulse and then ignores the
+channel's valid for three cycles. The channel's requests are in the orders that the
 specification gives: the bursts of a refill in row order on one tag, mesh bursts in address
 order with at most two in flight, and writes in strip, block and row order.
 
@@ -190,10 +193,13 @@ interleave beat by beat. A beat must not arrive for a tag with no burst in fligh
 
 Write responses. ``wr_done`` answers the writes in the order they were taken, one pulse each.
 
-Status. ``busy`` rises when a START is accepted and falls when the frame's last write response
-has arrived and no read burst of the channel is in flight, so an idle channel never has a read in
-flight. DONE rises in the cycle in which ``busy`` falls, and ``irq`` follows one cycle later if
-IRQ_EN is set.
+Status. ``busy`` rises when a START is accepted, before the START's ``cfg_ack``. It falls when
+the frame's last write response has arrived and no read of the channel is outstanding: no request
+is held in ``rdreq_valid``, every requested burst has delivered its last beat, no refill is
+waiting to request its rows and no lookahead is waiting to allocate. A lookahead refill can still
+be in flight at the last write response, and ``busy`` then waits for it. An idle channel never
+raises ``rdreq_valid`` and expects no beat. DONE rises in the cycle in which ``busy`` falls, and
+``irq`` follows one cycle later if IRQ_EN is set.
 
 BIST commands. Commands act only while ``bist_mode`` is high. Each collar applies one command a
 cycle, in the order received. A macro with fewer words (the 32x46 reorder buffer) ignores a
@@ -219,12 +225,14 @@ after the last command.
    * - 1, 6, 7
      - no action
 
-Reset. While ``rst_n`` is low, and for two cycles after it rises, every output is idle: the
-valids, ``cfg_ack``, ``irq``, ``busy`` and ``bist_fail`` are low. A register access that is in
-flight when ``rst_n`` falls, or whose ``cfg_req`` comes while ``rst_n`` is low or in the first
-cycle that it is high again, is dropped without ``cfg_ack``.
-``rst_n`` must be low for at least four cycles with ``clk`` running. Every register takes its
-reset value, the coefficient table included.
+Reset. ``rst_n`` passes the pin register and a register of the reset pipeline before it resets
+the channel's registers, so every output is idle from the third rising edge of ``clk`` with
+``rst_n`` low until two cycles after ``rst_n`` rises: the valids, ``cfg_ack``, ``irq``, ``busy``
+and ``bist_fail`` are low. At the first two edges the outputs may still change as in normal
+operation. A register access that is in flight when ``rst_n`` falls, or whose ``cfg_req`` comes
+while ``rst_n`` is low or in the first cycle that it is high again, is dropped without
+``cfg_ack``. ``rst_n`` must be low for at least four cycles with ``clk`` running. Every register
+takes its reset value, the coefficient table included.
 
 Channel registers
 -----------------
@@ -559,8 +567,9 @@ Every AXI valid is held with its payload unchanged until its ready. AW and W of 
 presented in the same cycle, and each waits for its own ready. A channel has at most 66 reads in
 flight (8 tiles of 8 rows and 2 mesh bursts), so the engine has at most 528 in flight on 72 IDs.
 The engine does not limit its writes in flight, and the interconnect must keep them at or below
-1,023. The read and write response channels never stall. The ports have no AxLOCK, AxCACHE,
-AxPROT, AxQOS, AxREGION or user signals. A burst never crosses a 4 KB boundary.
+1,023, because the engine counts its writes in flight in 10 bits. The read and write response
+channels never stall. The ports have no AxLOCK, AxCACHE, AxPROT, AxQOS, AxREGION or user
+signals. A burst never crosses a 4 KB boundary.
 
 AHB-Lite
 --------
@@ -573,12 +582,15 @@ ends with OKAY, with the read data in that last cycle, unless one of the cases b
 ERROR response is the usual two cycles with ``ahb_hresp`` high, the first with
 ``ahb_hreadyout`` low and the second with it high.
 
-A word access gets ERROR when the engine is in reset (no bridge request is raised), when its
-address is unmapped, when it addresses a channel whose CHAN_EN bit is 0, or when it addresses a
-channel register while the channels are being reset or tested: during a BIST run (from the run's
-acceptance until its final channel reset has ended) and after ``rst_n`` until the channels'
-reset has ended. None of these reaches a channel. Accesses to top registers are answered during
-a BIST run.
+A word access gets ERROR when the engine is in reset (``rst_n`` low at the pin, seen through a
+synchronizer; no bridge request is raised), when its address is unmapped, when it addresses a
+channel whose CHAN_EN bit is 0, or when it addresses a channel register while the channels are
+being reset or tested: during a BIST run (from the run's acceptance until its final channel reset
+has ended) and after ``rst_n`` until the channels' reset has ended. None of these reaches a
+channel. The engine side decides every case but the first, the BIST case against the BIST
+controller's own state. A channel register access that arrives while the BIST controller checks a start request waits for
+that cycle and then gets ERROR if the run was accepted. Accesses to top registers are answered
+during a BIST run.
 
 .. list-table:: Address map and top registers
    :header-rows: 1
@@ -596,7 +608,7 @@ a BIST run.
      - CHAN_EN
      - RW
      - [7:0] enable of each channel's clock gate; a channel with its bit at 0 has no clock
-       outside reset and BIST, and its registers answer ERROR
+       outside reset, BIST and a frame in progress, and its registers answer ERROR
    * - 0x0008
      - IRQ_STATUS
      - R
@@ -671,7 +683,10 @@ to IDCODE. Instructions and data registers are shifted LSB first.
      - 1
      - captures 0
 
-The manufacturer field of IDCODE is set at chip integration. ``tap_trst_n`` resets the TAP to
+The manufacturer field of IDCODE is a constant inside the hardened top (see Klondike-DWP
+integration notes). The instruction register takes the shifted instruction, and BIST_CTRL
+requests its run, on the rising edge of TCK that leaves Update-IR or Update-DR, half a TCK cycle
+after the falling edge that IEEE 1149.1 names for the update. ``tap_trst_n`` resets the TAP to
 Test-Logic-Reset asynchronously, also with TCK stopped, and in Test-Logic-Reset ``tap_tdo`` and
 ``tap_tdo_en`` are low. BIST_STATUS reaches TCK as a copy that the engine refreshes whenever the
 TAP has taken the last one, so Capture-DR reads a consistent word that is at most a few TCK
@@ -681,8 +696,11 @@ BIST
 ----
 
 A BIST run is requested by writing 1 to BIST_CTRL or by Update-DR of the TAP's BIST_CTRL with 1.
-The controller accepts a request only when every channel's ``busy`` is low, no AXI transfer is
-outstanding, no channel register access is in progress and no run is in progress. Acceptance
+The controller checks a request for one engine cycle and accepts it only when every channel's
+``busy`` is low, no AXI transfer is outstanding and nothing waits in the hubs or the AXI master,
+no channel register access is in progress (from its forwarding to the channel until its
+acknowledge has returned) and no run is in progress. A request that arrives during the check
+joins it. Acceptance
 clears DONE, PASS, REFUSED, the count, the first failing macro (to 127) and the map, and sets
 RUNNING. A request that is not accepted sets REFUSED and changes nothing else. A request that
 arrives while a run is in progress also sets REFUSED, and the run goes on. At the end of the run
@@ -724,10 +742,10 @@ Where requests meet
      - counts as a hit on that slot and takes a lock; the pixel waits in the reorder buffer
        until the refill ends, and the pixels behind it wait too
    * - a pixel lookup and a lookahead at the tag stage
-     - the pixel goes first; a lookahead is looked up only in a cycle with no pixel waiting, and a
-       lookahead that meets a pixel ends after its first allocation
-   * - a lookahead for a tile that is resident or in flight
-     - no refill; the LRU state of its set is updated
+     - a held pixel (stalled in the lookup or waiting behind it) goes first, then a lookahead
+       that misses a tile, then a new pixel, which waits
+   * - a lookahead whose tiles are all resident or in flight
+     - no refill and no lookup; the LRU state is left as it is
    * - a lookahead whose set has no victim, or with the miss queue full
      - dropped
    * - a pixel lookup whose set has no victim, or with the miss queue full
@@ -742,10 +760,14 @@ Where requests meet
    * - read beats of bursts with different IDs
      - may arrive in any order and interleave; each channel takes them as they come
    * - AHB and TAP BIST requests in the same or consecutive engine cycles
-     - one run, REFUSED stays clear
-   * - a BIST request while any channel is busy, a transfer is outstanding, a channel register
-       access is in progress or a START has not yet reached ``busy``
+     - one check: one run, or one refusal
+   * - a BIST request while any channel is busy, a transfer is outstanding, or a channel
+       register access (a START included) is in progress
      - refused: REFUSED set, nothing else changes, the frame or access goes on
+   * - a channel register access and a BIST request in the same engine cycle
+     - the access is forwarded and the BIST request refused
+   * - a channel register access during the cycle in which a BIST request is checked
+     - waits for that cycle; ERROR if the run is accepted, forwarded otherwise
    * - a BIST request while a run is in progress
      - refused: REFUSED set, the run goes on
    * - a channel register access during a BIST run
@@ -761,8 +783,11 @@ Where requests meet
    * - an access to a channel whose CHAN_EN bit is 0
      - ERROR, without reaching the channel
    * - CHAN_EN cleared while that channel is busy
-     - not allowed: the channel's clock stops, read beats for it are lost and its frame may never
-       end; only ``rst_n`` recovers it
+     - the frame finishes: the hub keeps the channel's clock on and serves its requests until
+       ``busy`` falls, and its registers answer ERROR from the write on
+   * - a channel register access after ``rst_n`` or after a BIST run, before the channels'
+       reset has ended
+     - ERROR, without reaching the channel
    * - an AHB access while the engine is in reset
      - ERROR, without reaching the engine
    * - a read beat with an error response

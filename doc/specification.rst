@@ -10,9 +10,10 @@ AHB-Lite register port, an IEEE 1149.1 TAP and the memory BIST controller.
 
 The design is built in ASAP7 for an engine clock of 1.0 GHz. Timing is signed off at SS
 (0.63 V, 100 C), with hold checked at FF (0.77 V, 0 C) as well. The ports, registers and
-protocols are specified in the interface document, and the notes for chip integration are in
-the integration document. Every figure in this document that rests on the SRAMs' Liberty views,
-which exist for the typical corner only, is marked as an estimate.
+protocols are specified in the document Klondike-DWP interface, and the notes for chip
+integration are in Klondike-DWP integration notes. Every figure in this document that rests on
+the SRAMs' Liberty views, which exist for the typical corner only, is marked as an estimate.
+Figures that runs measure are kept with the run records and in the README, not here.
 
 Levels and names
 ----------------
@@ -43,10 +44,14 @@ channels 4 to 7 the north row, which is mirrored. The sign-off configurations ar
 ``signoff/dwp_channel.toml`` and ``signoff/dwp_top.toml``.
 
 The one sizing parameter is ``WAYS``, the associativity of the tile cache, held in the package
-``dwp_pkg``. It is 4 as planned, and 2 or 8 are accepted (the set count 32/``WAYS`` must be a
-power of two). The channel and ``dwp_tag_stage`` take it as a parameter and the top instantiates
-the channels without an override. Cells are counted at the first synthesis, and ``WAYS`` is then
-set to the accepted value whose channel cell count comes nearest 27,000.
+``dwp_pkg``. The plan asked for 4 and accepts 2 or 8 (the set count 32/``WAYS`` must be a power
+of two). The channel and ``dwp_tag_stage`` take it as a parameter, and the top instantiates the
+channels without an override. ``WAYS`` was fixed at the first synthesis, to the accepted value
+whose channel cell count came nearest the estimate of 27,000: the channel came to 33,331 cells
+with two ways, 33,679 with four and 33,895 with eight (run record "First synthesis and the
+choice of WAYS"). ``WAYS`` is therefore 2, and the cache has 16 sets of two ways. The counts lie
+close together because only the tag stage's comparators, LRU state and victim choice depend on
+the way count.
 
 Inside a channel the macros are numbered for BIST: 0 to 7 are banks 0 to 7, 8 is the mesh
 buffer and 9 is the reorder buffer. Their instances lie under ``u_bank_array``,
@@ -81,8 +86,8 @@ its missing rows are neither computed nor written.
      - bilinear expansion of a block's four corner nodes to a 12.4 source position per pixel
    * - tag stage
      - ``dwp_tag_stage``
-     - the tiles a window touches, lookup and way select in one cycle, LRU, lock counts,
-       miss allocation
+     - window register, then lookup and way select of the tiles a window touches in one cycle,
+       LRU, lock counts, miss allocation
    * - miss queue
      - ``dwp_miss_queue``
      - 8 tile refills in flight, 8 row bursts each
@@ -117,21 +122,22 @@ mesh buffer, and the grid interpolator gives the pixel a source position such as
 (61.25, 6.5). The window then starts at source column 60 and row 5 with phases 4 and 8, so it
 covers columns 60 to 63 and rows 5 to 8, which lie in two tiles, one above the other. The tag
 stage looks both up in one cycle. If both are resident, the pixel passes the reorder buffer
-without waiting, the banks give the window's four row words, the crossbar aligns them into 16 pixels,
-and the filter produces the output byte. The packer places it as byte 3 of the write for row 20
-of block 2.
+without waiting, the banks give the window's four row words, the crossbar aligns them into 16
+pixels, and the filter produces the output byte. The packer places it as byte 3 of the write for
+row 20 of block 2.
 
 Block sequencer and mesh buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 When a frame starts, the block sequencer fetches mesh rows 0 and 1 on tag 8. A mesh row of
 DST_W/16 + 1 nodes takes ceil(4 (DST_W/16 + 1) / 64) bursts, which are requested in address
-order with at most two in flight. A beat carries two SRAM words, and the single-port mesh SRAM
-writes one word a cycle, so beats wait in the 8-beat FIFO, which two bursts cannot overflow.
-Row j is held in half j mod 2 of the SRAM, so node i of row j sits in bits
-[32 (i mod 2) + 31 : 32 (i mod 2)] of the word at address {j mod 2, i >> 1}.
-Row by + 2 is fetched into the half of row by once strip by has read its last corners. A node
-read from the block sequencer takes the SRAM before a FIFO write in the same cycle.
+order. At most two bursts are in flight, each counted from its request until the mesh buffer has
+written its last word into the SRAM. A beat carries two SRAM words, and the single-port mesh
+SRAM writes one word a cycle, so beats wait in the 8-beat FIFO, which two bursts cannot
+overflow. Row j is held in half j mod 2 of the SRAM, so node i of row j sits in bits
+[32 (i mod 2) + 31 : 32 (i mod 2)] of the word at address {j mod 2, i >> 1}. Row by + 2 is
+fetched into the half of row by once strip by has read its last corners. A node read from the
+block sequencer takes the SRAM before a FIFO write in the same cycle.
 
 For each block the sequencer reads its corners A = (bx, by) and B = (bx + 1, by) from one half
 and C = (bx, by + 1) and D = (bx + 1, by + 1) from the other, and hands them to the grid
@@ -140,18 +146,26 @@ interpolator with the number of valid rows and the end-of-strip and end-of-frame
 Lookahead
 ~~~~~~~~~
 
-When the sequencer hands over block bx + 1 of a strip, block bx is just starting, and the
-sequencer sends the tag stage eight lookups without a pixel for block bx + 1. They are the
-windows of pixels (u, v) with u in {0, 15} and v in {0, 5, 10, 15}, omitting rows beyond the
-frame, with positions computed exactly as the grid interpolator would compute them. A lookahead
-allocates and refills like a miss but takes no lock, and it is dropped when its set has no
-victim or the miss queue is full. The sequencer offers the block after bx + 1 only once these
-eight lookups have been taken by the tag stage. The first block of a strip has no lookahead.
+The grid interpolator holds the next block in a stage register while it expands the current
+one. When the sequencer hands block bx + 1 of a strip to that register, it prepares eight
+lookups without a pixel for it. They are the windows of pixels (u, v) with u in {0, 15} and v
+in {0, 5, 10, 15}, omitting rows beyond the frame, with positions computed exactly as the grid
+interpolator would compute them, and they are offered to the tag stage one at a time, the left
+and right window of a row in turn. A lookahead allocates and refills like a miss but takes no
+lock, and it is dropped when its set has no victim or the miss queue is full. The sequencer drops
+the lookups of a block that it has not yet offered when that block leaves the stage register.
+The first block of a strip has no lookahead.
 
 Rows five apart matter because a block's windows near unit scale cover 19 source rows, which
-can span three 8-row tiles. Looking up only the corner rows would skip the middle tile row, and
-its refills would start only when a pixel needs them. With v spaced by 5 no 8-row tile between
-the top and bottom windows is skipped up to a vertical scale of about 2.4.
+can span three 8-row tiles. Looking up only the corner rows would skip the middle tile row. With
+v spaced by 5 no 8-row tile between the top and bottom windows is skipped up to a vertical scale
+of about 2.4.
+
+The grid interpolator offers a pixel in every cycle of a block, so a lookahead that waited for a
+gap in the pixel stream would hardly ever be looked up. The tag stage therefore first checks a
+lookahead's tiles on a compare of its own and, when one is missing, gives the lookahead the next
+lookup ahead of new pixels (see `Tag stage`_). The next block's refills then start while the
+current block runs.
 
 Grid interpolator
 ~~~~~~~~~~~~~~~~~
@@ -167,34 +181,52 @@ end_of_write}, where end_of_write marks u = 15.
 Tag stage
 ~~~~~~~~~
 
-A 4x4 window with origin (ox, oy) touches one tile, two tiles or four tiles: it crosses into
-the next tile column when ox mod 64 > 60 and into the next tile row when oy mod 8 > 4. Only the
-tiles that the window really covers are looked up. Because the set index is built from the low
-bits of both tile numbers (see `Tile cache`_), the up to four tiles of a window always lie in
-different sets, so each set is read once and all lookups, tag compares and way selects finish
-in one cycle.
+The tag stage takes two cycles. In the first, the window logic clamps the position (see
+`Arithmetic`_), forms the window's origin and phases and finds the tiles the window touches. A
+4x4 window with origin (ox, oy) touches one tile, two tiles or four tiles: it crosses into the
+next tile column when ox mod 64 > 60 and into the next tile row when oy mod 8 > 4. Because the set
+index is built from the low bits of both tile numbers (see `Tile cache`_), the up to four tiles
+of a window always lie in different sets, so the window register holds one candidate tile for
+each set. In the second cycle every slot compares its tag with its own set's candidate, and
+lookup and way select finish in that cycle, into the park register towards the reorder buffer
+and the allocation register towards the miss queue. A skid register behind the window register
+takes a pixel that arrives while a stalled pixel or a lookahead holds the window register, so
+``pix_ready`` is a register output.
 
 For a pixel whose tiles are all present, the tag stage raises the lock count of each slot it
-uses, updates the LRU state of each set and parks the pixel in the reorder buffer. A tile is
-present when its slot holds its tag, resident or still being refilled. A lookup that finds its
-tile in flight is a hit on that slot. It takes a lock and the pixel waits in the reorder buffer
-until the refill ends.
+uses, updates the LRU state of each set it hits and parks the pixel in the reorder buffer. A tile
+is present when its slot holds its tag, resident or still being refilled. A lookup that finds
+its tile in flight is a hit on that slot. It takes a lock and the pixel waits in the reorder
+buffer until the refill ends.
 
 A missing tile gets a victim in its set: an empty way first, otherwise the least recently used
-of the ways that are neither locked nor pending. The tag stage allocates one miss a cycle, in
-the first set that misses and has a victim. It writes the new tag, marks the slot pending and
-hands the tile to the miss queue, and the pixel is looked up again in the next cycle. A pixel
-whose set has no victim, or that finds the miss queue full, stalls the tag stage until a lock
-falls or an entry frees. Pixels have priority. A lookahead enters the tag stage only in a cycle
-with no pixel waiting, and it ends as soon as a pixel arrives, so a lookahead that needs several
-refills may start only the first of them. A lookahead that hits only updates the LRU state.
+of the ways that are neither locked nor pending. The tag stage allocates one miss a cycle, in the
+first set that misses and has a victim, and only when the miss queue has a free entry. In that
+cycle it writes the new tag, marks the slot valid and pending, makes its way the most recently
+used and hands the tile to the miss queue. The pixel stays in the window register and is looked
+up again in the next cycle, so a pixel with one missing tile allocates in one cycle and parks in
+the next, as a hit on the slot in flight. A pixel whose set has no victim, or that finds the miss
+queue full, stalls the tag stage until a lock falls or an entry frees.
 
-Lock counts are 6 bits per slot, enough for the 32 parked pixels and the few on their way to
-the reorder buffer. A locked or pending slot is never a victim, so a parked pixel always finds
-its tile. A window never needs two ways of one set, so the stall always ends once the older
-pixels retire, which they do because every refill completes. A START invalidates every slot, so
-a frame never hits tiles of the frame before it. The lock counts and pending flags are already
-zero then, because a frame ends only with the reorder buffer drained and no refill in flight.
+A lookahead from the block sequencer enters a lookahead register of its own, where its window is
+formed as for a pixel. In the next cycle a compare of its own checks its tiles against every way
+of their sets. A lookahead whose tiles are all present, resident or in flight, is done there,
+without a lookup and without touching the LRU state. One that misses a tile waits for the lookup,
+and there is one lookup a cycle. A held pixel goes first, whether it stalls in the window
+register or waits in the skid register, then the waiting lookahead, and only then a new pixel,
+which waits at the grid interpolator's output meanwhile (``pix_ready`` is low). The lookahead
+never passes a held pixel, because that pixel has found slots that it locks only when it parks.
+In the window register the lookahead allocates one missing tile a cycle, without a lock, and
+leaves when nothing is left to allocate or when it cannot allocate (no victim or a full miss
+queue), which drops the rest of it. A tile that it hits there updates its set's LRU state.
+
+Lock counts are 6 bits per slot and hold 0 to 32. The reorder buffer counts the pixel in the
+park register as holding an entry, so no more than 32 pixels hold locks. A locked or pending
+slot is never a victim, so a parked pixel always finds its tile. A window never needs two ways
+of one set, so the stall always ends once the older pixels retire, which they do because every
+refill completes. A START invalidates every slot, so a frame never hits tiles of the frame
+before it. The lock counts and pending flags are already zero then, because a frame ends only
+with the reorder buffer drained and no refill in flight.
 
 Miss queue and refill
 ~~~~~~~~~~~~~~~~~~~~~
@@ -202,14 +234,29 @@ Miss queue and refill
 The miss queue has 8 entries, and the entry number is the read tag (0 to 7). An entry refills
 tile (tx, ty) by reading rows y = 8 ty + r for r = 0 to 7, in that order, one 64-byte burst
 each at SRC_BASE + y SRC_STRIDE + 64 tx, all on its own tag. Rows with y >= SRC_H are skipped.
+Allocations wait in order for the address unit, which forms the first row address with a
+shift-and-add multiply of up to nine cycles while the request unit issues the rows of the refill
+before. The allocation still in the queue's input register counts as taking an entry, so the tag
+stage sees the queue full in time.
+
 Bursts of one tag return in order, so the queue finds the row and beat of each arriving beat by
-counting. Beat i of row r carries words 2i and 2i + 1 of that row, which go to banks {r[1:0], 0}
-and {r[1:0], 1} at address {slot, r[2], i}. The last beat of the last row ends the refill,
-clears the slot's pending flag with its write and frees the entry. The queue reports whether
-any burst is still in flight, which keeps the channel busy (see the interface document).
+counting. Beat i of row r carries words 2i and 2i + 1 of that row, which go to banks
+{r[1:0], 0} and {r[1:0], 1} at address {slot, r[2], i}. The last beat of the last row ends the
+refill, clears the slot's pending flag at the clock edge that takes it into the banks' write
+register and frees the entry. The bank write reaches the SRAM one edge later, still ahead of any
+window read of the slot.
+
+A read is outstanding while a miss queue entry is allocated (from the allocation register until
+its refill ends, whether or not its rows have been requested), while a lookahead is in the tag
+stage's lookahead or window register and may still allocate, and while a mesh burst is requested
+and not yet written into the mesh buffer. A request waiting in the read request port belongs to
+one of these. ``busy`` falls only when the frame's last write response has arrived and no read
+is outstanding, so an idle channel never has a read in flight, even when a lookahead
+refill is still on its way at the last write.
 
 A beat with an error response is written like any other and sets STATUS.RD_ERR, and the frame
-completes. The read arbiter gives the mesh fetch priority over the miss queue.
+completes. The read arbiter gives the mesh fetch priority over the miss queue, and the read
+request port takes a new request only while ``rdreq_valid`` is low.
 
 Reorder buffer
 ~~~~~~~~~~~~~~
@@ -217,11 +264,13 @@ Reorder buffer
 Every pixel passes the reorder buffer, a 32-entry circular buffer in the 32x46 two-port SRAM.
 Entries are read ahead into a three-entry register queue, so the head is always in a register
 and the SRAM's read latency costs nothing at one pixel a cycle. The head retires when none of its
-slots is pending. Retiring sends the bank read, lowers the
-lock of each of its slots and frees the entry, so pixels leave in exactly the order they
-entered. A pixel behind a waiting pixel waits too, even if its own tiles are resident. A cycle
-with a refill beat belongs to the banks' refill write, and the buffer sends no bank read in
-that cycle. The buffer also holds back while the output packer's back_ready is low.
+slots is pending. Retiring sends the bank read, lowers the lock of each of its slots and frees the
+entry, so pixels leave in exactly the order they entered. A pixel behind a waiting pixel waits
+too, even if its own tiles are resident. A cycle with a refill beat belongs to the banks' refill
+write, and the buffer sends no bank read in that cycle. The buffer also holds back while the
+output packer's ``back_ready`` is low. The buffer counts as full when its 32 entries, the pixel
+in the tag stage's park register included, are taken, and a retirement in the same cycle does
+not make room.
 
 .. list-table:: Reorder buffer entry (46 bits)
    :header-rows: 1
@@ -269,10 +318,10 @@ The crossbar first rotates each bank word so that byte j holds window column j, 
 every window pixel the bank of its row and of its column's word parity. The bicubic filter is a
 five-stage pipeline with no stall. The packer gathers the 16 pixels of a block row into one
 write at DST_BASE + y DST_STRIDE + 16 bx. A finished row goes to the port register when that is
-free, otherwise into a two-entry FIFO. The packer lowers back_ready while the pixels already sent
-by the reorder buffer plus 16 more would not fit in its FIFO and port register, which is why no
-stage after the reorder buffer needs back-pressure. It counts writes and their responses and
-reports the last response of the frame to the registers.
+free, otherwise into a two-entry FIFO. The packer lowers ``back_ready`` while the pixels already
+sent by the reorder buffer plus 16 more would not fit in its FIFO and port register, which is
+why no stage after the reorder buffer needs back-pressure. It counts writes and their responses
+in 10 bits and reports the last response of the frame to the registers.
 
 The datapath is pipelined for the two wide paths that fight the clock tree's insertion cap. The
 window path runs from the eight bank outputs through one 8:1 byte select into the crossbar's
@@ -293,18 +342,21 @@ Tile cache
      - 64 pixels by 8 rows (512 bytes); tile (tx, ty) covers x = 64 tx to 64 tx + 63 and
        y = 8 ty to 8 ty + 7
    * - slots
-     - 32, in 32/``WAYS`` sets (8 sets of 4 ways as planned)
+     - 32, in 32/``WAYS`` sets: 16 sets of two ways at ``WAYS`` = 2; slot = {set, way}
    * - set index
-     - the low log2(32/``WAYS``) bits of {ty[1], tx[1], ty[0], tx[0]}, so any 2x2 group of
-       tiles falls into four different sets for every accepted ``WAYS``
+     - the low log2(32/``WAYS``) bits of {ty[1], tx[1], ty[0], tx[0]}, all four bits at
+       ``WAYS`` = 2, so any 2x2 group of tiles falls into four different sets for every accepted
+       ``WAYS``; the tag is the rest of the tile number
    * - replacement
-     - LRU within a set, over ways that are neither locked nor pending
+     - an empty way first, else the least recently used of the ways that are neither locked nor
+       pending
    * - banks
      - eight 256x64 SRAMs; bank {row[1:0], word[0]} holds the 8-pixel words of its row and word
        parity at address {slot[4:0], row[2], word[2:1]}, where row and word count within the tile
    * - lookahead
-     - eight windows of the next block, at u = 0 and 15 and v = 0, 5, 10 and 15; no lock,
-       dropped without a victim or a free miss queue entry
+     - eight windows of the next block, at u = 0 and 15 and v = 0, 5, 10 and 15; checked on a
+       compare of their own, looked up after a held pixel and before a new one when a tile is
+       missing; no lock, dropped without a victim or a free miss queue entry
    * - lock count
      - 6 bits per slot; raised at the tag stage, lowered when the pixel's bank read is sent
    * - reorder buffer
@@ -546,10 +598,12 @@ is one write beat per 16 pixels. Eight channels at 0.6 pixels a cycle then need 
 and 0.3 write beats a cycle, which leaves 40% of the R channel spare.
 
 Latency is hidden by the lookahead. A block of 256 pixels takes at least 256 cycles, far more
-than the 128 cycles of the slowest first beat plus the 32 beats of a refill, so the next
-block's tiles are normally resident when its first pixel arrives. Latency shows at the first
-block of each strip, which has no lookahead, and costs some 100 to 300 cycles a strip, about 5%
-of a 256-pixel-wide strip of 4,096 pixels. A channel gives one pixel a cycle on hits, and the
+than the 128 cycles of the slowest first beat plus the 32 beats of a refill, so the next block's
+tiles are normally resident when its first pixel arrives. Latency shows at the first block of
+each strip, which has no lookahead, and costs some 100 to 300 cycles a strip, about 5% of a
+256-pixel-wide strip of 4,096 pixels. A lookahead that misses takes the lookup from the pixel
+stream for one cycle for each tile it allocates. Behind a miss that the lookahead did not catch, the eight refills in flight and the 32 entries of the reorder buffer let the
+following pixels go on looking up and parking. A channel gives one pixel a cycle on hits, and the
 planned sustained figure with all eight channels running is 0.8 to 0.95 pixels a cycle. The
 bench measures it as the lowest channel's output pixels per engine cycle over the workload run,
 printed as ``FIGURE pixels_per_cycle``. An 8-megapixel camera at 30 frames a second in 4:2:0
@@ -558,11 +612,17 @@ needs 0.37.
 Hit latency
 -----------
 
-Hit latency is measured for the pixel that completes an output write, from leaving the grid
-interpolator's output register to ``wr_valid`` at the channel port, when its tiles are
-resident, the reorder buffer is empty and no refill beat arrives on the way. Earlier pixels of
-the same write wait for the rest of their block row by construction, and parked pixels wait in
-the reorder buffer, so neither is a hit in this sense.
+Hit latency is measured for the pixel that completes an output write (end_of_write, u = 15),
+from its handshake at the grid interpolator's output to ``wr_valid`` at the channel port. The
+pixel counts as a hit when no allocation is made before it parks, no refill beat arrives,
+``back_ready`` stays high and the write port takes the write at once on its way, and when the
+reorder buffer holds at most three pixels and no slot is pending as it parks. Every pixel passes
+through the reorder buffer, and at one pixel a cycle the three pixels before it are still on
+their way from the SRAM to the head, so an empty buffer never holds at full rate. That is the
+condition that the assertion ``hit_latency`` in ``dwp_channel`` checks against the limit of 16
+cycles, following one such pixel at a time. Earlier pixels of the same write wait for the rest
+of their block row by construction, and parked pixels wait in the reorder buffer, so neither is
+a hit in this sense.
 
 .. list-table::
    :header-rows: 1
@@ -570,9 +630,9 @@ the reorder buffer, so neither is a hit in this sense.
 
    * - stage
      - cycles
-   * - tag stage (window register, lookup and park register)
+   * - tag stage (window register, lookup into the park register)
      - 2
-   * - reorder buffer (SRAM write, read, head register)
+   * - reorder buffer (SRAM write, SRAM read, prefetch queue)
      - 3
    * - bank read (request register, SRAM)
      - 2
@@ -580,7 +640,7 @@ the reorder buffer, so neither is a hit in this sense.
      - 2
    * - bicubic filter
      - 5
-   * - output packer
+   * - output packer (port register)
      - 1
    * - planned
      - 15
@@ -600,14 +660,16 @@ Top
    * - AXI4 master
      - ``dwp_axi_master``
      - west end of the spine; takes requests and writes from the two hubs in turn, sends the
-       bursts, decodes read beats and write responses by ID
+       bursts, decodes read beats and write responses by ID, counts transfers outstanding
    * - spine hubs
      - ``dwp_hub`` (``u_hub_0``, ``u_hub_1``)
-     - at x = W/4 and 3W/4; one register stage each way for everything between the spine and
-       the four partitions around it; round-robin merge of their read requests and writes
+     - in the spine where it meets the channel between partition columns 0 and 1 (hub 0) and
+       between columns 2 and 3 (hub 1); one register stage each way for everything between the
+       spine and the four partitions around it; round-robin merge of their read requests and
+       writes; channel resets and clock gate enables
    * - register bridge
      - ``dwp_reg_bridge``
-     - AHB clock to engine clock, four-phase request and acknowledge
+     - east end; AHB clock to engine clock, four-phase request and acknowledge
    * - AHB-Lite slave
      - ``dwp_ahb_slave``
      - east end
@@ -619,20 +681,25 @@ Top
      - east end; IEEE 1149.1 controller, 4-bit IR
    * - BIST controller
      - ``dwp_bist_ctrl``
-     - spine centre; March C- sequencer, fail map, status
+     - spine centre; start check, March C- sequencer, fail map, status, channel reset
    * - channel clock gates
      - ``dwp_clock_gate`` x 8
-     - beside each partition's clock pin
+     - within 6 um of each partition's clock pin
    * - reset synchronizer
      - ``dwp_reset_sync``
-     - for ``rst_n``
+     - spine centre, for ``rst_n``
 
-``u_hub_0`` serves channels 0, 1, 4 and 5, and ``u_hub_1`` channels 2, 3, 6 and 7. Each hub
-merges the read requests and the writes of its four channels round-robin into one register each,
-which adds a 2-bit local channel number, so the west half of the spine carries two merged
-request and write buses and the broadcast read data, about 560 wires, instead of eight buses of
-about 1,760 wires. The AXI master serves the two hubs in turn. Read beats go to every channel
-through the hubs, with a valid for the channel that the RID names.
+``u_hub_0`` serves channels 0, 1, 4 and 5, and ``u_hub_1`` channels 2, 3, 6 and 7, so channel c
+sits at hub c[1] with the local number {c[2], c[0]}. Each hub merges the read requests and the
+writes of its four channels round-robin into one register each, which carries the 2-bit local
+channel number, so the west half of the spine carries two merged request and write buses and
+the broadcast read data, about 560 wires, instead of eight buses of about 1,760 wires. A hub
+gives a channel its ready as a one-cycle pulse and then ignores that channel's valid for three
+cycles, until the channel's input register has seen the pulse and its valid has fallen, so each
+channel is served at most once every four cycles. The AXI master takes the two hubs' registers
+in turn in the same way, with its accept pulse and two cycles in which it ignores the hub's
+valid. Read beats go to every channel through the hubs, with a valid for the channel that the
+RID names.
 
 Clocking
 --------
@@ -692,9 +759,14 @@ Clocking
 Both levels define all four modes under these names. ``bist_mode`` is a register of the BIST
 controller and an input port of the channel.
 
-Clock gates. Gating is at two levels. The top has one channel-level gate per partition, whose
-enable is the channel's CHAN_EN bit, ``bist_mode`` or "reset active". Inside a channel,
-``dwp_channel`` instantiates every stage-level gate and hands each unit its gated clock:
+Clock gates. Gating is at two levels. The top has one channel-level gate per partition, beside
+its clock pin. Its enable is registered in the hub and is the channel's CHAN_EN bit, the
+channel's ``busy``, ``bist_mode`` or "reset active", and it is held open while the engine is in
+reset. Because ``busy`` is part of it, clearing CHAN_EN while a channel runs takes effect when
+its frame ends: until then the hub keeps the channel's clock on and serves its requests, while
+its registers already answer ERROR. The RTL's gate is the wrapper's ``ICGx1``, and layout swaps
+each channel gate to an ``ICGx4`` so that the partition's clock pin gets a sharp edge. Inside a
+channel, ``dwp_channel`` instantiates every stage-level gate and hands each unit its gated clock:
 
 .. list-table::
    :header-rows: 1
@@ -721,20 +793,32 @@ active", so that synchronous resets reach gated registers. The test enable of ev
 ``scan_en``. Every register of a channel sits behind exactly one stage-level gate, the
 always-enabled one included, so gated and free branches of the tree have the same depth.
 
-Clock tree. The engine clock enters at the middle of the top's north edge, runs down the channel
-between partitions 5 and 6 to the spine's centre and is spread from there by a balanced tree to
-the eight partition clock pins, each at the middle of its partition's spine edge. The trunk runs
-on M7 down the channel and on M6 along the spine, with a non-default rule, and the tree builder
-is given those layers' resistance and capacitance. On M4 or M5 the same trunk would cost about
-60 ps more. The SRAM clock pins hang on the register tree, not on a separate macro tree. The
-SRAMs need 50 ps of hold on every input at every corner (estimate), and their clock pins are
-scheduled somewhat early within the skew limit, which costs their inputs nothing in setup and
-saves hold buffers. The top's own registers are delayed to the partitions' mean internal
-arrival.
+Channel clock tree. The tree runs from the clock pin through a root buffer to the four stage
+gates, and behind each gate through a buffer and branch buffers to leaf buffers, five levels to
+every flop. The eleven SRAM clock pins are left out while the tree builder works and then get a
+leaf buffer each, of the same cell as the nearest register leaf buffer, driven from that
+buffer's branch net and placed next to the macro's clock pin, so they sit at register depth.
+Hanging them straight on a leaf net had put four banks on one leaf 55 um away and made them late
+against the registers. The SRAMs need 50 ps of hold on every input at every corner (estimate).
+Their clock pins are not scheduled early, and hold repair pads their inputs.
 
-The longest trunk path runs from the clock port (321.3, 321.3) down 160.7 um to the spine's
-centre line, 244.6 um west to partition 0's clock pin at x = 76.7 and 28.9 um to the spine
-edge, about 434 um in all. A clock pin on the west edge would need about 595 um.
+Top clock tree. The engine clock enters at the middle of the top's north edge, over the channel
+between partitions 5 and 6, and runs 179 um down that channel on M7 to a root buffer at the
+spine's centre. From there it runs 172 um west and east on M6 along the spine to two branch
+buffers, and from each branch to a tap buffer at the x of each partition column's clock pins.
+Each tap drives the channel gates of its south and north partition and the root of a tree for
+the top's own registers of that column. The trunk nets have a non-default rule of double width
+and spacing, stay on M6 and M7, and the tree builder is given those layers' resistance and
+capacitance for the register trees. On M4 or M5 the same trunk would cost about 60 ps more. The
+register trees are then delayed with buffer columns to the partitions' mean internal clock
+arrival. The ``hclk`` and ``tck`` trees are small, and their roots are delayed to the mean
+arrival of the engine registers, because the scan shift runs all three clocks in phase and the
+chains pass between them.
+
+The longest trunk path runs from the clock port (358.56, 358.56) down 179.3 um to the spine's
+centre line, 171.7 um west to the west branch, 85.9 um on to partition 0's column at
+x = 101.0 and 24.3 um to the clock pin at the spine edge, about 461 um in all. A clock pin on the
+west edge would need about 640 um.
 
 .. list-table:: Insertion delay budget at SS
    :header-rows: 1
@@ -742,18 +826,18 @@ edge, about 434 um in all. A clock pin on the west edge would need about 595 um.
 
    * - segment
      - planned
-   * - trunk, about 434 um at 0.45 ps/um
-     - 196 ps
+   * - trunk, about 461 um at 0.45 ps/um
+     - 207 ps
    * - channel-level clock gate
      - 35 ps
    * - inside a partition, through one stage gate (estimate for the SRAM pins)
      - 300 ps
    * - sum
-     - 531 ps
+     - 542 ps
    * - with the 5% late derate
-     - 558 ps
+     - 569 ps
 
-That leaves 32 ps of the insertion limit (see `Budgets`_).
+That leaves 21 ps of the insertion limit (see `Budgets`_).
 
 Resets
 ------
@@ -767,17 +851,21 @@ one of them can be a scan flop. The clock must run while ``rst_n`` is low. ``rst
 channels, hubs, AXI master, top registers, BIST controller and the engine side of the bridge.
 It is the ARESETn of the AXI link, and the AXI valid and ready outputs are gated with the
 synchronizer's asynchronous output, so they fall at once. A transfer in progress is abandoned.
-The AHB side sees the engine in reset through the bridge: an access gets ERROR without raising a
-request, and a request already raised is withdrawn before ERROR is given. A request from before
-the reset is never carried out after it. The TAP keeps working, its BIST_STATUS shows the reset
-values once they have crossed, and a TAP BIST request that the engine has not yet seen is
-dropped.
+The AHB side sees ``rst_n`` itself through a synchronizer: while it is low an access gets ERROR
+without raising a request, and a request already raised is withdrawn before ERROR is given. A
+request from before the reset is never carried out after it, because the engine side raises its
+link again only after it has seen the request low. The TAP keeps working, its BIST_STATUS shows
+the reset values once they have crossed, and a TAP BIST request that the engine has not yet seen
+is dropped.
 
-Each channel takes its reset from its hub, which carries both the engine reset and the BIST
-controller's channel reset. After an engine reset the channels stay in reset for 16 more cycles,
-and their clock gates stay open for 15 cycles after that so that the reset reaches every gated
-register. A register access that reached a channel still in reset would never be acknowledged,
-so channel register accesses are answered ERROR until the channels' reset has run out.
+Each channel takes its reset from its hub, which registers the BIST controller's channel reset.
+An engine reset holds the channel reset low. After the engine reset ends the channels stay in
+reset for 16 more cycles, and their clock gates stay open for 15 cycles after that so that the
+reset reaches every gated register. A register access that reached a channel still in its reset
+pipeline would never be acknowledged, so channel register accesses are answered ERROR until this
+count has run out, after ``rst_n`` as after a BIST run. Inside the channel, ``rst_n`` passes a
+pin register and one register per unit, so the channel's outputs go idle from the third clock
+edge with ``rst_n`` low.
 
 ``hresetn`` (AHB). The internal hclk reset is asserted through a two-flop synchronizer and
 released directly, because AHB-Lite allows ``hresetn`` to fall asynchronously but makes it rise
@@ -796,33 +884,52 @@ request the engine has not yet seen but can never create one, and a TAP with TCK
 starts a run. A run already accepted continues. The engine and the AHB side are not affected.
 
 BIST end. Every BIST run ends with a synchronous reset of every channel, which clears tags,
-lock counts, reorder buffer pointers and mesh state. Channel register accesses are answered
-ERROR from the run's acceptance until this reset has ended, and a run is accepted only with
-every channel idle, so no channel can start during a run or have a read in flight when the reset
-arrives.
+lock counts, reorder buffer pointers, mesh state and the registers, the coefficient tables
+included. Channel register accesses are answered ERROR from the run's acceptance until this
+reset has ended, and a run is accepted only with every channel idle, so no channel can start
+during a run or have a read in flight when the reset arrives.
 
 Test
 ----
 
-Scan. The design has full mux-D scan. Each channel has four chains. Each of the top's 32 chains
-is a segment of the top's own flops, a lockup latch (``DLLx1``) at the partition edge and one
-channel chain, in at ``scan_in[k]`` and out at ``scan_out[k]``. Lockup latches also go wherever a
-chain changes clock domain. Chains are ordered by placement and balanced to 2% within each
-level. With a sixth of each level's cells as flops, a channel chain holds about 1,125 flops and
-a top chain about 1,200. ``test_mode`` blocks every SRAM chip and write enable, so scan never
-disturbs memory contents, and bypasses the ``rst_n`` synchronizer. The ``rst_n`` synchronizer
-and the TAP's state machine, instruction register and BIST request flop stay off the chains,
-because they keep their asynchronous resets and ASAP7 has no scan flop with one. ASAP7's scan flop ``SDFH`` has only an inverted output, so the chains invert.
+Scan. The design has full mux-D scan. Flops are swapped for scan flops after the floorplan, and
+the chains are stitched by location after the first global placement. Each channel has four
+chains of about 1,780 flops, cut from the flops in four stripes of equal count from west to east
+and walked in 5 um bands from the spine edge. A channel chain needs no lockup latch, because
+every register of the channel hangs on one clock root. Each of the top's 32 chains, from
+``scan_in[k]`` to ``scan_out[k]``, is a segment of 68 or 69 of the top's own flops, a lockup
+latch (``DLLx1``) at the partition edge and chain k mod 4 of channel floor(k / 4). The top's flops are
+cut into four column stripes of equal count, each stripe into the halves of its south and north
+partition and each half into four segments. A segment runs its ``clk`` flops first, then its
+``hclk`` flops, then its ``tck`` flops, and a lockup latch goes wherever the clock changes ahead
+of a rising-edge flop, 12 more latches in all. None goes ahead of the TAP's two falling-edge
+flops, which take their data half a shift cycle after the launching edge anyway. Every chain
+begins on ``clk`` flops, so the scan inputs, which are timed against the engine clock, stay
+within one clock. Chains are balanced to 2% within each level. ASAP7's scan flops (``SDFH``,
+``SDFL``) have only an inverted output, so the chains invert at each flop, which the chain
+listings and the SCANDEF of the hand-off record.
 
-BIST. A run starts from the AHB register BIST_CTRL or the TAP instruction BIST_CTRL. It is
-accepted only when every channel is idle, no AXI transfer is outstanding, no channel register
-access is in progress, no START is on its way to busy and no run is in progress, and is refused
-otherwise. Requests from AHB and TAP in the same cycle start one run. During a run
-``bist_mode`` is high, the collars own the macros, and every clock gate is forced on. The
-controller broadcasts one operation a cycle through the hubs, each collar applies it to its macro
-at speed, skips addresses its macro lacks (the 32-word reorder buffer takes addresses 0 to 31
-only) and compares the read data with the expected word. Each channel returns a sticky fail bit
-per macro.
+``test_mode`` blocks every SRAM chip and write enable, so scan never disturbs memory contents,
+and it bypasses the ``rst_n`` synchronizer. Twelve flops stay off the chains, because they keep
+their asynchronous resets and ASAP7 has no scan flop with one: the two flops of the ``rst_n``
+synchronizer and the TAP's state machine, Test-Logic-Reset flag, instruction register and BIST
+request flop.
+
+BIST. A run starts from the AHB register BIST_CTRL or the TAP instruction BIST_CTRL. The
+controller checks a request for one cycle, during which a channel register access waits, and
+accepts it only when every channel's ``busy`` is low, the AXI master has no transfer outstanding
+and nothing waits in it or in the hubs, no channel register access is in progress (from its
+forwarding until its acknowledge has returned) and no run is in progress. Otherwise the request
+is refused. A channel register access and a BIST request that arrive in the same cycle are
+settled in favour of the access, which is forwarded, and the request is refused. A START on its
+way to a channel is such an access, so no channel can start unseen. Requests from AHB and TAP in
+the same cycle start one run.
+
+During a run ``bist_mode`` is high, the collars own the macros, and every clock gate is forced
+on. The controller waits 8 cycles for the channel clocks, sends CLEAR, and then broadcasts one
+operation a cycle through the hubs. Each collar applies it to its macro at speed, skips
+addresses its macro lacks (the 32-word reorder buffer takes addresses 0 to 31 only) and compares
+the read data with the expected word. Each channel returns a sticky fail bit per macro.
 
 March C- runs over addresses 0 to 255 on all 80 macros together, once with the solid background
 (all zeros) and once with the checkerboard (bit i of the word at address a is (i + a) mod 2),
@@ -830,49 +937,60 @@ where 0 is the background and 1 its inverse::
 
     up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
 
-That is 10 operations an address, 5,120 cycles for both backgrounds. With the clearing command,
-the command pipeline, the last compare and the final channel reset, a run takes about 5,200
-cycles from the request to DONE. The pass flag, the number of failing macros, the first failing
-macro (the lowest failing number 10 x channel + macro) and the 80-bit fail map are readable through
-AHB and through the TAP. The bench prints ``FIGURE bist_cycles``, and the run is also simulated
-on the final netlist.
+That is 10 operations an address, 5,120 cycles for both backgrounds. The controller then waits
+24 cycles for the fail bits to come back, takes the 80-bit map, counts it one channel a cycle
+and resets every channel (16 cycles in reset and 15 more with the clock gates open). RUNNING
+falls and DONE rises when that reset has run out, about 5,200 cycles after the request. The pass
+flag, the number of failing macros, the first failing macro (the lowest failing number 10 x
+channel + macro) and the 80-bit fail map are readable through AHB and through the TAP. The bench
+prints ``FIGURE bist_cycles``, and the run is also simulated on the final netlists.
 
 Floorplan
 ---------
 
-Partition. The first estimate puts a channel at 27,000 cells, a sixth of them scan flops. The
-4,500 flops at 0.36 um2 (``SDFHx1``) come to 1,640 um2 and the 22,500 other cells at about
-0.078 um2 to 1,760 um2, so the standard cells need about 3,400 um2. The nine 256x64 macros
-(16.72 x 42 um) and the 32x46 macro (6.08 x 16.8 um) add 6,422 um2.
+Partition. The plan's first estimate, 27,000 cells with a sixth of them scan flops, came to
+about 3,400 um2 of standard cells and a core near 145 x 128 um. The first synthesis found 33,331
+cells, about 5,900 um2 with the flops as scan flops. With some 10% growth from the clock tree and
+repair and the 6,274 um2 of the ten macros (their Liberty areas), 53% at the end needs a core
+near 24,100 um2. The core is 160.056 x 150.66 um (2,964 sites by 558 rows, 24,114 um2), about
+9 um wider than tall, so that four partitions with their channels across and two partitions
+with the spine up keep the top at 2:1. A margin of 1.08 um (four rows) all round gives the
+partition outline of 162.216 x 152.82 um, 566 rows. That is an even number, so the mirrored
+copies keep the rail order.
 
-The bank SRAMs have every pin on one long edge (the west edge, on M4, as the LEF stands). The
-eight banks therefore stand upright in two rows of four at the far side of the partition from the
-spine. Banks 2r and 2r + 1, which a refill beat writes together, face each other across a
-channel that holds their address, refill and BIST logic, bank 2r mirrored (MY) with its pins to
-the east and bank 2r + 1 unmirrored with its pins to the west. Rows narrower than 14 um beside a
-macro get no tap cells, so each channel holds 14.04 um of rows between two 1.08 um keep-outs,
-16.2 um from macro to macro. The bank block is then 4 x 16.72 + 2 x 16.2 = 99.28 um wide and
-2 x 42 = 84 um tall, and it sits flush with the core's east and far edges.
+The bank SRAMs are 16.72 x 42 um with every pin on one long edge (the west edge, on M4, as the
+LEF stands). The eight banks therefore stand upright in two rows of four in the core's south-east
+corner, the far side from the spine, since the partition's ports are on its north edge. Banks 0
+to 3 form the south row and banks 4 to 7 the north row. Banks 2r and 2r + 1, which a refill beat
+writes together, face each other across a channel that holds their address, refill and BIST
+logic, bank 2r mirrored (MY) with its pins to the east and bank 2r + 1 unmirrored with its pins
+to the west. The tap step drops a row piece narrower than 14 um less one end cap, so each bank
+channel holds 14.26 um of rows (14 um of cells and an end cap at either end) between two
+1.08 um keep-outs, plus two sites, because the banks are no whole number of sites wide and each
+row piece can lose up to a site at either end to the site grid. That makes 16.58 um from macro
+to macro. The two bank rows stand 2.16 um apart, a channel for wires without rows: a north
+bank's ``rd_out[0]`` pin lies 48 nm above its lower edge, and with the rows abutting its wire
+broke M4 spacing to the bank below. The bank block is then 4 x 16.72 + 2 x 16.58 = 100.04 um
+wide and 2 x 42 + 2.16 = 86.16 um tall, flush with the core's east and south edges.
 
-The core is the bank block, 49.76 um beside it and a 44.52 um strip along the spine edge,
-149.04 x 128.52 um (476 rows of 0.27 um). In the 49.76 um beside the bank block the mesh buffer
-stands upright, flush with the core's west edge and level with the upper bank row, mirrored (MY)
-so its pins face east into the block sequencer and grid interpolator. It is never turned by 90
-degrees, because ASAP7 is a FinFET process in which a macro may be mirrored but not rotated, so
-every macro is placed as R0, MX, MY or R180 and the floorplan check rejects anything else. The
-crossbar and filter sit on the bank block's spine side. The strip along the spine edge holds the
-reorder buffer (upright, 5.4 um above the bank block over its middle, where its read entry fans
-out to all eight banks), the tag stage, the miss queue, the registers, the output packer and the
-port registers. With a 1.08 um margin the partition outline is 151.2 x 130.68 um, 484 rows, an
-even number, so the mirrored copies keep the rail order.
+That leaves a column of 60 um west of the bank block and a strip of about 64 um along the spine
+edge. The mesh buffer stands upright in the column, flush with the core's west edge and level
+with the north bank row, mirrored (MY) so its pins face east into the front units. It is never
+turned by 90 degrees, because ASAP7 is a FinFET process in which a macro may be mirrored but not
+rotated, so every macro is placed as R0, MX, MY or R180 and the floorplan check rejects anything
+else. The reorder buffer stands upright (R0) in the strip, 5.4 um (20 rows) above the bank block
+and centred over its middle, where its read entry fans out to all eight banks. The standard
+cells are placed without regions. Rows stop 1.08 um short of every macro. Every port of the
+partition is on its spine edge, within the middle half of it (40.6 to 121.7 um), because the
+hubs sit in the spine by the channels between partitions, east of one copy and west of the next.
+The clock pin is at the edge's middle.
 
-Partition utilization is standard cells, taps and macros over the core. The first estimate gives
-(3,400 + 6,422) / 19,155 = 51%, and the 8% or so that cells grow from the scan netlist to the
-routed layout brings it to the planned 53%. The first synthesis sets the real figures. Every
-port of the partition is on its spine edge, with the clock pin at the middle of that edge.
+Partition utilization is standard cells, taps and macros over the core, 53% on the final layout.
+Partitions route on M1 to M6.
 
 Top. The top is a 2:1 outline with four partitions above an east-west spine and four below it.
-The north row is mirrored (MX), so every partition's ports face the spine.
+The north row is mirrored (MX), so every partition's ports face the spine. The outline follows
+from the partition's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -881,49 +999,50 @@ The north row is mirrored (MX), so every partition's ports face the spine.
    * - dimension
      - derivation
    * - channel between partitions
-     - 11.88 um (220 sites); wires only, since rows this narrow would get no taps
-   * - die width
-     - 4 x 151.2 + 3 x 11.88 + 2 x 1.08 = 642.6 um
+     - 9.504 um (176 sites); wires only, since rows this narrow would get no taps
    * - die height
-     - half the width, 321.3 um (1,190 rows)
-   * - spine
-     - 321.3 - 2 x 130.68 - 2 x 1.08 = 57.78 um (214 rows)
+     - 2 x 2.16 (edge) + 2 x 152.82 + 48.6 (spine) = 358.56 um (1,328 rows)
+   * - die width
+     - twice the height, 717.12 um
+   * - partition rows
+     - 4 x 162.216 + 3 x 9.504 = 677.376 um, centred, so each end of the spine is 19.872 um
+       wider than the rows
    * - partition origins
-     - x = 1.08 + 163.08 k for k = 0 to 3; south row at y = 1.08, north row at y = 189.54
+     - x = 19.872 + 171.72 k for column k; south row (channels 0 to 3) at y = 2.16, R0; north
+       row (channels 4 to 7) at y = 203.58, MX
+   * - core
+     - 1.08 um inside the die
 
-The spine offers 1,203 east-west tracks on M4 and 902 on M6, about 1,580 at 75% use, against
-about 560 wires of the merged buses in its west half. The top's 15,000 cells need about
-1,900 um2 of its 37,000 um2. AXI enters on the west edge within the spine's height, on M4 and
-M6. AHB, TAP and test enter on the east edge, and the clock at the middle of the north edge.
-The first estimate had put the core at 145 x 128 um and the die at 625 x 312 um. The keep-outs
-that give each bank channel 14 um of rows widen the partition, and the die and spine above follow
-from it.
+The spine offers 1,350 east-west tracks on M2, 1,012 on M4 and 759 on M6 across its 48.6 um,
+3,121 in all. Its west half carries the two merged buses and the read data, about 560 wires, and
+the wires from the pins of partitions 0, 1, 4 and 5 to hub 0, which run along it. The units are
+placed in regions by name: the AXI master in the west 7% of the width, hub 0 from 21 to 29%,
+the BIST controller and the reset synchronizer from 44 to 56%, hub 1 from 71 to 79%, and the
+AHB slave, top registers, bridge and TAP in the east 10%. The regions are removed before the
+clock tree, so that the tree's buffers can stand among their registers. AXI enters on the west
+edge within the spine's height (406 pins on M4 and M6), AHB, TAP and test on the east edge
+(172 pins), and ``clk`` and ``rst_n`` at the middle of the north edge on M7, over the channel
+between partitions 5 and 6.
 
-Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+The top routes on M1 to M7. M8 and M9 carry power only.
 
 Power
 -----
 
-Partitions have M1 and M2 rails on every row and M5 and M6 straps on a 5.4 um pitch across the
-whole partition, macros included, with the supply pins on M6. The SRAMs' own supply pins on M4
-are picked up by the M5 straps. The top adds M7 straps and an M8/M9 mesh fed from bumps on a
-50 um pitch over the whole die, VDD and VSS alternating in a checkerboard. Each bump is modelled
-as source points on the M9 straps under its 16 um pad, not as one point.
+Partitions have M1 and M2 rails on every row and M5 (0.12 um) and M6 (0.288 um) straps on a
+2.7 um pitch (ten rows) across the whole partition, macros included, with the supply pins on M6.
+On a 5.4 um pitch the rails at the row ends beside the macros dropped up to 0.6%, over the
+partition's 0.4%. The banks' and the mesh buffer's supply pins on M4 are picked up by the M5
+straps. The reorder buffer draws about 8 mA by its Liberty power (5.5 mW) through twelve pairs
+of thin M4 pins across its 6.08 um width, more than the one core strap that crosses it can carry,
+so it has a grid of its own: 0.216 um M5 straps on a 1.2 um pitch that meet each pin near its
+middle, with a halo of 0.2 um so that the core straps still reach the rails beside it.
 
-IR budget. IR drop is judged at the typical corner (0.70 V) at 1.25 times the power of the
-sustained workload on all channels, taking 2.5 mW for each 256x64 macro and 0.8 mW for each
-32x46 macro. Where a macro's Liberty power in the workload falls short of that figure, the IR
-run adds the difference. Static drop is linear in current, so the 3% limit at 1.25 times the
-workload is 2.4% at the workload itself. Since the drops of the two levels add, that is split
-as 0.4% inside a partition (2.8 mV) and 2.0% from the bumps to the partition pins (14 mV).
-
-Current per bump. A partition draws 9 x 2.5 + 0.8 = 23.3 mW in its macros and about 5 mW in its
-logic (estimate until the first power run), 28.3 mW on 19,759 um2, or 2.56 uA/um2 at 0.70 V and
-1.25 times the workload. In the checkerboard, bumps of one rail are 70.7 um apart and each feeds
-a square of 5,000 um2 turned by 45 degrees, whose farthest point (a bump of the other rail) is
-50 um away. A VDD bump over a partition therefore feeds about 12.8 mA. The top's share at 1.25
-times the workload is 2.5% of 0.70 V, 17.5 mV, which allows 17.5 / 12.8 = 1.37 ohm, about
-1.4 ohm, from a bump to the farthest partition pin.
+The top has the same rails and M5 and M6 straps on a 5.4 um pitch in the spine, M7 straps over
+the whole die that take up the partitions' M6 supply pins, and an M8/M9 mesh fed from bumps on a
+50 um pitch, VDD and VSS alternating in a checkerboard. The bumps are centred on the die, 14
+columns by 7 rows, 49 for each net, the first at (33.56, 29.28) um. Each bump is modelled as
+source points on the M9 straps under its 16 um pad, not as one point.
 
 .. list-table:: Top power grid
    :header-rows: 1
@@ -935,78 +1054,99 @@ times the workload is 2.5% of 0.70 V, 17.5 mV, which allows 17.5 / 12.8 = 1.37 o
      - pitch
    * - M9
      - vertical
-     - 0.64 um
-     - VDD and VSS alternating every 4 um (8 um for each rail); two straps of each rail under
-       every pad
+     - 1.6 um
+     - each net every 10 um, VDD 2.5 um west and VSS 2.5 um east of each bump column, so every
+       pad lands on two straps of its own net
    * - M8
      - horizontal
-     - 0.64 um
-     - VDD and VSS alternating every 4 um
+     - 1.6 um
+     - each net every 10 um, VDD 2.5 um south and VSS 2.5 um north of each bump row
    * - M7
      - vertical
-     - 1.0 um
-     - VDD and VSS alternating every 5.4 um, over the partitions and the spine
+     - 0.544 um
+     - each net every 10.8 um, VDD and VSS 5.4 um apart, over the partitions and the spine
    * - M5, M6
-     - 
-     - 
-     - in the spine, as in a partition
+     - vertical, horizontal
+     - 0.12, 0.288 um
+     - 5.4 um, in the spine
 
-The grid is sized by calculation, with the 0.40 ohm a square that the sign-off extraction uses on
-M7 to M9 and 6.3 ohm for each V8 cut and 8.2 ohm for each V7 and V6 cut.
+The via arrays above M6 are spread to the deck's cut spacing (a cut pitch of 0.078 um for V6 and
+V7 and 0.114 um for V8).
 
-1. Spreading in the M8/M9 mesh. A mesh of 0.64 um straps every 8 um behaves as a sheet of
-   0.40 x 8 / 0.64 = 5.0 ohm a square. Replace the bump's 5,000 um2 by a disk of radius
-   R = 39.9 um fed over the pad's equivalent radius a = 9.0 um, with the current drawn evenly.
-   The drop at the disk's edge is
-   I x 5.0 / (2 pi) x (ln(R/a) - (1 - a^2/R^2) / 2) = I x 0.796 x 1.014 = I x 0.81 ohm.
-   The farthest pin lies at 50 um rather than 39.9 um, which we allow for with 10%, giving
-   0.89 ohm.
-2. Under the pad. The current that leaves east and west turns into M8 through the four
-   crossings under the pad, each of 0.64 x 0.64 um with 36 V8 cuts (0.175 ohm). Half the bump
-   current through 0.044 ohm is worth 0.02 ohm.
-3. Down to the farthest pin, which carries only local current. A V7 crossing (at least 16 cuts,
-   0.51 ohm) feeds 8 x 10.8 um2, 0.22 mA, and drops 0.11 mV. The 8 um of M7 between two M8
-   crossings (3.2 ohm, fed from both ends) drops 0.22 mA x 3.2 / 8 = 0.09 mV. A V6 crossing onto
-   the partition's M6 pin (at least 6 cuts, 1.37 ohm) feeds 10.8 x 5.4 um2, 0.15 mA, and drops
-   0.20 mV. Together 0.40 mV, worth 0.03 ohm.
+IR budget. IR drop is judged at the typical corner (0.70 V) at 1.25 times the power of the
+sustained workload on all channels, taking 2.5 mW for each 256x64 macro and 0.8 mW for each
+32x46 macro. Where a macro's Liberty power in the workload falls short of that figure, the IR
+run adds the difference. Static drop is linear in current, so the 3% limit at 1.25 times the
+workload is 2.4% at the workload itself. Since the drops of the two levels add, that is split
+as 0.4% inside a partition (2.8 mV) and 2.0% from the bumps to the partition pins (14 mV).
 
-The total is 0.94 ohm, so the drop is 12.8 mA x 0.94 = 12.0 mV, 1.7% at 1.25 times the workload
-and 1.4% at the workload, within the 2.0% of the top. The margin covers the die's edges and
-corners, where the bump array ends and one rail's nearest bump is farther away. An early IR run
-on the floorplanned top, with estimated power, checks the calculation before RTL freeze.
+Current per bump. A partition draws 9 x 2.5 + 0.8 = 23.3 mW in its macros and about 5 mW in its
+logic (the plan's estimate), 28.3 mW on 24,790 um2, or 2.0 uA/um2 at 0.70 V and 1.25 times the
+workload. In the checkerboard, bumps of one net are 70.7 um apart and each feeds a square of
+5,000 um2 turned by 45 degrees, whose farthest point (a bump of the other net) is 50 um away. A
+VDD bump over the partitions therefore feeds about 10 mA. The plan, with smaller partitions, had
+12.8 mA a bump, and the top's share at 1.25 times the workload, 2.5% of 0.70 V or 17.5 mV, then
+allows 17.5 / 12.8 = 1.37 ohm, about 1.4 ohm, from a bump to the farthest partition pin. The
+grid is sized to stay under 1.4 ohm everywhere.
+
+Grid resistance. The calculation takes 0.40 ohm a square on M7 to M9 (the extraction gives 0.40
+on M7, 0.34 on M8 and 0.36 on M9).
+
+1. Per 10 um of mesh, one net's M8 strap is 0.4 x 10 / 1.6 = 2.50 ohm east-west. North-south its
+   M9 strap (2.50 ohm) is in parallel with the M7 straps over the same width (0.93 of a strap,
+   7.94 ohm), 1.90 ohm. That is a sheet of about 2.2 ohm a square for each net.
+2. Replace a bump's 5,000 um2 by a disk of radius 39.9 um with the current drawn evenly, fed over
+   the pad's radius of about 8 um. The drop at the disk's edge is
+   I x 2.2 / (2 pi) x (ln(39.9 / 8) - 1/2) = I x 0.35 x 1.11 = I x 0.39 ohm.
+3. A resistor mesh of the whole die, with a node at each crossing of one net's straps, a uniform
+   load and each bump fed at the strap nodes under its pad, gives 0.46 ohm from a bump to the
+   farthest partition pin away from the die's edges and 0.90 ohm at a die corner, outside the
+   bump array. A first grid with the straps every 12.5 um, one node under each pad, came to
+   1.63 ohm at the corners, and a pad over two straps of its net brought it down.
+
+Via arrays and the partition pins add little, because M7 meets each partition's M6 supply strap
+every 10.8 um. At the corner the drop is then 10.2 mA x 0.90 = 9.2 mV, 1.3% at 1.25 times the
+workload and 1.05% at the workload, within the 2.0% of the top, and away from the edges it is
+half that. An early IR run on the placed top, with estimated power, checked the calculation
+(run record "Top placement").
 
 Protocol models
 ---------------
 
 The tag stage, lock counts, miss queue and reorder buffer form a small protocol with ordering
-rules, so that protocol is model-checked in Murphi before its RTL, in two models that
-``make model`` runs.
+rules, so that protocol was model-checked in Murphi before its RTL, in two models that
+``make model`` runs. ``model/read_protocol.m`` follows the request and refill messages between
+one channel and the read master, with the register bridge's START and the BIST controller's
+start check and final reset. ``model/tag_pipeline.m`` follows the tag stage, miss queue and
+reorder buffer cycle by cycle at two sets of two ways and a four-entry reorder buffer. The
+document Protocol models gives their sizes, checks, results, counterexamples and what they
+leave out.
 
-``model/read_protocol.m`` models the request and refill messages between one channel and the
-read master, with two miss queue entries of up to two rows, two beats a burst, a mesh fetch of
-three bursts with at most two in flight, the register bridge's START and the BIST controller's
-start check and final reset. A message that a state does not expect is an error. It checks that
-bursts of one tag are requested and answered in order, that every beat lands in the row and beat
-it belongs to, that an idle channel has no read in flight, that BIST runs only on an idle channel
-and never meets a START or a beat, and that every request is answered and the channel returns to
-idle.
+The design keeps the rules that the models fixed:
 
-``model/tag_pipeline.m`` models the tag stage, miss queue and reorder buffer cycle by cycle at
-two sets of two ways, a four-entry reorder buffer, a two-entry miss queue and four beats a
-refill. Every decision in a cycle reads the state as it was at the start of the cycle. It checks
-that a lock count equals the parked pixels that use the slot, that a pending slot has exactly
-one refill, that a parked pixel's slots still hold its tiles, that a pixel reads the tile it
-looked up, that pixels leave in order, and that the buffer drains and every refill completes.
+- A read is outstanding, and ``busy`` stays high, while a miss queue entry is allocated, while a
+  request waits in ``rdreq`` and while a mesh burst is requested and not fully received. The
+  design also counts a lookahead that may still allocate, and it ends a mesh burst's count only
+  when the mesh buffer has written it, which is later.
+- The check of channel register accesses against a BIST run is made on the engine side, by the
+  top registers against the BIST controller's own state, from acceptance until the final channel
+  reset has ended. A channel register access and a BIST request in the same cycle: the access is
+  taken and the request refused.
+- One lookup a cycle: a held pixel first, then a waiting lookahead, then a new pixel. One
+  allocation a cycle, with tag, valid, pending and the miss queue entry written together, and
+  only when both a victim and a free entry exist. A victim is never locked or pending, and an
+  empty way is taken first.
+- A lookup that finds its tile in flight is a hit for allocation and locking, and retirement
+  reads the pending flags. Lock counts hold 0 to 32. A refill beat's cycle belongs to the banks.
+  The pending flag clears with the write of the last beat.
+- A pixel is accepted only if a reorder buffer entry is free at the start of the cycle.
 
-Decisions that the models fixed: the tag stage allocates one miss a cycle, so a window missing
-two tiles takes two cycles. A pixel takes the tag stage before a lookahead. A victim is never
-locked or pending, and an empty way is taken first. A refill beat's cycle
-belongs to the banks. The pending flag clears with the write of the last beat. A BIST start is
-refused while a channel register access is on its way. What the models leave out: the read
-model has one channel, two miss queue entries and refills of at most two rows of two beats, and
-reduces the bridge and hub latencies to one step each. The pipeline model lets a window touch at
-most two tiles (a tile and its neighbour in the next set) rather than four, counts a refill in
-beats rather than rows, and ignores the lookahead's positions. Neither models pixel data.
+The design differs from the models in two points. The tag stage accepts a pixel only in a cycle
+with no miss, so a pixel with one missing tile allocates in one cycle and parks in the next,
+which only adds a stall. And a lookahead whose own compare finds all its tiles present leaves
+without a lookup and so does not update the LRU state, where the models update it on every
+lookahead hit. LRU only orders the victims among free ways, so this cannot break slot ownership,
+order or progress, but it departs from the models' LRU rule.
 
 Budgets
 -------
@@ -1044,7 +1184,7 @@ values are recorded with the runs, not here.
      - 
    * - clock insertion delay at SS with derate, to every flop and SRAM clock pin
      - 590 ps
-     - 558 ps (estimate at the SRAM pins)
+     - 569 ps (estimate at the SRAM pins)
    * - clock skew over the same pins, at every corner
      - 100 ps
      - 
@@ -1059,10 +1199,10 @@ values are recorded with the runs, not here.
      - about 5,200 cycles
    * - partition utilization (final layout)
      - 53%
-     - 51% at the first estimate
+     - 53% (core sized for it at the first synthesis)
    * - channel between partitions
      - 12 um
-     - 11.88 um
+     - 9.504 um
    * - SLVT cells, at each level
      - 35%
      - 
@@ -1071,7 +1211,7 @@ values are recorded with the runs, not here.
      - 
    * - static IR drop at the workload, partition and top
      - 0.4% and 2.0%
-     - top 1.4% (calculated)
+     - top 1.05% at a die corner (calculated)
    * - scan chain balance, within each level
      - 2%
-     - 
+     - chains cut from stripes of equal count
