@@ -605,8 +605,11 @@ module channel_tb;
       base = s * blocks * 16;
       for (int k = base + 17; k < base + blocks * 16 && k < write_cycles.size(); k++) begin
         interval = write_cycles[k] - write_cycles[k - 1];
-        if (interval > 16)
+        if (interval > 16) begin
           slow++;
+          $display("strip %0d block %0d row %0d written at cycle %0d, %0d cycles after the row before", s,
+                   (k - base) / 16, k % 16, write_cycles[k], interval);
+        end
       end
     end
     if (slow != 0)

@@ -215,7 +215,6 @@ module top_tb;
   ahb_transfer_t ahb_list[$];
   bit ahb_cut;
   longint ahb_start_cycle;
-  bit ahb_error_first;
 
   // TAP master state
   bit tap_check_enable;
@@ -540,6 +539,19 @@ module top_tb;
       bench_error($sformatf("%s: %s of 0x%04x answered OKAY, expected ERROR", what, write ? "write" : "read", address));
   endtask
 
+  // bits that the channel's configuration registers hold
+  function automatic logic [31:0] field_mask(int index);
+    case (index)
+      2, 8: return 32'hFFFF_FFC0;
+      3, 9: return 32'h0000_FFC0;
+      4: return 32'h1FFF_1FFF;
+      5: return 32'hFFFF_FFF0;
+      6: return 32'h0000_FFF0;
+      7: return 32'h0FFF_0FF0;
+      default: return 32'h0;
+    endcase
+  endfunction
+
   function automatic logic [15:0] channel_address(int channel, int index);
     return 16'h8000 + 16'h1000 * channel + 4 * index;
   endfunction
@@ -686,7 +698,7 @@ module top_tb;
     frame_setup setup;
     setup = new($sformatf("ch%0d_%s", channel, name), sw, sh, dw, dh);
     smooth_image(setup.model, random);
-    setup.place(channel * 32'h4_0000, channel * 32'h4_0000 + 32'h3_0000, channel * 32'h4_0000 + 32'h2_0000);
+    setup.place(channel * 32'h4_0000, channel * 32'h4_0000 + 32'h3_0000, channel * 32'h4_0000 + 32'h2_0000, 64, 32, 64);
     return setup;
   endfunction
 
@@ -732,10 +744,15 @@ module top_tb;
   task automatic start_frames(input logic [7:0] mask, input string name, input int sw, input int sh, input int dw,
                               input int dh, input bit irq_enable = 1'b0);
     frame_setup setup;
+    real scale_x;
+    real scale_y;
+    // Source positions run from 10% before the plane to 10% past it, so every channel clamps at each edge.
     for (int c = 0; c < CHANNELS; c++)
       if (mask[c]) begin
         setup = channel_frame(c, name, sw, sh, dw, dh);
-        barrel_mesh(setup.model, 0.06 + 0.01 * c);
+        scale_x = 1.2 * sw / dw;
+        scale_y = 1.2 * sh / (16 * (setup.model.node_rows - 1));
+        affine_mesh(setup.model, -0.1 * sw, -0.1 * sh, scale_x, scale_y, 0.01 * c, 1.5);
         program_channel(c, setup);
       end
     for (int c = 0; c < CHANNELS; c++)
@@ -878,7 +895,7 @@ module top_tb;
     compare_bist(status, 1'b1, 1'b1, 1'b1, 1'b0, 0, 127, '0, "TAP run");
     tap_bist_status(tap_status);
     compare_bist(tap_status, 1'b1, 1'b1, 1'b1, 1'b0, 0, 127, '0, "TAP run, read by TAP");
-    run_frames(8'b0001_0010, "bist_c", 96, 40, 64, 32);
+    run_frames(8'hFF, "bist_c", 96, 40, 64, 32);
   endtask
 
   // Disabled channels keep their macros in the run; blocked writes during the second background fail every macro.
@@ -976,7 +993,7 @@ module top_tb;
 
     // the disabled channels work once enabled
     ahb_write(ADDR_CHAN_EN, 32'hFF);
-    run_frames(8'b1010_0001, "after_bist", 96, 40, 64, 32);
+    run_frames(8'hFF, "after_bist", 96, 40, 64, 32);
   endtask
 
   // rst_n alone, in mid-traffic
@@ -988,7 +1005,7 @@ module top_tb;
     longint release_cycle;
     logic [15:0] addresses[4];
     ahb_write(ADDR_CHAN_EN, 32'hFF);
-    start_frames(8'b0101_1001, "cut", 256, 56, 256, 48);
+    start_frames(8'hFF, "cut", 256, 56, 256, 48);
     ahb_write(ADDR_BIST_CTRL, 32'h1);
     ahb_bist_status(status, 1'b0);
     compare_bist_flags(status, 1'b0, 1'b1, 1'b0, "request before the reset");
@@ -1010,7 +1027,10 @@ module top_tb;
     wait_clk(RESET_SETTLE);
 
     // every AHB access gets ERROR; the TAP works and drops its request
-    addresses = '{channel_address(1, 2), channel_address(6, REG_STATUS), ADDR_ID, ADDR_BIST_CTRL};
+    addresses[0] = channel_address(1, 2);
+    addresses[1] = channel_address(6, REG_STATUS);
+    addresses[2] = ADDR_ID;
+    addresses[3] = ADDR_BIST_CTRL;
     foreach (addresses[k]) begin
       ahb_access(k % 2 == 0, addresses[k], 32'h0DEA_D000 | k, value, error);
       if (!error)
@@ -1039,7 +1059,7 @@ module top_tb;
     ahb_expect(ADDR_BUSY_STATUS, 32'hFF, 32'h0, "BUSY_STATUS after rst_n");
     wait_clk(200);
     ahb_expect(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 32'h0003_F800, "no BIST run from requests during rst_n");
-    run_frames(8'b1001_1000, "after_reset", 128, 40, 128, 40);
+    run_frames(8'hFF, "after_reset", 96, 40, 64, 32);
   endtask
 
   // hresetn alone, in mid-traffic and mid-access
@@ -1207,16 +1227,17 @@ module top_tb;
     compare_bist(status, 1'b1, 1'b1, 1'b0, 1'b0, 0, 127, '0, "run across a TAP reset");
   endtask
 
+  // Every channel runs a frame with heavy cache pressure, on a memory whose latency runs from 0 to 128 cycles
+  // so that both back-to-back beats and a full miss queue occur; three channels see error responses.
   task automatic test_errors();
     logic [31:0] expected_bits [CHANNELS];
     ahb_write(ADDR_CHAN_EN, 32'hFF);
-    for (int c = 0; c < CHANNELS; c++)
+    reads.latency_min = 0;
+    reads.latency_max = 128;
+    for (int c = 0; c < CHANNELS; c++) begin
       expected_bits[c] = STATUS_DONE;
-    foreach (frames[c])
-      frames[c] = null;
-    for (int c = 0; c < CHANNELS; c += 3) begin
-      frames[c] = channel_frame(c, "errors", 160, 48, 128, 40);
-      barrel_mesh(frames[c].model, 0.08);
+      frames[c] = channel_frame(c, "errors", 320, 112, 64, 32);
+      affine_mesh(frames[c].model, 8.0 + 3.0 * c, 4.0, 2.4, 1.9, 0.1, 5.0);
     end
     reads.error_low.push_back(frames[0].src_base + 12 * frames[0].src_stride);
     reads.error_high.push_back(frames[0].src_base + 14 * frames[0].src_stride);
@@ -1229,14 +1250,14 @@ module top_tb;
     expected_bits[0] = STATUS_DONE | STATUS_RD_ERR | STATUS_WR_ERR;
     expected_bits[3] = STATUS_DONE | STATUS_WR_ERR;
     expected_bits[6] = STATUS_DONE | STATUS_RD_ERR;
-    for (int c = 0; c < CHANNELS; c += 3)
+    for (int c = 0; c < CHANNELS; c++)
       program_channel(c, frames[c]);
-    for (int c = 0; c < CHANNELS; c += 3)
+    for (int c = 0; c < CHANNELS; c++)
       start_channel(c, 1'b0);
-    wait_channels(8'b0100_1001, 200000);
+    wait_channels(8'hFF, 400000);
     if (reads.error_bursts < 2)
       bench_error("read errors not injected");
-    check_frames(8'b0100_1001, expected_bits);
+    check_frames(8'hFF, expected_bits);
   endtask
 
   // TCK stopped and tap_trst_n low from time zero: no run may start
@@ -1347,10 +1368,21 @@ module top_tb;
       for (int index = 0; index <= 9; index++)
         if (!(c == 5 && index >= 2 && index <= 5))
           ahb_expect(channel_address(c, index), 32'hFFFF_FFFF, 32'h0, $sformatf("channel %0d reset value", c));
-    for (int k = 0; k < COEFS; k++)
-      ahb_expect(channel_address(7, REG_COEF + k), 32'h3FF, coef[k] & 32'h3FF, "reset coefficient");
-    for (int c = 0; c < CHANNELS - 1; c++)
-      ahb_expect(channel_address(c, REG_COEF + 4 * c + 1), 32'h3FF, coef[4 * c + 1] & 32'h3FF, "reset coefficient");
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < COEFS; k++)
+        ahb_expect(channel_address(c, REG_COEF + k), 32'hFFFF_FFFF, coef[k] & 32'h3FF,
+                   $sformatf("channel %0d reset coefficient", c));
+
+    // every configuration register of every channel holds its own pattern
+    for (int c = 0; c < CHANNELS; c++)
+      for (int index = 2; index <= 9; index++)
+        if (c != 5)
+          ahb_write(channel_address(c, index), 32'hA5C3_9E70 ^ (32'h0101_0110 * index) ^ (32'h1000_2040 * c));
+    for (int c = 0; c < CHANNELS; c++)
+      for (int index = 2; index <= 9; index++)
+        if (c != 5)
+          ahb_expect(channel_address(c, index), 32'hFFFF_FFFF, (32'hA5C3_9E70 ^ (32'h0101_0110 * index) ^
+                     (32'h1000_2040 * c)) & field_mask(index), $sformatf("channel %0d register pattern", c));
 
     // a busy channel ignores configuration and START
     start_frames(8'b0001_0000, "busy_writes", 96, 40, 96, 40);
@@ -1415,7 +1447,6 @@ module top_tb;
     b_taken = 1'b0;
     ahb_cut = 1'b0;
     ahb_start_cycle = 0;
-    ahb_error_first = 1'b0;
     tap_check_enable = 1'b1;
     foreach (frames[c]) begin
       frames[c] = null;
@@ -1429,9 +1460,10 @@ module top_tb;
     random = new(seed);
     reads = new(seed * 13 + 5, 64, 128);
 
+    // tap_trst_n starts high for a moment so that its fall resets the TAP even from a random start.
     rst_n = 1'b0;
     hresetn = 1'b0;
-    tap_trst_n = 1'b0;
+    tap_trst_n = 1'b1;
     tap_tck = 1'b0;
     tap_tms = 1'b1;
     tap_tdi = 1'b0;
@@ -1459,9 +1491,11 @@ module top_tb;
     ahb_hwdata = '0;
     if (dwp_ref_model::self_test() != 0)
       bench_error("reference model self-test fails");
+    #(0.1);
+    tap_trst_n = 1'b0;
 
     // Resets: the engine's at an odd time, hresetn at a falling hclk edge, and the TAP's except in tap_boot.
-    #(41.3);
+    #(41.2);
     rst_n = 1'b1;
     @(negedge hclk);
     hresetn = 1'b1;
