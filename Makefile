@@ -16,7 +16,7 @@ include model/model.mk
 # checks that need only the sources
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: test function function-channel function-top early
+.PHONY: test layout-ci function function-channel function-top early
 
 function: function-channel function-top
 
@@ -29,5 +29,11 @@ function-top:
 # constraints and taps before routing, on each level's placed design
 early: channel-early early-top
 
-# the README's test command
-test: function channel-ci channel-early top-ci
+# layout part of the test: the channel through placement with its checks and equivalence, the
+# routed channel's views, the top through placement, and the early sign-off of both levels
+layout-ci:
+	$(MAKE) -j1 channel-ci channel-early top-ci
+
+# the README's test command: the function checks run beside the layout part
+test:
+	$(MAKE) -j3 --output-sync=recurse function-channel function-top layout-ci
