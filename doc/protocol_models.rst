@@ -85,16 +85,18 @@ tiles lie in a row, and tile t goes to set t mod 2, so set 0 sees three tiles an
 window touches one tile or two neighbouring ones, which always fall in different sets, as the
 real 2x2 windows do.
 
-The tag stage does one lookup a cycle. A presented pixel (new or held) takes it, otherwise a
-lookahead does. A lookup finding its tile valid counts as a hit whether the slot is resident or
-still pending. A miss takes a victim and a free miss queue entry in the same cycle, one
-allocation a cycle, so a pixel missing both of its tiles is held for a second cycle. The victim
-is an invalid way, else the least recently used way if it is neither locked nor pending, else
-the other way on the same terms. With no victim, or the miss queue full, the pixel is held and
-looked up again in the next cycle. A pixel is accepted when all its tiles are hit or allocated
-and the reorder buffer has a free entry; its slots' lock counts rise in that cycle. A lookahead
-that hits only updates the LRU bit, one that misses allocates like a pixel but takes no lock,
-and one that finds no victim or a full miss queue is dropped.
+The tag stage does one lookup a cycle. A held pixel takes it first, then a waiting lookahead,
+then a new pixel. A lookahead that arrives while a pixel is held waits in a one-deep register,
+and no new pixel is taken while it waits, so it gets the first cycle in which no pixel is held.
+A lookup finding its tile valid counts as a hit whether the slot is resident or still pending. A
+miss takes a victim and a free miss queue entry in the same cycle, one allocation a cycle, so a
+pixel missing both of its tiles is held for a second cycle. The victim is an invalid way, else
+the least recently used way if it is neither locked nor pending, else the other way on the same
+terms. With no victim, or the miss queue full, the pixel is held and looked up again in the next
+cycle. A pixel is accepted when all its tiles are hit or allocated and the reorder buffer has a
+free entry; its slots' lock counts rise in that cycle. A lookahead that hits only updates the
+LRU bit, one that misses allocates like a pixel but takes no lock, and one that finds no victim
+or a full miss queue is dropped.
 
 The reorder buffer (four entries) issues its head's bank read when every slot of the head is
 resident and no refill beat is written in that cycle. The bank read lowers the head's lock
@@ -132,17 +134,22 @@ The checks are:
 - every slot's lock count equals the number of parked pixels that use it
 - a pending slot has exactly one refill in flight, and that refill is for the slot's tile
 - a tile is held by at most one way of its set, and a parked pixel's slots still hold its tiles
+- a held pixel still finds every tile that its previous lookup found or allocated, so no other
+  lookup takes a slot that a stalled pixel relies on before it locks it
 - every bank read finds the tile that the pixel looked up (the tile recorded at the end of the refill)
 - a window read never shares a cycle with a refill write
 - no deadlock: in every reachable state with work left, a cycle with no new input makes progress
-  (a beat, a retirement, or the held pixel allocating or being accepted), and each such step
-  lowers the work left, so the pipeline drains
+  (a beat, a retirement, the held pixel allocating or being accepted, or the waiting lookahead's
+  lookup), and each such step lowers the work left, so the pipeline drains
 
 Results
 -------
 
 Both models were run on the shared build machine with 8 threads while other jobs kept it at a
-load of 20 to 30 on 15 cores, so the times are long compared with an idle machine.
+load of 20 to 30 on 15 cores, so the times are long compared with an idle machine. The tag
+pipeline figures are those of the current lookup order (held pixel, waiting lookahead, new
+pixel). With the earlier order, in which a lookahead was looked up only in a cycle with no
+pixel, the cut model had 3,624,463 states and the one with lookaheads to any tile 6,694,942.
 
 .. list-table:: Model runs (``make model``)
    :header-rows: 1
@@ -158,21 +165,21 @@ load of 20 to 30 on 15 cores, so the times are long compared with an idle machin
      - 2 to 3 s
      - no error
    * - tag_pipeline
-     - 3,624,463
-     - 32,324,546
-     - 89 to 211 s over three runs (about 640 s of processor time)
+     - 6,655,216
+     - 55,464,953
+     - 176 and 266 s over two runs (about 1,020 s of processor time)
      - no error
    * - tag_pipeline with lookaheads to any tile (run once)
-     - 6,694,942
-     - 70,826,744
-     - 303 s (1,353 s of processor time)
+     - 12,067,780
+     - 114,470,708
+     - 278 s (2,067 s of processor time)
      - no error
 
 What the models leave out
 -------------------------
 
-The first full tag pipeline model let a lookahead go to any tile. It passed, but it ran for just
-over five minutes on the loaded machine, so ``make model`` runs a cut version in which a
+The full tag pipeline model lets a lookahead go to any tile. It passes, but it runs for close to
+or over five minutes on the loaded machine, so ``make model`` runs a cut version in which a
 lookahead goes to the tile of the newest parked pixel or one of the next two tiles, as the block
 sequencer's lookaheads into the next block do. With an empty reorder buffer a lookahead may still
 go anywhere. The same rule limits the pixel stream: a new pixel's first tile is within one tile
@@ -184,7 +191,11 @@ Further simplifications, common to every run:
   protocol model.
 - Windows span two tiles side by side, not 2x2. With two sets, vertical neighbours would share a
   set, which never happens in the design.
-- A lookahead looks up one tile.
+- A lookahead looks up one tile. Its tile is chosen when it is looked up rather than when it
+  arrives, which the free choice of inputs makes equivalent and which keeps the tile out of the
+  state.
+- The tag stage's probe of a lookahead is not modelled. A lookahead whose tiles are all present
+  ends in the probe without changing any state, exactly as if it had never been sent.
 - The reorder buffer is a FIFO that issues only its head, and the tag stage takes pixels in
   stream order and holds a stalled one. Output order therefore holds by construction in the model
   and is not checked independently. The testbench checks the order of the writes.
@@ -221,8 +232,9 @@ each of them.
    * - BIST request and register access in one cycle
      - The access is taken and the BIST request is refused.
    * - lookup order
-     - One lookup a cycle. A presented pixel takes it even when it stalls, and a lookahead is
-       looked up only in a cycle with no pixel. A held pixel is looked up again every cycle.
+     - One lookup a cycle, taken by the held pixel first, then a waiting lookahead, then a new
+       pixel. A lookahead never takes the lookup while a pixel is held, since the held pixel's
+       found slots are not yet locked. A held pixel is looked up again every cycle.
    * - hit on a tile in flight
      - It is a hit for allocation and locking. Retirement never relies on it: the reorder
        buffer reads the slots' pending flags.
@@ -302,6 +314,13 @@ master has accepted. The others are alternatives we rejected while fixing the de
    * - tag_pipeline.early_pending_clear
      - The pending flag clears with the first of the two beats (2 cycles).
      - The flag clears with the last beat's write.
+   * - tag_pipeline.lookahead_before_held
+     - A waiting lookahead takes the lookup ahead of a held pixel. The pixel has found tile 4
+       (in flight) and waits for a miss queue entry for tile 3. Tile 4's refill completes, a
+       lookahead to tile 0 takes the other way of set 0, and a lookahead to tile 2 then evicts
+       tile 4, the only way of the set that is neither locked nor pending. The pixel looks again
+       and no longer finds tile 4 (8 cycles).
+     - The held pixel goes before a waiting lookahead.
    * - tag_pipeline.no_refill_priority
      - The window read does not yield to refill beats. A refill completes and the next beat of
        another refill arrives in the cycle the head becomes ready (4 cycles).

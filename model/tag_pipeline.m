@@ -57,9 +57,14 @@ var
   slot: array [slot_t] of slot_state_t;
   lru: array [set_t] of way_t;
 
-  -- pixel held at the tag stage input
+  -- pixel held at the tag stage input, and which of its tiles it found in its last lookup
   held: boolean;
   held_window: window_t;
+  held_found_first: boolean;
+  held_found_second: boolean;
+
+  -- lookahead registered at the tag stage, waiting for a lookup
+  la_waiting: boolean;
 
   rob: array [rob_index_t] of rob_entry_t;
   rob_count: rob_count_t;
@@ -152,6 +157,12 @@ begin
   return t >= previous & t <= previous + 2;
 end;
 
+-- the held pixel goes first, then a waiting lookahead, then a new pixel
+function lookahead_turn(): boolean;
+begin
+  return !held;
+end;
+
 function pixel_input_first(p: 0..2*TILES-1): tile_t;
 begin
   if p <= TILES then
@@ -235,6 +246,9 @@ begin
   endfor;
   held := false;
   undefine held_window;
+  held_found_first := false;
+  held_found_second := false;
+  la_waiting := false;
   for i: rob_index_t do
     clear_rob_entry(i);
   endfor;
@@ -248,21 +262,29 @@ begin
 end;
 
 -- One engine clock. Inputs: a new pixel from the grid interpolator (taken only
--- when none is held), a lookahead from the block sequencer, and a refill beat
--- for one miss queue entry. Every decision reads the registers as they were at
--- the start of the cycle.
+-- when no pixel is held and no lookahead waits), a lookahead from the block
+-- sequencer, and a refill beat for one miss queue entry. Every decision reads
+-- the registers as they were at the start of the cycle.
+--
+-- A lookahead that arrives while a pixel is held waits in its register (one
+-- deep) and takes the first cycle with no held pixel. Its tile is chosen when it
+-- is looked up, which the free choice of inputs makes the same as choosing it
+-- on arrival and keeps the tile out of the state.
 
 -- pixel input: 0 none, 1..TILES a single tile, then the pairs
--- lookahead input: 0 none, else tile la_input - 1
+-- lookahead input: 0 none; on its turn a lookup of tile la_input - 1, else 1 for an arrival
 ruleset pix_input: 0..2*TILES-1; la_input: 0..TILES; beat_new: boolean; beat_entry: mq_index_t do
 rule "cycle"
-  (pix_input > 0 -> (!held & follows_stream(pixel_input_first(pix_input))))
-  & (la_input > 0 -> (!held & pix_input = 0 & follows_lookahead(la_input - 1)))
+  (pix_input > 0 -> (!held & !la_waiting & la_input = 0 & follows_stream(pixel_input_first(pix_input))))
+  & (la_input > 0 -> ((lookahead_turn() & follows_lookahead(la_input - 1))
+                      | (!lookahead_turn() & !la_waiting & la_input = 1)))
+  & ((la_waiting & lookahead_turn()) -> la_input > 0)
   & (beat_new -> mq[beat_entry].active)
 ==>
 var
   pix_new: boolean;
-  la_new: boolean;
+  la_lookup: boolean;
+  la_arrival: boolean;
   la_tile: tile_t;
   fill: boolean;
   issue: boolean;
@@ -279,8 +301,9 @@ var
   s: slot_t;
 begin
   pix_new := pix_input > 0;
-  la_new := la_input > 0;
-  if la_new then
+  la_lookup := la_input > 0 & lookahead_turn();
+  la_arrival := la_input > 0 & !lookahead_turn();
+  if la_lookup then
     la_tile := la_input - 1;
   endif;
 
@@ -295,10 +318,23 @@ begin
            & (!head.window.pair | resident(head.slot_second));
   endif;
 
-  -- tag stage: a pixel first, else a lookahead
+  -- tag stage: one lookup, for a lookahead on its turn or else for a pixel
   presented := held | pix_new;
   accept := false;
-  if presented then
+  if la_lookup then
+    -- lookahead: no lock, dropped when the set has no victim or the queue is full
+    way := lookup(la_tile);
+    if way != NO_WAY then
+      touch(set_of(la_tile), way);
+    else
+      way := victim(set_of(la_tile));
+      if way != NO_WAY & !queue_full() then
+        allocate(la_tile, way);
+      endif;
+    endif;
+    la_waiting := false;
+
+  elsif presented then
     if held then
       window := held_window;
     else
@@ -310,6 +346,14 @@ begin
     way_second := NO_WAY;
     if window.pair then
       way_second := lookup(second_tile(window));
+    endif;
+
+    -- no other lookup may take a tile that the held pixel has already found
+    if held & held_found_first & way_first = NO_WAY then
+      error "held pixel lost a tile it had found";
+    endif;
+    if held & held_found_second & way_second = NO_WAY then
+      error "held pixel lost a tile it had found";
     endif;
 
     missing := way_first = NO_WAY | (window.pair & way_second = NO_WAY);
@@ -350,22 +394,18 @@ begin
       rob_count := rob_count + 1;
       held := false;
       undefine held_window;
+      held_found_first := false;
+      held_found_second := false;
     else
       held := true;
       held_window := window;
+      held_found_first := way_first != NO_WAY;
+      held_found_second := window.pair & way_second != NO_WAY;
     endif;
+  endif;
 
-  elsif la_new then
-    -- lookahead: no lock, dropped when the set has no victim or the queue is full
-    way := lookup(la_tile);
-    if way != NO_WAY then
-      touch(set_of(la_tile), way);
-    else
-      way := victim(set_of(la_tile));
-      if way != NO_WAY & !queue_full() then
-        allocate(la_tile, way);
-      endif;
-    endif;
+  if la_arrival then
+    la_waiting := true;
   endif;
 
   -- bank read of the head, in order
@@ -453,9 +493,10 @@ invariant "a parked pixel's slots still hold its tiles"
   end;
 
 -- With no new pixel or lookahead, a non-empty pipeline always has a step that
--- brings it closer to empty: a refill beat, a retirement, or the held pixel
--- allocating or being accepted. Each such step lowers (held, parked pixels,
--- beats still to come), so the pipeline drains.
+-- brings it closer to empty: a refill beat, a retirement, the held pixel
+-- allocating or being accepted, or the lookup of a waiting lookahead. Each such
+-- step lowers (held, waiting lookahead, parked pixels, beats still to come), so
+-- the pipeline drains.
 function can_progress(): boolean;
 var
   way_first: 0..WAYS;
@@ -469,6 +510,9 @@ begin
     if resident(rob[0].slot_first) & (!rob[0].window.pair | resident(rob[0].slot_second)) then
       return true;
     endif;
+  endif;
+  if !held & la_waiting then
+    return true;
   endif;
   if !held then
     return rob_count = 0;
