@@ -134,6 +134,7 @@ module dwp_channel #(
   logic         la_ready;
   logic [15:0]  la_x;
   logic [15:0]  la_y;
+  logic         lookahead_busy;
   logic         pix_valid;
   logic         pix_ready;
   logic [15:0]  pix_x;
@@ -280,7 +281,7 @@ module dwp_channel #(
     .cfg_ack                (cfg_ack),
     .cfg_rdata              (cfg_rdata),
     .frame_writes_done      (frame_writes_done),
-    .miss_reads_outstanding (miss_reads_outstanding),
+    .miss_reads_outstanding (miss_reads_outstanding | lookahead_busy),
     .mesh_reads_outstanding (mesh_reads_outstanding),
     .read_error             (beat_valid & beat_err),
     .write_error            (wr_done_q & wr_err_q),
@@ -410,6 +411,7 @@ module dwp_channel #(
     .la_ready          (la_ready),
     .la_x              (la_x),
     .la_y              (la_y),
+    .lookahead_busy    (lookahead_busy),
     .alloc_valid       (alloc_valid),
     .alloc_slot        (alloc_slot),
     .alloc_tx          (alloc_tx),

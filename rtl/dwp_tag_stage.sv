@@ -2,7 +2,9 @@
 // The window logic clamps the position and registers one candidate tile for each set, so in the next cycle
 // every slot compares its tag with its own set's candidate and lookup and way select take one cycle.
 // A pixel that hits every tile, resident or in flight, locks its slots and parks, while a miss takes one
-// victim a cycle with the pixel held. Lookaheads are looked up only when no pixel waits and never lock.
+// victim a cycle with the pixel held. A lookahead first checks its tiles on a compare of its own and is
+// done if all are present. One that misses takes the next lookup after a held pixel, ahead of new pixels,
+// and never locks.
 module dwp_tag_stage #(
   parameter int WAYS = dwp_pkg::WAYS
 ) (
@@ -24,6 +26,7 @@ module dwp_tag_stage #(
   output logic        la_ready,
   input  logic [15:0] la_x,
   input  logic [15:0] la_y,
+  output logic        lookahead_busy,
 
   // miss queue
   output logic        alloc_valid,
@@ -96,8 +99,10 @@ module dwp_tag_stage #(
 
   // input holding
   logic        la_held;
-  logic [15:0] la_held_x;
-  logic [15:0] la_held_y;
+  logic        la_probed;
+  lookup_t     la_look;
+  logic        la_found;
+  logic        la_wait;
   logic        skid_valid;
   lookup_t     skid;
   logic        look_valid;
@@ -105,35 +110,11 @@ module dwp_tag_stage #(
   lookup_t     look;
   logic        take_pixel;
   logic        take_la;
-  logic        pixel_waiting;
   logic        look_free;
 
-  // window
-  logic [15:0] in_x;
-  logic [15:0] in_y;
-  logic [11:0] col;
-  logic [11:0] row;
-  logic        x_low;
-  logic        x_high;
-  logic        y_low;
-  logic        y_high;
-  logic [5:0]  col_tile;
-  logic [8:0]  row_tile;
-  logic        col_start;
-  logic        row_start;
-  logic        col_end;
-  logic        row_end;
-  logic [5:0]  tx0;
-  logic [5:0]  tx1;
-  logic [8:0]  ty0;
-  logic [8:0]  ty1;
-  logic [5:0]  x_in;
-  logic [2:0]  y_in;
-  logic        x_span;
-  logic        y_span;
-  logic [1:0]  tx_right;
-  logic [1:0]  ty_bottom;
+  // windows of the new pixel and the new lookahead
   lookup_t     window;
+  lookup_t     la_window;
 
   // cache state
   logic [TAG_BITS-1:0] tags [SLOTS];
@@ -143,6 +124,12 @@ module dwp_tag_stage #(
   logic [SLOTS-1:0]    lock_raise;
   logic [SLOTS-1:0]    lock_lower;
   logic [PAIRS-1:0]    older [SETS];
+
+  // lookahead probe
+  logic [TAG_BITS-1:0] la_cand_tag [SETS];
+  logic [SETS-1:0]     la_cand_exists;
+  logic [SETS-1:0]     la_set_hit;
+  logic                la_missing;
 
   // lookup
   logic [5:0]          cand_x [SETS];
@@ -188,112 +175,150 @@ module dwp_tag_stage #(
     edge_y_span <= height_m4[2:0] > 3'd4;
   end
 
-  // input selection: a pixel always goes first
-  assign pix_ready     = ~skid_valid;
-  assign la_ready      = ~la_held;
-  assign take_pixel    = pix_valid & ~skid_valid;
-  assign pixel_waiting = pix_valid | skid_valid;
-  assign take_la       = la_held & ~pixel_waiting & look_free;
-  assign in_x          = pix_valid ? pix_x : la_held_x;
-  assign in_y          = pix_valid ? pix_y : la_held_y;
+  // Window origin. The clamped origin is the raw one minus one, or the left or right edge value,
+  // and the tile numbers on either side are taken from the unclamped column to keep the path short.
+  // Tiles the window does not reach take the set of their neighbour, so their slot fields repeat a
+  // touched slot and the reorder buffer can treat all four fields alike.
+  function automatic lookup_t window_at(input logic [15:0] x, input logic [15:0] y);
+    lookup_t     w;
+    logic [11:0] col;
+    logic [11:0] row;
+    logic        x_low;
+    logic        x_high;
+    logic        y_low;
+    logic        y_high;
+    logic [5:0]  col_tile;
+    logic [8:0]  row_tile;
+    logic [5:0]  tx0;
+    logic [5:0]  tx1;
+    logic [8:0]  ty0;
+    logic [8:0]  ty1;
+    logic        x_span;
+    logic        y_span;
+    logic [1:0]  tx_right;
+    logic [1:0]  ty_bottom;
+
+    col      = x[15:4];
+    row      = y[15:4];
+    x_low    = col == 12'd0;
+    y_low    = row == 12'd0;
+    x_high   = {1'b0, x} > {width_m3, 4'd0};
+    y_high   = {1'b0, y} > {height_m3, 4'd0};
+    col_tile = col[11:6];
+    row_tile = row[11:3];
+
+    if (x_low) begin
+      tx0    = 6'd0;
+      tx1    = 6'd1;
+      w.x_in = 6'd0;
+      x_span = 1'b0;
+    end else if (x_high) begin
+      tx0    = edge_tx0;
+      tx1    = edge_tx1;
+      w.x_in = edge_x_in;
+      x_span = edge_x_span;
+    end else begin
+      tx0    = (col[5:0] == 6'd0) ? col_tile - 6'd1 : col_tile;
+      tx1    = (col[5:1] == 5'h1f) ? col_tile + 6'd1 : col_tile;
+      w.x_in = col[5:0] - 6'd1;
+      x_span = (col[5:0] == 6'd0) | (col[5:1] == 5'h1f);
+    end
+
+    if (y_low) begin
+      ty0    = 9'd0;
+      ty1    = 9'd1;
+      w.y_in = 3'd0;
+      y_span = 1'b0;
+    end else if (y_high) begin
+      ty0    = edge_ty0;
+      ty1    = edge_ty1;
+      w.y_in = edge_y_in;
+      y_span = edge_y_span;
+    end else begin
+      ty0    = (row[2:0] == 3'd0) ? row_tile - 9'd1 : row_tile;
+      ty1    = (row[2:1] == 2'h3) ? row_tile + 9'd1 : row_tile;
+      w.y_in = row[2:0] - 3'd1;
+      y_span = (row[2:0] == 3'd0) | (row[2:1] == 2'h3);
+    end
+
+    tx_right  = x_span ? tx1[1:0] : tx0[1:0];
+    ty_bottom = y_span ? ty1[1:0] : ty0[1:0];
+
+    w.flags       = 4'd0;
+    w.fx          = (x_low | x_high) ? 4'd0 : x[3:0];
+    w.fy          = (y_low | y_high) ? 4'd0 : y[3:0];
+    w.x_even      = tx0[0] ? tx1 : tx0;
+    w.x_odd       = tx0[0] ? tx0 : tx1;
+    w.y_even      = ty0[0] ? ty1 : ty0;
+    w.y_odd       = ty0[0] ? ty0 : ty1;
+    w.x_touch     = {tx0[0] | x_span, ~tx0[0] | x_span};
+    w.y_touch     = {ty0[0] | y_span, ~ty0[0] | y_span};
+    w.tile_set[0] = set_index(tx0[1:0], ty0[1:0]);
+    w.tile_set[1] = set_index(tx_right, ty0[1:0]);
+    w.tile_set[2] = set_index(tx0[1:0], ty_bottom);
+    w.tile_set[3] = set_index(tx_right, ty_bottom);
+    return w;
+  endfunction
+
+  always_comb begin
+    window       = window_at(pix_x, pix_y);
+    window.flags = pix_flags;
+    la_window    = window_at(la_x, la_y);
+  end
+
+  // Lookahead register. The probe compares the lookahead's tiles with every way of their sets, and
+  // a lookahead that finds them all is done there without costing a pixel its lookup.
+  assign la_ready = ~la_held;
+  assign la_found = la_held & ~la_probed & ~la_missing;
+  assign la_wait  = la_held & ~la_probed & la_missing;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      la_held <= 1'b0;
-    end else if (la_valid & ~la_held) begin
-      la_held <= 1'b1;
-    end else if (take_la) begin
-      la_held <= 1'b0;
+      la_held   <= 1'b0;
+      la_probed <= 1'b0;
+    end else begin
+      if (la_valid & ~la_held) begin
+        la_held <= 1'b1;
+      end else if (la_found | take_la) begin
+        la_held <= 1'b0;
+      end
+      if (take_la) begin
+        la_probed <= 1'b0;
+      end else if (la_wait) begin
+        la_probed <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (la_valid & ~la_held) begin
-      la_held_x <= la_x;
-      la_held_y <= la_y;
-    end
-  end
-
-  // Window origin. The clamped origin is the raw one minus one, or the left or right edge value,
-  // and the tile numbers on either side are taken from the unclamped column to keep the path short.
-  assign col = in_x[15:4];
-  assign row = in_y[15:4];
-
-  assign x_low  = col == 12'd0;
-  assign y_low  = row == 12'd0;
-  assign x_high = {1'b0, in_x} > {width_m3, 4'd0};
-  assign y_high = {1'b0, in_y} > {height_m3, 4'd0};
-
-  assign col_tile  = col[11:6];
-  assign row_tile  = row[11:3];
-  assign col_start = col[5:0] == 6'd0;
-  assign row_start = row[2:0] == 3'd0;
-  assign col_end   = col[5:1] == 5'h1f;
-  assign row_end   = row[2:1] == 2'h3;
-
-  always_comb begin
-    if (x_low) begin
-      tx0    = 6'd0;
-      tx1    = 6'd1;
-      x_in   = 6'd0;
-      x_span = 1'b0;
-    end else if (x_high) begin
-      tx0    = edge_tx0;
-      tx1    = edge_tx1;
-      x_in   = edge_x_in;
-      x_span = edge_x_span;
-    end else begin
-      tx0    = col_start ? col_tile - 6'd1 : col_tile;
-      tx1    = col_end ? col_tile + 6'd1 : col_tile;
-      x_in   = col[5:0] - 6'd1;
-      x_span = col_start | col_end;
+      la_look <= la_window;
     end
   end
 
   always_comb begin
-    if (y_low) begin
-      ty0    = 9'd0;
-      ty1    = 9'd1;
-      y_in   = 3'd0;
-      y_span = 1'b0;
-    end else if (y_high) begin
-      ty0    = edge_ty0;
-      ty1    = edge_ty1;
-      y_in   = edge_y_in;
-      y_span = edge_y_span;
-    end else begin
-      ty0    = row_start ? row_tile - 9'd1 : row_tile;
-      ty1    = row_end ? row_tile + 9'd1 : row_tile;
-      y_in   = row[2:0] - 3'd1;
-      y_span = row_start | row_end;
+    for (int s = 0; s < SETS; s++) begin
+      logic [14:0] key;
+      key               = tile_key(s[0] ? la_look.x_odd : la_look.x_even, s[1] ? la_look.y_odd : la_look.y_even);
+      la_cand_tag[s]    = key[14:SET_BITS];
+      la_cand_exists[s] = la_look.x_touch[s[0]] & la_look.y_touch[s[1]] & (key[SET_BITS-1:0] == SET_BITS'(s));
+      la_set_hit[s]     = 1'b0;
+      for (int w = 0; w < WAYS; w++) begin
+        la_set_hit[s] = la_set_hit[s] | (valid[s*WAYS+w] & (tags[s*WAYS+w] == la_cand_tag[s]));
+      end
     end
   end
 
-  // Tiles the window does not reach take the set of their neighbour, so their slot fields repeat a
-  // touched slot and the reorder buffer can treat all four fields alike.
-  assign tx_right  = x_span ? tx1[1:0] : tx0[1:0];
-  assign ty_bottom = y_span ? ty1[1:0] : ty0[1:0];
+  assign la_missing = |(la_cand_exists & ~la_set_hit);
 
-  always_comb begin
-    window.flags       = pix_flags;
-    window.fx          = (x_low | x_high) ? 4'd0 : in_x[3:0];
-    window.fy          = (y_low | y_high) ? 4'd0 : in_y[3:0];
-    window.x_in        = x_in;
-    window.y_in        = y_in;
-    window.x_even      = tx0[0] ? tx1 : tx0;
-    window.x_odd       = tx0[0] ? tx0 : tx1;
-    window.y_even      = ty0[0] ? ty1 : ty0;
-    window.y_odd       = ty0[0] ? ty0 : ty1;
-    window.x_touch     = {tx0[0] | x_span, ~tx0[0] | x_span};
-    window.y_touch     = {ty0[0] | y_span, ~ty0[0] | y_span};
-    window.tile_set[0] = set_index(tx0[1:0], ty0[1:0]);
-    window.tile_set[1] = set_index(tx_right, ty0[1:0]);
-    window.tile_set[2] = set_index(tx0[1:0], ty_bottom);
-    window.tile_set[3] = set_index(tx_right, ty_bottom);
-  end
+  // Input selection: a held pixel first, then a lookahead that missed in its probe, then a new pixel.
+  // A lookahead never passes a held pixel, whose found slots stay unlocked until it parks.
+  assign pix_ready  = ~skid_valid & ~la_probed;
+  assign take_pixel = pix_valid & pix_ready;
+  assign take_la    = la_probed & ~skid_valid & look_free;
 
-  // Lookup register and skid register. pix_ready only looks at the skid register, so a pixel that
-  // arrives while the lookup register holds a stalled pixel waits there.
+  // Lookup register and skid register. A pixel that arrives while the lookup register holds a stalled
+  // pixel or a lookahead waits in the skid register.
   assign look_free = ~look_valid | accept | la_done;
 
   always_ff @(posedge clk) begin
@@ -315,7 +340,13 @@ module dwp_tag_stage #(
   always_ff @(posedge clk) begin
     if (look_free & (skid_valid | take_pixel | take_la)) begin
       look_pixel <= skid_valid | take_pixel;
-      look       <= skid_valid ? skid : window;
+      if (skid_valid) begin
+        look <= skid;
+      end else if (take_la) begin
+        look <= la_look;
+      end else begin
+        look <= window;
+      end
     end
     if (~look_free & take_pixel) begin
       skid <= window;
@@ -421,10 +452,14 @@ module dwp_tag_stage #(
     end
   end
 
-  // A pixel leaves once every tile hits; a lookahead leaves when nothing is left to allocate,
-  // when it is dropped, or as soon as a pixel waits.
+  // A pixel leaves once every tile hits, and a lookahead once nothing is left to allocate or it is
+  // dropped. A lookahead missing several tiles keeps the lookup for one cycle a tile.
   assign accept  = look_valid & look_pixel & ~any_miss & ~rob_full;
-  assign la_done = look_valid & ~look_pixel & (~any_miss | ~alloc_go | pixel_waiting);
+  assign la_done = look_valid & ~look_pixel & (~any_miss | ~alloc_go);
+
+  // A lookahead in either register can still allocate, and the channel counts it as a read outstanding
+  // until its allocation reaches the miss queue.
+  assign lookahead_busy = la_held | (look_valid & ~look_pixel);
 
   // tags, valid and pending flags
   always_ff @(posedge clk) begin
