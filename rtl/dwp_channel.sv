@@ -622,11 +622,29 @@ module dwp_channel #(
     end
   end
 
+  // Checks start after four cycles of reset: from a random power-up state they would judge
+  // registers that no reset has set yet. The counter exists for the checks alone.
+  logic [1:0] reset_cycles_seen;
+  logic       checks_armed;
+
+  initial reset_cycles_seen = 2'd0;
+
+  always @(posedge clk_regs) begin
+    if (!rst_port_n) begin
+      if (reset_cycles_seen != 2'd3)
+        reset_cycles_seen <= reset_cycles_seen + 2'd1;
+    end else if (reset_cycles_seen != 2'd3) begin
+      reset_cycles_seen <= 2'd0;
+    end
+  end
+
+  assign checks_armed = reset_cycles_seen == 2'd3;
+
   // The occupancy above must agree with the buffer's own.
-  rob_occupancy: assert property (@(posedge clk_regs) disable iff (rst_port_n !== 1'b1)
+  rob_occupancy: assert property (@(posedge clk_regs) disable iff (!checks_armed || rst_port_n !== 1'b1)
     (rob_held == 6'd0) == rob_empty);
 
-  hit_latency: assert property (@(posedge clk_regs) disable iff (rst_port_n !== 1'b1)
+  hit_latency: assert property (@(posedge clk_regs) disable iff (!checks_armed || rst_port_n !== 1'b1)
     !(track_active & track_qualified & row_write & (rows_written == track_row) & (track_age > 5'd15)))
     else $error("hit latency of %0d cycles", track_age + 5'd1);
 

@@ -88,7 +88,25 @@ module dwp_mesh_buffer (
   end
 
   // The fetch keeps at most two bursts in flight, which is all the FIFO holds.
-  fifo_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && (write_ptr == (read_ptr ^ 4'b1000))));
+  // Checks start after four cycles of reset: from a random power-up state they would judge
+  // registers that no reset has set yet. The counter exists for the checks alone.
+  logic [1:0] reset_cycles_seen;
+  logic       checks_armed;
+
+  initial reset_cycles_seen = 2'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_cycles_seen != 2'd3)
+        reset_cycles_seen <= reset_cycles_seen + 2'd1;
+    end else if (reset_cycles_seen != 2'd3) begin
+      reset_cycles_seen <= 2'd0;
+    end
+  end
+
+  assign checks_armed = reset_cycles_seen == 2'd3;
+
+  fifo_overflow: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(push && (write_ptr == (read_ptr ^ 4'b1000))));
 
   // write position: slot, burst, beat, then the low or high word of the beat
   always_ff @(posedge clk) begin

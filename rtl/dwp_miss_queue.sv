@@ -213,13 +213,31 @@ module dwp_miss_queue (
     end
   end
 
+  // Checks start after four cycles of reset: from a random power-up state they would judge
+  // registers that no reset has set yet. The counter exists for the checks alone.
+  logic [1:0] reset_cycles_seen;
+  logic       checks_armed;
+
+  initial reset_cycles_seen = 2'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_cycles_seen != 2'd3)
+        reset_cycles_seen <= reset_cycles_seen + 2'd1;
+    end else if (reset_cycles_seen != 2'd3) begin
+      reset_cycles_seen <= 2'd0;
+    end
+  end
+
+  assign checks_armed = reset_cycles_seen == 2'd3;
+
   // Rows and beats come from the entry's own beat count; the last flag only checks the order.
   always_ff @(posedge clk) begin
-    if (rst_n & beat_hit) begin
+    if (checks_armed & rst_n & beat_hit) begin
       assert (busy[beat_entry]);
       assert (beat_last == (fill_beat == 2'd3));
     end
-    if (rst_n & alloc_valid) begin
+    if (checks_armed & rst_n & alloc_valid) begin
       assert (~&busy);
     end
   end

@@ -140,7 +140,25 @@ module dwp_out_pack (
   end
 
   // Nothing may push into a full FIFO, since no stage before this one can stall.
-  fifo_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && (fifo_write_ptr == (fifo_read_ptr ^ 2'b10))));
+  // Checks start after four cycles of reset: from a random power-up state they would judge
+  // registers that no reset has set yet. The counter exists for the checks alone.
+  logic [1:0] reset_cycles_seen;
+  logic       checks_armed;
+
+  initial reset_cycles_seen = 2'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_cycles_seen != 2'd3)
+        reset_cycles_seen <= reset_cycles_seen + 2'd1;
+    end else if (reset_cycles_seen != 2'd3) begin
+      reset_cycles_seen <= 2'd0;
+    end
+  end
+
+  assign checks_armed = reset_cycles_seen == 2'd3;
+
+  fifo_overflow: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(push && (fifo_write_ptr == (fifo_read_ptr ^ 2'b10))));
 
   // committed pixels and back-pressure
   assign committed_next = committed + {6'd0, issue_valid} - (accepted ? 7'd16 : 7'd0);

@@ -64,8 +64,26 @@ module dwp_rob (
   assign rob_full  = held[5] | ((held == 6'(DEPTH - 1)) & park_valid);
   assign rob_empty = held == 6'd0;
 
+  // Checks start after four cycles of reset: from a random power-up state they would judge
+  // registers that no reset has set yet. The counter exists for the checks alone.
+  logic [1:0] reset_cycles_seen;
+  logic       checks_armed;
+
+  initial reset_cycles_seen = 2'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_cycles_seen != 2'd3)
+        reset_cycles_seen <= reset_cycles_seen + 2'd1;
+    end else if (reset_cycles_seen != 2'd3) begin
+      reset_cycles_seen <= 2'd0;
+    end
+  end
+
+  assign checks_armed = reset_cycles_seen == 2'd3;
+
   always_ff @(posedge clk) begin
-    if (rst_n & park_valid & ~issue) begin
+    if (checks_armed & rst_n & park_valid & ~issue) begin
       assert (held != 6'(DEPTH));
     end
   end

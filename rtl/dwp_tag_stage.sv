@@ -513,16 +513,34 @@ module dwp_tag_stage #(
     end
   end
 
+  // Checks start after four cycles of reset: from a random power-up state they would judge
+  // registers that no reset has set yet. The counter exists for the checks alone.
+  logic [1:0] reset_cycles_seen;
+  logic       checks_armed;
+
+  initial reset_cycles_seen = 2'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_cycles_seen != 2'd3)
+        reset_cycles_seen <= reset_cycles_seen + 2'd1;
+    end else if (reset_cycles_seen != 2'd3) begin
+      reset_cycles_seen <= 2'd0;
+    end
+  end
+
+  assign checks_armed = reset_cycles_seen == 2'd3;
+
   // A count never passes the reorder buffer depth, and a victim is never locked or pending.
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (rst_n & lock_raise[i] & ~lock_lower[i]) begin
+      if (checks_armed & rst_n & lock_raise[i] & ~lock_lower[i]) begin
         assert (lock[i] != 6'(dwp_pkg::ROB_DEPTH));
       end
-      if (rst_n & lock_lower[i] & ~lock_raise[i]) begin
+      if (checks_armed & rst_n & lock_lower[i] & ~lock_raise[i]) begin
         assert (lock[i] != 6'd0);
       end
-      if (rst_n & alloc_write[i]) begin
+      if (checks_armed & rst_n & alloc_write[i]) begin
         assert (~valid[i] | ((lock[i] == 6'd0) & ~pending[i]));
       end
     end
