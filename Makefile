@@ -14,7 +14,7 @@ include scripts/checks.mk
 include model/model.mk
 
 # checks that need only the sources
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test layout-ci function function-channel function-top early
 

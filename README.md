@@ -8,44 +8,58 @@ programmable 16-phase bicubic kernel. The top level joins the eight channels to 
 AXI4 master, an AHB-Lite register port, a JTAG TAP and a March C- BIST controller for all
 80 SRAMs. The channel `dwp_channel` is hardened once and placed eight times in `dwp_top`.
 
-![Placed top level](runs/top_placed.png)
+![Routed top level](runs/top_routed.png)
 
 The design is described in `doc/` (specification, interface, integration notes, design review
 and protocol models). Runs and their records are in `runs/`.
 
 ## Status
 
-It is **not signed off**. Both levels are placed at full size with all 80 macros; the channel
-is also routed to GDS and has had a whole sign-off run. What is still open stands in
-`signoff/pending`, a row per item with its figure.
+It is **not signed off**. Both levels are built at full size with all 80 macros: the channel
+and the top are routed to GDS, the channel has had whole sign-off runs and the top one whole
+run. What is still open stands in `signoff/pending`, a row per item with its figure, and in
+the list below.
+
+RTL freeze: commit `b2097cc`. After it, an RTL change needs a reason from a report, a review
+or a failing test, named in its commit.
 
 ## Targets and measured results
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| sustained throughput, lowest channel, all eight running | at least 0.6 pixel/cycle | 0.704 | top bench `test=workload` (signoff bench, top) |
-| sustained throughput, channel alone | at least 0.6 pixel/cycle | 0.791 | channel bench `test=workload` |
+| sustained throughput, lowest channel, all eight running | at least 0.6 pixel/cycle | 0.864 | top bench `test=workload` (sign-off bench check) |
+| sustained throughput, channel alone | at least 0.6 pixel/cycle | 0.921 | channel bench `test=workload` |
 | BIST of all 80 macros | at most 10,000 cycles | 5,220 | top bench `test=bist` |
-| hit latency | at most 16 cycles | 15 | channel bench `test=hits`, assertion `hit_latency` |
-| setup at SS, channel (routed) | no negative slack | +35 ps | channel whole sign-off |
-| hold at FF, channel (routed) | no negative slack | +11.6 ps | channel whole sign-off |
-| setup at SS, top (placed, ideal clocks) | no negative slack | +79 ps | top-place |
-| clock insertion delay, all levels | at most 590 ps at SS | not measured yet | |
-| clock skew, all levels | at most 100 ps | not measured yet | |
-| partition utilization | 53% | 50.8% (routed channel) | layout-targets-channel |
+| hit latency | at most 16 cycles | 15 (planned path), no assertion failure | channel bench `test=hits`, assertion `hit_latency` |
+| setup at SS, channel (routed) | no negative slack | +31.4 ps | so-ch-2 (runs/channel_back_end.rst) |
+| hold at FF, channel (routed) | no negative slack | +11.2 ps | so-ch-2 |
+| setup and hold, top (routed), all modes, SS/TT/FF | no negative slack | +88.1 ps setup, +5.9 ps hold (FF) | top-final, sign-off slack check (runs/top_back_end.rst) |
+| clock insertion delay, clk port to every flop and SRAM pin | at most 590 ps at SS | 391 to 487 ps (from the channel's Liberty view, not flat) | top-clock-report |
+| clock skew over all levels | at most 100 ps | 95.6 ps SS, 67.5 ps FF (from the views) | top-clock-report |
+| partition utilization | 53% | 50.9% | so-ch-2 |
 | channels between partitions | at most 12 um | 9.5 um | layout-targets-top |
-| SLVT share | at most 35% of cells | 4.5% channel, 3.6% top | layout-targets |
-| static IR drop, channel share | at most 0.4% | 2.2% (VDD), 2.3% (VSS) | channel whole sign-off |
-| static IR drop, top share | at most 2.0% | 0.82% (estimate, placed) | top-ir |
-| scan chains balanced | within 2% | 0.06% channel, 0.11% top | scan-shift |
-| cells, channel | about 27,000 | 33,331 (WAYS = 2) | first synthesis |
+| SLVT share | at most 35% of cells | 5.2% channel, 3.6% top | so-ch-2, layout-targets-top |
+| static IR drop, channel share | at most 0.4% | 0.28% (estimate) | so-ch-2 |
+| static IR drop, top share | at most 2.0% | 0.73% VDD, 0.78% VSS (estimate, activity 0.1) | top-ir-routed |
+| scan chains balanced | within 2% | 0.06% channel, 0.11% top | scan-shift-channel, scan-shift-top |
+| cells, channel | about 27,000 | 33,331 at the first synthesis (WAYS = 2), 34,292 after the lookahead change | runs/first_synthesis.rst |
 | cells, top's own | about 15,000 | 7,723 | top-synth |
 
 Figures that rest on the SRAMs' typical-only Liberty (power, IR drop) are estimates.
 
+Open items beyond `signoff/pending`:
+
+- Flat timing across both levels and the insertion and skew it gives have not been run on the
+  routed design; the figures above come from the channel's Liberty view.
+- Design review R9: the top's global route leaves 165 gcell edges over the adjusted capacity
+  (none over the full capacity; detailed route clean).
+- The scan shift, BIST and four-state simulations have run on the routed channel and the
+  placed top, not yet on the routed top's netlist.
+
 ## Building and testing
 
-    make test          # the CI suite: function checks, channel flow through placement, equivalence, early sign-off of both levels
+    make test          # the CI suite: bench, coverage and mutants of both levels, the channel through placement
+                       # with its checks and equivalence, the routed channel's views, the top placed, early sign-off
     make model         # the two Murphi models (needs the Debian package rumur)
     make channel-route channel-views   # the channel to GDS and its abstract views
     make checks        # the project's own checks on the final layouts
