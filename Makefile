@@ -37,3 +37,15 @@ layout-ci:
 # the README's test command: the function checks run beside the layout part
 test:
 	$(MAKE) -j3 --output-sync=recurse function-channel function-top layout-ci
+
+# Every level from a clean checkout to GDS, the whole sign-off of each level in turn, then the
+# project's own checks. Each step runs even when an earlier sign-off fails; the target fails
+# at the end if any did.
+.PHONY: signoff
+signoff:
+	$(MAKE) -j1 channel-backend channel-views top-final top-scan-view
+	status=0; \
+	$(SIGNOFF) run signoff/dwp_channel.toml || status=1; \
+	$(SIGNOFF) run signoff/dwp_top.toml || status=1; \
+	$(MAKE) -j1 checks || status=1; \
+	exit $$status
