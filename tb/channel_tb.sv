@@ -131,6 +131,7 @@ module channel_tb;
   logic [31:0] read_held_address;
   logic [3:0] read_held_tag;
   bit write_held;
+  longint write_hold_until;
   logic [31:0] write_held_address;
   logic [127:0] write_held_data;
   bit busy_before;
@@ -225,6 +226,8 @@ module channel_tb;
         1: ready_now = (random.next() % 3 != 0);
         default: ready_now = (random.next() % 8 == 0);
       endcase
+      if (cycle < write_hold_until)
+        ready_now = 1'b0;
       wr_ready = ready_now;
       if (write_taken && wr_valid)
         bench_error("wr_valid high in the cycle after a transfer");
@@ -442,14 +445,24 @@ module channel_tb;
     if (mesh_bursts != setup.model.node_rows * bursts_per_row)
       bench_error($sformatf("%s: %0d mesh bursts, expected %0d", setup.name, mesh_bursts,
                             setup.model.node_rows * bursts_per_row));
-    $display("%s: %0d pixels in %0d cycles, %0d writes checked, %0d refill and %0d mesh bursts", setup.name,
-             setup.model.dst_width * setup.model.dst_height, cycles, setup.checked_writes, refill_bursts, mesh_bursts);
+    $display("%s: %0d pixels in %0d cycles, %0d writes checked, %0d refill (%0d for the tiles touched) and %0d mesh bursts",
+             setup.name, setup.model.dst_width * setup.model.dst_height, cycles, setup.checked_writes, refill_bursts,
+             setup.tile_bursts(), mesh_bursts);
   endtask
 
   task automatic run_frame(input frame_setup setup, input bit irq_enable, output longint cycles);
     longint start_cycle;
     start_frame(setup, irq_enable, start_cycle);
     wait_frame(setup, start_cycle, 400000, cycles);
+  endtask
+
+  // Refill bursts against those of the tiles the windows touch; margin_percent allows for capacity misses.
+  task automatic check_refills(frame_setup setup, int margin_percent);
+    int needed;
+    needed = setup.tile_bursts();
+    if (refill_bursts * 100 > needed * (100 + margin_percent))
+      bench_error($sformatf("%s: %0d refill bursts, %0d for the tiles touched plus %0d%%", setup.name, refill_bursts,
+                            needed, margin_percent));
   endtask
 
   task automatic check_done(input logic [31:0] expected_status, input bit irq_enable);
@@ -529,6 +542,13 @@ module channel_tb;
     if (pixels_per_cycle < 0.6)
       bench_error($sformatf("workload gives %0.3f pixels a cycle, below 0.6", pixels_per_cycle));
 
+    // The specification asks for 0.6. This run has measured 0.921, and a floor a little below it catches
+    // the lookahead and replacement faults that cost cycles but no pixel value.
+    if (pixels_per_cycle < 0.88)
+      bench_error($sformatf("workload gives %0.3f pixels a cycle, below the bench's regression bound of 0.88",
+                            pixels_per_cycle));
+    check_refills(setup, 0);
+
     // clearing DONE lowers irq
     register_write(REG_STATUS, STATUS_DONE);
     repeat (6) @(negedge clk);
@@ -577,28 +597,20 @@ module channel_tb;
     check_done(STATUS_DONE, 1'b0);
   endtask
 
-  // Every window lies in the same four tiles, and slow mesh rows let the reorder buffer drain at each strip.
-  task automatic test_hits();
-    frame_setup setup;
+  // Slow mesh rows let the reorder buffer drain at each strip, so the next strip's pixels hit with resident
+  // tiles. Writes of blocks 1 to 3 of a strip must then follow 16 cycles apart, which also holds the
+  // lookaheads, whose tiles are all present, to their own probe.
+  task automatic hit_frame(frame_setup setup);
     longint cycles;
     int blocks;
     int slow;
     longint interval;
     int base;
-    setup = new_frame("hits", 128, 24, 64, 64);
-    for (int j = 0; j < setup.model.node_rows; j++)
-      for (int i = 0; i < setup.model.nodes_per_row; i++)
-        setup.model.set_node(i, j, 16 * 60 + 7 * ((5 * i + 3 * j) % 5), 16 * 5 + 5 * ((i + 2 * j) % 4));
-    setup.place(32'h0001_0000, 32'h0000_8000, 32'h0004_0000);
-    setup.store(random);
-    reads.slow_id = 8;
-    reads.slow_latency = 1500;
     run_frame(setup, 1'b0, cycles);
     check_done(STATUS_DONE, 1'b0);
-    if (refill_bursts > 32)
-      bench_error($sformatf("%0d refill bursts for four tiles", refill_bursts));
+    register_write(REG_STATUS, STATUS_DONE);
+    check_refills(setup, 0);
 
-    // one pixel a cycle on hits: writes of blocks 1 to 3 of a strip follow 16 cycles apart
     blocks = setup.model.dst_width / 16;
     slow = 0;
     for (int s = 0; s < 4; s++) begin
@@ -607,21 +619,47 @@ module channel_tb;
         interval = write_cycles[k] - write_cycles[k - 1];
         if (interval > 16) begin
           slow++;
-          $display("strip %0d block %0d row %0d written at cycle %0d, %0d cycles after the row before", s,
-                   (k - base) / 16, k % 16, write_cycles[k], interval);
+          $display("%s: strip %0d block %0d row %0d written at cycle %0d, %0d cycles after the row before",
+                   setup.name, s, (k - base) / 16, k % 16, write_cycles[k], interval);
         end
       end
     end
     if (slow != 0)
-      bench_error($sformatf("%0d writes of resident blocks came more than 16 cycles after the previous one", slow));
+      bench_error($sformatf("%s: %0d writes of resident blocks came more than 16 cycles after the previous one",
+                            setup.name, slow));
 
     // from the last mesh beat a strip waits for to the first write of that strip
     for (int s = 1; s < 4; s++)
       foreach (mesh_last_beat[k])
         if (mesh_last_beat[k] < write_cycles[s * blocks * 16] &&
             (k + 1 == mesh_last_beat.size() || mesh_last_beat[k + 1] > write_cycles[s * blocks * 16]))
-          $display("strip %0d: first write %0d cycles after the mesh row it waited for", s,
+          $display("%s: strip %0d: first write %0d cycles after the mesh row it waited for", setup.name, s,
                    write_cycles[s * blocks * 16] - mesh_last_beat[k]);
+  endtask
+
+  // Every window of the first frame spans the same four tiles, (2, 3), (3, 3), (2, 4) and (3, 4), one in
+  // each of four sets. The second frame lies on the left edge of its plane, where the window is clamped
+  // to tile column 0 and the lookaheads must not reach column 1.
+  task automatic test_hits();
+    frame_setup setup;
+    reads.slow_id = 8;
+    reads.slow_latency = 1500;
+
+    setup = new_frame("hits", 256, 40, 64, 64);
+    for (int j = 0; j < setup.model.node_rows; j++)
+      for (int i = 0; i < setup.model.nodes_per_row; i++)
+        setup.model.set_node(i, j, 16 * 190 + 7 * ((5 * i + 3 * j) % 5), 16 * 30 + 5 * ((i + 2 * j) % 4));
+    setup.place(32'h0001_0000, 32'h0000_8000, 32'h0004_0000);
+    setup.store(random);
+    hit_frame(setup);
+
+    setup = new_frame("hits_left_edge", 128, 24, 64, 64);
+    for (int j = 0; j < setup.model.node_rows; j++)
+      for (int i = 0; i < setup.model.nodes_per_row; i++)
+        setup.model.set_node(i, j, 8 + 3 * ((5 * i + 3 * j) % 5), 16 * 14 + 5 * ((i + 2 * j) % 4));
+    setup.place(32'h0002_0000, 32'h0000_9000, 32'h0005_0000);
+    setup.store(random);
+    hit_frame(setup);
   endtask
 
   task automatic test_errors();
@@ -945,6 +983,12 @@ module channel_tb;
     setup.store(random);
     run_frame(setup, 1'b0, cycles);
     check_done(STATUS_DONE, 1'b0);
+
+    // This frame's tiles need 416 refill bursts and it has measured 672, the rest being capacity misses.
+    // A bound a little above the measured count is the bench's own regression bound: a replacement fault
+    // shows as more refills and no wrong pixel.
+    if (refill_bursts > 690)
+      bench_error($sformatf("scatter: %0d refill bursts, above the bench's regression bound of 690", refill_bursts));
     register_write(REG_STATUS, STATUS_DONE);
     write_stalls = 0;
     reads.latency_min = 64;
@@ -967,6 +1011,23 @@ module channel_tb;
     write_stalls = 0;
     reads.latency_min = 64;
     reads.latency_max = 128;
+
+    // Victim check with every way of a set locked. Row v of the block sweeps tile column 2 downwards at
+    // 3 + 9v/16 source rows a pixel, so each row touches more tiles of a set than the set has ways. Writes
+    // are held back for the first 1,500 cycles: once the first refills are in, parked pixels lock resident
+    // ways and a miss must wait for the writes, where taking a locked way would give its parked pixels the
+    // new tile's data.
+    setup = new_frame("locked_set", 192, 120, 16, 16);
+    setup.model.set_node(0, 0, 16 * 150, 16 * 12);
+    setup.model.set_node(1, 0, 16 * 150, 16 * 60);
+    setup.model.set_node(0, 1, 16 * 150, 16 * 12);
+    setup.model.set_node(1, 1, 16 * 150, 16 * 204);
+    setup.place(32'h000C_8000, 32'h0000_C600, 32'h000F_0000);
+    setup.store(random);
+    write_hold_until = cycle + 1500;
+    run_frame(setup, 1'b0, cycles);
+    check_done(STATUS_DONE, 1'b0);
+    register_write(REG_STATUS, STATUS_DONE);
 
     // wide rows: five mesh bursts a row, their beats among refill beats
     setup = new_frame("wide", 1024, 48, 1024, 40);
@@ -1022,6 +1083,7 @@ module channel_tb;
     scan_in = '0;
     stalls = 0;
     write_stalls = 0;
+    write_hold_until = 0;
     current = null;
     busy_before = 1'b0;
     cfg_waiting = 1'b0;

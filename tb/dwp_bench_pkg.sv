@@ -187,6 +187,29 @@ package dwp_bench_pkg;
              (offset % src_stride) < ((model.src_width + 63) / 64) * 64;
     endfunction
 
+    // Refill bursts of the tiles that the frame's windows touch, each tile read once: the least a
+    // frame can cost, with rows at or below the plane height skipped.
+    function int tile_bursts();
+      bit seen[int];
+      int ox;
+      int oy;
+      int fx;
+      int fy;
+      int bursts;
+      bursts = 0;
+      for (int y = 0; y < model.dst_height; y++)
+        for (int x = 0; x < model.dst_width; x++) begin
+          model.window(x, y, ox, oy, fx, fy);
+          for (int ty = oy / 8; ty <= (oy + 3) / 8; ty++)
+            for (int tx = ox / 64; tx <= (ox + 3) / 64; tx++)
+              if (!seen.exists(ty * 64 + tx)) begin
+                seen[ty * 64 + tx] = 1;
+                bursts += (model.src_height - 8 * ty < 8) ? model.src_height - 8 * ty : 8;
+              end
+        end
+      return bursts;
+    endfunction
+
     function bit mesh_read_ok(int unsigned address);
       int offset;
       if (address < mesh_base)

@@ -207,6 +207,7 @@ module top_tb;
   bit b_active;
   bit b_taken;
   int reads_accepted;
+  int refill_bursts [CHANNELS];
   int writes_accepted;
   int reset_cycles;
   int hreset_cycles;
@@ -350,6 +351,8 @@ module top_tb;
       bench_error($sformatf("channel %0d refill read of 0x%08x outside its source plane", channel, axi_araddr));
     reads.push(axi_araddr, axi_arid, cycle + 1);
     reads_accepted++;
+    if (tag < 8)
+      refill_bursts[channel]++;
   endfunction
 
   function automatic void accept_write(logic [31:0] address, logic [6:0] id, logic [127:0] data, longint data_cycle);
@@ -790,6 +793,8 @@ module top_tb;
       barrel_mesh(frames[c].model, 0.08 + 0.005 * c);
       program_channel(c, frames[c]);
     end
+    foreach (refill_bursts[c])
+      refill_bursts[c] = 0;
     for (int c = 0; c < CHANNELS; c++)
       start_channel(c, 1'b1);
     wait_channels(8'hFF, 400000);
@@ -798,8 +803,11 @@ module top_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       pixels_per_cycle = real'(frames[c].model.dst_width * frames[c].model.dst_height) /
                          real'(done_cycle[c] - start_cycle[c]);
-      $display("channel %0d: %0d cycles from START to DONE, %0.3f pixels a cycle", c, done_cycle[c] - start_cycle[c],
-               pixels_per_cycle);
+      $display("channel %0d: %0d cycles from START to DONE, %0.3f pixels a cycle, %0d refill bursts (%0d for the tiles touched)",
+               c, done_cycle[c] - start_cycle[c], pixels_per_cycle, refill_bursts[c], frames[c].tile_bursts());
+      if (refill_bursts[c] > frames[c].tile_bursts())
+        bench_error($sformatf("channel %0d: %0d refill bursts, more than the %0d of the tiles its frame touches", c,
+                              refill_bursts[c], frames[c].tile_bursts()));
       if (pixels_per_cycle < lowest) begin
         lowest = pixels_per_cycle;
         lowest_channel = c;
@@ -809,6 +817,12 @@ module top_tb;
     $display("FIGURE pixels_per_cycle %0.3f", lowest);
     if (lowest < 0.6)
       bench_error($sformatf("channel %0d gives %0.3f pixels a cycle, below 0.6", lowest_channel, lowest));
+
+    // The specification asks for 0.6. This run has measured 0.864 on its slowest channel, and a floor a
+    // little below it catches the lookahead and replacement faults that cost cycles but no pixel value.
+    if (lowest < 0.82)
+      bench_error($sformatf("channel %0d gives %0.3f pixels a cycle, below the bench's regression bound of 0.82",
+                            lowest_channel, lowest));
 
     // every channel interrupts, and clearing DONE lowers irq
     ahb_expect(ADDR_IRQ_STATUS, 32'hFF, 32'hFF, "IRQ_STATUS after the workload");
