@@ -98,7 +98,7 @@ foreach side {west east} first {0 2} {
     set tap [odb::dbNet_create $block clock_tap_$column]
     lappend nets $tap
     set x [lindex $tap_x $column]
-    trunk_buffer $block $branch_master clock_tap_$column $x $spine_y $branch $tap
+    trunk_buffer $block $branch_master clock_tap_buffer_$column $x $spine_y $branch $tap
     foreach number [list $column [expr {$column + 4}]] {
       [[dict get $gates $number] findITerm CLK] connect $tap
     }
