@@ -12,10 +12,11 @@ place-real-1   channel      placement             +34.4      0       n/a       n
 place-final    channel      placement             +41.9      0       +18.6 SS  none (trial)    n/a    50.3%, 24,114 um2 core
 so-ch-1        channel      whole sign-off        +35.1      0       +11.6     none            0      50.9%; IR 2.23%
 so-ch-2        channel      layout checks rerun   +31.4      0       +11.2     none            0      50.9%; IR 0.28%
+so-ch-3        channel      whole sign-off, PASS  +23.2      0       +11.0     none            0      51.4%; IR 0.32%
 top-place-9    top          placement             +79.4      0       +33.8 SS  55 edges        n/a    78.7% of 254,812 um2 core
 top-final      top          routed, merged GDS    +88.1      0       +5.9      165 edges       0      die 717.12 x 358.56 um
 =============  ===========  ====================  =========  ======  ========  ==============  =====  ==================
 
 Records: ``first_synthesis.rst``, ``channel_placement.rst``, ``top_placement.rst``,
-``channel_back_end.rst``, ``top_back_end.rst``. Pictures: ``channel_placed.png``,
+``channel_back_end.rst``, ``channel_signoff.rst``, ``top_back_end.rst``. Pictures: ``channel_placed.png``,
 ``top_placed.png``, ``channel_routed.png``, ``top_routed.png``.

@@ -15,10 +15,10 @@ and protocol models). Runs and their records are in `runs/`.
 
 ## Status
 
-It is **not signed off**. Both levels are built at full size with all 80 macros: the channel
-and the top are routed to GDS, the channel has had whole sign-off runs and the top one whole
-run. What is still open stands in `signoff/pending`, a row per item with its figure, and in
-the list below.
+The design as a whole is **not signed off**. The channel partition `dwp_channel` is: its whole
+sign-off run gives SIGNOFF PASS (run so-ch-3, `runs/channel_signoff.rst`). The top is routed to
+a merged GDS with all 80 macros and has had one whole sign-off run, which is not clean. What is
+still open stands in `signoff/pending`, a row per item with its figure, and in the list below.
 
 RTL freeze: commit `b2097cc`. After it, an RTL change needs a reason from a report, a review
 or a failing test, named in its commit.
@@ -31,15 +31,15 @@ or a failing test, named in its commit.
 | sustained throughput, channel alone | at least 0.6 pixel/cycle | 0.921 | channel bench `test=workload` |
 | BIST of all 80 macros | at most 10,000 cycles | 5,220 | top bench `test=bist` |
 | hit latency | at most 16 cycles | 15 (planned path), no assertion failure | channel bench `test=hits`, assertion `hit_latency` |
-| setup at SS, channel (routed) | no negative slack | +31.4 ps | so-ch-2 (runs/channel_back_end.rst) |
-| hold at FF, channel (routed) | no negative slack | +11.2 ps | so-ch-2 |
+| setup at SS, channel (routed) | no negative slack | +23.2 ps | so-ch-3 (runs/channel_signoff.rst) |
+| hold at FF, channel (routed) | no negative slack | +11.0 ps | so-ch-3 |
 | setup and hold, top (routed), all modes, SS/TT/FF | no negative slack | +88.1 ps setup, +5.9 ps hold (FF) | top-final, sign-off slack check (runs/top_back_end.rst) |
 | clock insertion delay, clk port to every flop and SRAM pin | at most 590 ps at SS | 391 to 487 ps (from the channel's Liberty view, not flat) | top-clock-report |
 | clock skew over all levels | at most 100 ps | 95.6 ps SS, 67.5 ps FF (from the views) | top-clock-report |
-| partition utilization | 53% | 50.9% | so-ch-2 |
+| partition utilization | 53% | 51.4% | so-ch-3 |
 | channels between partitions | at most 12 um | 9.5 um | layout-targets-top |
-| SLVT share | at most 35% of cells | 5.2% channel, 3.6% top | so-ch-2, layout-targets-top |
-| static IR drop, channel share | at most 0.4% | 0.28% (estimate) | so-ch-2 |
+| SLVT share | at most 35% of cells | 5.2% channel, 3.6% top | channel final, layout-targets-top |
+| static IR drop, channel share | at most 0.4% | 0.32% (estimate) | so-ch-3 |
 | static IR drop, top share | at most 2.0% | 0.73% VDD, 0.78% VSS (estimate, activity 0.1) | top-ir-routed |
 | scan chains balanced | within 2% | 0.06% channel, 0.11% top | scan-shift-channel, scan-shift-top |
 | cells, channel | about 27,000 | 33,331 at the first synthesis (WAYS = 2), 34,292 after the lookahead change | runs/first_synthesis.rst |
