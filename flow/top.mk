@@ -47,7 +47,7 @@ TOP_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorpl
 # placement, one corner a session, from a copy of its database, serve a trial before routing.
 top-views: $(TOP_CHANNEL_VIEW)/dwp_channel_ss.lib
 
-$(TOP_ROUTED_VIEW)/dwp_channel_ss.lib: $(CHANNEL_VIEWS)/dwp_channel_ss.lib $(CHANNEL_VIEWS)/dwp_channel.lef
+$(TOP_ROUTED_VIEW)/dwp_channel_ss.lib: $(CHANNEL_VIEWS)/dwp_channel.lef $(CHANNEL_CORNERS:%=$(CHANNEL_VIEWS)/dwp_channel_%.lib)
 
 $(TOP_PLACED_VIEW)/dwp_channel_ss.lib: $(CHANNEL_BUILD)/placed.def flow/top_channel_view.tcl \
   constraints/dwp_top_channel_view.sdc constraints/dwp_channel_clock.sdc
