@@ -15,8 +15,9 @@ so-ch-2        channel      layout checks rerun   +31.4      0       +11.2     n
 so-ch-3        channel      whole sign-off, PASS  +23.2      0       +11.0     none            0      51.4%; IR 0.32%
 top-place-9    top          placement             +79.4      0       +33.8 SS  55 edges        n/a    78.7% of 254,812 um2 core
 top-final      top          routed, merged GDS    +88.1      0       +5.9      165 edges       0      die 717.12 x 358.56 um
+so-top-1       top          whole sign-off, FAIL  slack ok   0       ok        165 edges       n/a    8 LVS shorts; netlist read error
 =============  ===========  ====================  =========  ======  ========  ==============  =====  ==================
 
 Records: ``first_synthesis.rst``, ``channel_placement.rst``, ``top_placement.rst``,
-``channel_back_end.rst``, ``channel_signoff.rst``, ``top_back_end.rst``. Pictures: ``channel_placed.png``,
+``channel_back_end.rst``, ``channel_signoff.rst``, ``top_back_end.rst``, ``top_signoff.rst``. Pictures: ``channel_placed.png``,
 ``top_placed.png``, ``channel_routed.png``, ``top_routed.png``.
