@@ -2,8 +2,9 @@ Top whole sign-off (run so-top-1)
 =================================
 
 ``signoff run signoff/dwp_top.toml`` on the routed top of 08:17 (``make top-final``), with the
-channel as a hardened block by its routed views. The run took about two hours on a loaded
-machine, most of it in the mutant check (67 minutes). The verdict is SIGNOFF FAIL. Each miss
+channel as a hardened block by its routed views. The run went on for over two hours on a loaded
+machine (the mutant check alone took 67 minutes), and its DRC of the merged GDS had not
+reported when this record was written. The verdict is SIGNOFF FAIL. Each miss
 stands in ``signoff/pending``.
 
 Passed: lock, design, size, placement, grid, electrical, bench, slack (84 items: every mode at
