@@ -55,6 +55,9 @@ Open items beyond `signoff/pending`:
   (none over the full capacity; detailed route clean).
 - The scan shift, BIST and four-state simulations have run on the routed channel and the
   placed top, not yet on the routed top's netlist.
+- The top's mutant score sits at the bar (26 of 30, and 16 of 20 in control logic, in a
+  clean-clone run of the CI). Two survivors need write back-pressure or full mesh FIFOs at the
+  top, which the top bench does not apply yet; one more survivor would fail the check.
 
 ## Building and testing
 
