@@ -2,9 +2,9 @@ Top whole sign-off (run so-top-1)
 =================================
 
 ``signoff run signoff/dwp_top.toml`` on the routed top of 08:17 (``make top-final``), with the
-channel as a hardened block by its routed views. The run went on for over two hours on a loaded
-machine (the mutant check alone took 67 minutes), and its DRC of the merged GDS had not
-reported when this record was written. The verdict is SIGNOFF FAIL. Each miss
+channel as a hardened block by its routed views. The run took 2 h 14 min on a loaded machine, most of it
+in DRC (519 of 2,592 windows checked). The verdict is SIGNOFF FAIL: 17 checks passed, 13
+failed. Each miss
 stands in ``signoff/pending``.
 
 Passed: lock, design, size, placement, grid, electrical, bench, slack (84 items: every mode at
@@ -25,9 +25,19 @@ What failed and why:
   channel RTL's assertions fired in the first cycles from random starts. The assertions are now
   armed after four cycles of reset, and the channel's own gate-level runs pass (so-ch-3).
 - ``parasitics``: the four trunk tap nets ``clock_tap_0`` to ``clock_tap_3`` had no or partial
-  parasitics; not yet traced.
+  parasitics, from the same shared names.
 - ``sdc``: the scan ports had no port entry for the at-speed modes; one is added since.
-- ``lvs``: eight shorts in the merged GDS, each joining four nets of the top; not yet traced.
+- ``equiv`` and ``rtl`` on a copy of the netlist with the tap cells renamed: 32 of 1,640
+  partition inputs (``u_channel_*/scan_in``) differ until they are held at 0 under
+  ``[[inserted]]``; with that hold, structure, crossings, equiv, rtl and gatesim pass on the copy.
+- ``lvs``: eight shorts in the merged GDS, one a partition. Inside the channel one tie cell
+  drives all four constant ``wr_addr[3:0]`` pins as one net, while the top has four nets; each
+  constant output pin needs its own tie cell.
+- ``drc``: 264 markers in two rules, inside the channel's GDS. M4.W.3 (216) at the register
+  file's M4-M5 vias of the channel's macro grid, whose M4 enclosure is 96 nm; M4.S.2 (48) where
+  an M4 signal wire ends 39 nm from an M4-M5 supply via at the pin edge of banks 3 and 7. The
+  channel's own run checks sampled windows that missed both places, so its PASS does not cover
+  them.
 - ``levels`` and ``record``: the top was merged with a channel GDS older than the one whose
   whole run passes, and no figures are recorded for the top yet.
 

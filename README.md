@@ -16,7 +16,9 @@ and protocol models). Runs and their records are in `runs/`.
 ## Status
 
 The design as a whole is **not signed off**. The channel partition `dwp_channel` is: its whole
-sign-off run gives SIGNOFF PASS (run so-ch-3, `runs/channel_signoff.rst`). The top is routed to
+sign-off run gives SIGNOFF PASS (run so-ch-3, `runs/channel_signoff.rst`), though the top's
+DRC later found M4 markers inside the channel's GDS in places the channel's sampled windows
+missed, so that pass is qualified until they are fixed. The top is routed to
 a merged GDS with all 80 macros and has had one whole sign-off run, which is not clean. What is
 still open stands in `signoff/pending`, a row per item with its figure, and in the list below.
 
