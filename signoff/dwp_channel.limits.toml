@@ -25,3 +25,7 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_pixels_per_cycle"  # lowest channel's output pixels per engine cycle, workload run
 min = 0.6
+
+[[goal]]
+figure = "die_area_um2"            # outline at 53% utilization: 12,395 um2 of cells, taps and macros (run so-ch-3) over a core of 23,400 um2, plus the 1.08 um margin
+max = 24100

@@ -79,3 +79,7 @@ min = 0.6
 [[goal]]
 figure = "bench_bist_cycles"       # March C- on all 80 macros, start to done
 max = 10000
+
+[[goal]]
+figure = "die_area_um2"            # 2:1 outline of two rows of four partitions at 53%, channels of at most 12 um, and a spine of up to about 54 um
+max = 257200
