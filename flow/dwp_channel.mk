@@ -23,16 +23,16 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan. The bank block (four 16.72 um banks and two 16.58 um channels, 100.04 um, by two
-# 42 um bank rows) sits in the south-east corner of the core. The first synthesis gave about
-# 5,900 um2 of placed cells with scan and 6,274 um2 of macros; with some 10% more cells from
-# the clock tree and repair, 53% at the end asks for a core near 24,100 um2. A core about
-# 9 um wider than tall keeps the top at 2:1 (four partitions and five 12 um gaps across, two
-# partitions and the 48 um spine up): 160.056 x 150.66 um, 2964 sites by 558 rows. That
-# leaves a 60 um column west of the bank block for the mesh buffer and the front units, and a
-# 66.7 um strip along the spine (north) edge. A 1.08 um margin (4 rows) all round gives a die
-# of 566 rows, an even number, so the mirrored copies of the north row keep the rail order.
-export DIE_AREA = 0 0 162.216 152.82
-export CORE_AREA = 1.08 1.08 161.136 151.74
+# 42 um bank rows) sits in the south-east corner of the core. Run so-ch-3 placed 12,395 um2 of
+# cells, taps and macros; at the specification's 53% that asks for a core of 23,390 um2. The
+# width stays at 160.056 um (2964 sites), which leaves a 60 um column west of the bank block for
+# the mesh buffer and the front units, and the height comes down to 146.34 um (542 rows), a
+# core of 23,423 um2 with a 62.4 um strip along the spine (north) edge. A 1.08 um margin (4
+# rows) all round gives a die of 162.216 x 148.5 um (24,089 um2) and 550 rows, an even number,
+# so that the mirrored copies of the north row keep the rail order. The top, two partitions and
+# the spine high and twice that wide, stays at 2:1.
+export DIE_AREA = 0 0 162.216 148.5
+export CORE_AREA = 1.08 1.08 161.136 147.42
 
 # Rows stop 1.08 um short of every macro. A bank channel holds 14.26 um of rows between two
 # 1.08 um keep-outs: 14 um for cells and a tap at either end. Narrower rows beside macros
@@ -47,7 +47,7 @@ export MACRO_PLACEMENT_TCL = $(flow_dir)/channel_macros.tcl
 export POST_MACRO_PLACE_TCL = $(flow_dir)/macro_check.tcl
 export TAPCELL_TCL = $(flow_dir)/tapcell.tcl
 export PDN_TCL = $(flow_dir)/channel_pdn.tcl
-export POST_PDN_TCL = $(flow_dir)/supply_check.tcl
+export POST_PDN_TCL = $(flow_dir)/channel_pdn_check.tcl
 
 # Routing: M1 to M6, nothing above, so the top can cross the partition on M7.
 export MIN_ROUTING_LAYER = M2
@@ -58,6 +58,8 @@ export IO_PLACER_V = M5
 # Scan: swap after the floorplan, stitch by location after the first global placement.
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
+# Each constant output keeps a tie cell of its own once placement has removed its buffer.
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/port_ties.tcl
 export SCAN_CHAINS = 4
 
 # Pins: every port in the middle half of the spine (north) edge, the clock at its middle.

@@ -39,7 +39,8 @@ CHANNEL_ORFS_CTS = $(call channel_orfs,dwp_channel_cts.mk)
 CHANNEL_ORFS_ROUTE = $(call channel_orfs,dwp_channel_route.mk)
 
 CHANNEL_HOOKS = $(addprefix flow/,channel_macros.tcl macro_check.tcl tapcell.tcl channel_pdn.tcl \
-  supply_check.tcl scan_swap.tcl scan_stitch.tcl channel_pins.tcl write_def.tcl)
+  supply_check.tcl channel_pdn_check.tcl scan_swap.tcl scan_stitch.tcl port_ties.tcl channel_pins.tcl \
+  write_def.tcl)
 
 CHANNEL_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
@@ -105,7 +106,7 @@ channel-checks-bad: $(CHANNEL_BUILD)/placed.def
 	for script in tests/cases/layout_bad/*.tcl; do \
 	  log=$(CHANNEL_BUILD)/bad_$$(basename $$script .tcl).log; \
 	  ! LAYOUT_IN=$(CHANNEL_RESULTS)/2_4_floorplan_pdn.odb $(LAYOUT_RUN) $$script > $$log 2>&1 \
-	  && grep -E '(macro|supply) check: ' $$log || { echo "$$script was not refused by the check"; exit 1; }; \
+	  && grep -E '(macro|supply|pin edge) check: ' $$log || { echo "$$script was not refused by the check"; exit 1; }; \
 	done
 
 # floorplan and scan targets, and the check's own bad case, which must fail
