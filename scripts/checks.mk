@@ -48,13 +48,15 @@ corner_liberty = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7)/lib/NLDM/asap7sc
   SEQ_$(vt)_$(1)_nldm_220123.lib)) $(SRAM_LIBERTY)
 
 .PHONY: checks checks-bad check-cells scan-shift-channel scan-shift-top scan-shift-bad bist-channel bist-top \
-  bist-channel-bad bist-top-bad reset-x-rtl reset-x-netlist reset-x-bad layout-targets-channel \
-  layout-targets-top layout-targets-bad flat-timing flat-timing-placed flat-timing-bad
+  bist-channel-fault bist-top-fault bist-channel-bad bist-top-bad bist-channel-fault-bad bist-top-fault-bad \
+  bist-top-tap-bad reset-x-rtl reset-x-netlist reset-x-bad layout-targets-channel layout-targets-top \
+  layout-targets-bad flat-timing flat-timing-placed flat-timing-bad
 
-checks: scan-shift-channel scan-shift-top bist-channel bist-top reset-x-rtl reset-x-netlist \
-  layout-targets-channel layout-targets-top flat-timing
+checks: scan-shift-channel scan-shift-top bist-channel bist-top bist-channel-fault bist-top-fault reset-x-rtl \
+  reset-x-netlist layout-targets-channel layout-targets-top flat-timing
 
-checks-bad: scan-shift-bad bist-channel-bad bist-top-bad reset-x-bad layout-targets-bad flat-timing-bad
+checks-bad: scan-shift-bad bist-channel-bad bist-top-bad bist-channel-fault-bad bist-top-fault-bad bist-top-tap-bad \
+  reset-x-bad layout-targets-bad flat-timing-bad
 
 # kit cell models in every Vt flavour, a run-time copy outside the repository
 check-cells: $(CHECK_CELLS)
@@ -69,10 +71,11 @@ scan_shift = mkdir -p $(CHECKS_BUILD)/$(1) && \
   python3 scripts/scan_shift.py prepare --out $(CHECKS_BUILD)/$(1) --netlist $(2) --chains $(3) \
     --balance $(CHAIN_BALANCE_PCT) $(4) && \
   { $(CHECK_TIMEOUT) $(call simulate_netlist,scan_shift_tb,$(CHECK_CELLS) $(SRAM_MODELS) $(5) $(2) \
-      $(CHECKS_BUILD)/$(1)/dut.sv tb/scan_shift_tb.sv,+pattern=$(CHECKS_BUILD)/$(1)/pattern.mem) \
+      $(CHECKS_BUILD)/$(1)/dut.sv tb/scan_shift_tb.sv,+pattern=$(CHECKS_BUILD)/$(1)/pattern.mem +view=netlist) \
       > $(CHECKS_BUILD)/$(1)/simulation.log 2>&1; \
+    status=$$?; grep -h '^scan shift setting' $(CHECKS_BUILD)/$(1)/simulation.log; \
     python3 scripts/scan_shift.py check --out $(CHECKS_BUILD)/$(1) --log $(CHECKS_BUILD)/$(1)/simulation.log \
-      --status $$?; }
+      --status $$status; }
 
 scan-shift-channel: $(CHECK_CELLS)
 	$(call scan_shift,scan_shift_channel,$(CHANNEL_FINAL_NETLIST),$(CHANNEL_CHAIN_LISTING),--clock clk --hold rst_n=1,)
@@ -92,35 +95,87 @@ scan-shift-bad: $(CHECK_CELLS)
 	grep -q 'chain 1: expected after 3 cycles inverted, the pattern comes out after 2 cycles' \
 	  $(CHECKS_BUILD)/scan_shift_bad/check.log
 
-# March C- on every macro of a netlist: $(call bist_run,RUN,BENCH,FILES,PLUSARGS)
+# March C- on every macro, and the verdict of the bench: $(call bist_run,RUN,SIMULATION). A run
+# passes only with its bench's PASS line and a clean exit.
 bist_run = mkdir -p $(CHECKS_BUILD)/$(1) && \
-  { $(CHECK_TIMEOUT) $(call simulate_netlist,$(2),$(3) tb/$(2).sv,$(4)) > $(CHECKS_BUILD)/$(1)/simulation.log 2>&1; \
-    status=$$?; grep -h '^bist run' $(CHECKS_BUILD)/$(1)/simulation.log \
+  { $(CHECK_TIMEOUT) $(2) > $(CHECKS_BUILD)/$(1)/simulation.log 2>&1; \
+    status=$$?; grep -h '^bist run\|^faulty SRAM model' $(CHECKS_BUILD)/$(1)/simulation.log; \
+    grep -q '^bist run [a-z_]*: [A-Z]' $(CHECKS_BUILD)/$(1)/simulation.log \
     || echo "bist run: FAIL cannot run, status $$status, see $(CHECKS_BUILD)/$(1)/simulation.log"; \
     [ $$status = 0 ] && grep -q '^bist run [a-z_]*: PASS' $(CHECKS_BUILD)/$(1)/simulation.log; }
 
+# $(call bist_netlist,BENCH,MODELS AND NETLISTS,PLUSARGS)
+bist_netlist = $(call simulate_netlist,$(1),$(CHECK_CELLS) $(2) tb/$(1).sv,+view=netlist $(3))
+BIST_CHANNEL_FILES = $(CHANNEL_FINAL_NETLIST)
+BIST_TOP_FILES = $(CHANNEL_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
+
 bist-channel: $(CHECK_CELLS)
-	$(call bist_run,bist_channel,bist_channel_tb,$(CHECK_CELLS) $(SRAM_MODELS) $(CHANNEL_FINAL_NETLIST),)
+	$(call bist_run,bist_channel,$(call bist_netlist,bist_channel_tb,$(SRAM_MODELS) $(BIST_CHANNEL_FILES),))
 
 bist-top: $(CHECK_CELLS)
-	$(call bist_run,bist_top,bist_top_tb,$(CHECK_CELLS) $(SRAM_MODELS) $(CHANNEL_FINAL_NETLIST) $(TOP_FINAL_NETLIST),)
+	$(call bist_run,bist_top,$(call bist_netlist,bist_top_tb,$(SRAM_MODELS) $(BIST_TOP_FILES),))
 
-# Bit 13 of word 77 stuck at 0 in bank 3 must show as macro 3, and at the top, in channel 5,
-# as macro 53.
+# Bit 13 of word 77 stuck at 0 in bank 3 must show as macro 3 on bist_fail, and at the top, in
+# channel 5, as macro 53 through both BIST_STATUS and the map, on AHB and on the TAP alike.
+bist-channel-fault: $(CHECK_CELLS)
+	$(call bist_run,bist_channel_fault,$(call bist_netlist,bist_channel_tb,$(FAULTY_SRAM_MODELS) \
+	  $(BIST_CHANNEL_FILES),+expect_fail=3))
+
+bist-top-fault: $(CHECK_CELLS)
+	$(call bist_run,bist_top_fault,$(call bist_netlist,bist_top_tb,$(FAULTY_SRAM_MODELS) $(BIST_TOP_FILES),\
+	  +stuck_scope=u_channel_5 +expect_fail=53))
+
+# The same faults must fail the clean runs, with the faulty macro named.
 bist-channel-bad: $(CHECK_CELLS)
-	! ( $(call bist_run,bist_channel_bad,bist_channel_tb,$(CHECK_CELLS) $(FAULTY_SRAM_MODELS) $(CHANNEL_FINAL_NETLIST),) )
-	grep -q '^bist run dwp_channel: FAIL fail bits 0x008 ' $(CHECKS_BUILD)/bist_channel_bad/simulation.log
+	! ( $(call bist_run,bist_channel_bad,$(call bist_netlist,bist_channel_tb,$(FAULTY_SRAM_MODELS) \
+	  $(BIST_CHANNEL_FILES),)) )
+	grep -q '^bist run dwp_channel: FAIL fail bits 0x008 (macro 3) where 0x000 (none) was expected' \
+	  $(CHECKS_BUILD)/bist_channel_bad/simulation.log
 
 bist-top-bad: $(CHECK_CELLS)
-	! ( $(call bist_run,bist_top_bad,bist_top_tb,$(CHECK_CELLS) $(FAULTY_SRAM_MODELS) $(CHANNEL_FINAL_NETLIST) \
-	  $(TOP_FINAL_NETLIST),+stuck_scope=u_channel_5) )
-	grep -q '^bist run dwp_top: FAIL .*count 1, first failing 53), map 0x0000_00200000_00000000' \
+	! ( $(call bist_run,bist_top_bad,$(call bist_netlist,bist_top_tb,$(FAULTY_SRAM_MODELS) $(BIST_TOP_FILES),\
+	  +stuck_scope=u_channel_5)) )
+	grep -q '^bist run dwp_top AHB: .*count 1, first failing 53), map 0x0000_00200000_00000000$$' \
 	  $(CHECKS_BUILD)/bist_top_bad/simulation.log
+	grep -q '^bist run dwp_top TAP: .*count 1, first failing 53), map 0x0000_00200000_00000000,' \
+	  $(CHECKS_BUILD)/bist_top_bad/simulation.log
+	grep -q '^bist run dwp_top: FAIL AHB shows other than no failing macro; TAP shows other than no failing macro,' \
+	  $(CHECKS_BUILD)/bist_top_bad/simulation.log
+
+# A fault in bank 4, or at the top in channel 4 (macro 43), must fail the runs that expect macro 3
+# and macro 53.
+bist-channel-fault-bad: $(CHECK_CELLS)
+	! ( $(call bist_run,bist_channel_fault_bad,$(call bist_netlist,bist_channel_tb,$(FAULTY_SRAM_MODELS) \
+	  $(BIST_CHANNEL_FILES),'+stuck_macro=u_bank[4]' +expect_fail=3)) )
+	grep -q '^bist run dwp_channel: FAIL fail bits 0x010 (macro 4) where 0x008 (macro 3) was expected' \
+	  $(CHECKS_BUILD)/bist_channel_fault_bad/simulation.log
+
+bist-top-fault-bad: $(CHECK_CELLS)
+	! ( $(call bist_run,bist_top_fault_bad,$(call bist_netlist,bist_top_tb,$(FAULTY_SRAM_MODELS) \
+	  $(BIST_TOP_FILES),+stuck_scope=u_channel_4 +expect_fail=53)) )
+	grep -q '^bist run dwp_top AHB: .*count 1, first failing 43), map 0x0000_00000800_00000000$$' \
+	  $(CHECKS_BUILD)/bist_top_fault_bad/simulation.log
+	grep -q '^bist run dwp_top: FAIL AHB shows other than macro 53 .*; TAP shows other than macro 53 ' \
+	  $(CHECKS_BUILD)/bist_top_fault_bad/simulation.log
+
+# A TAP that captures the fail map rotated by one bit must differ from AHB in the faulted run.
+# Only the RTL can be changed this way, so the case runs on it.
+bist-top-tap-bad:
+	mkdir -p $(CHECKS_BUILD)/bist_top_tap_bad
+	sed -f tests/cases/bist_run/dwp_tap.sed rtl/dwp_tap.sv > $(CHECKS_BUILD)/bist_top_tap_bad/dwp_tap.sv
+	! ( $(call bist_run,bist_top_tap_bad,$(call simulate_rtl,bist_top_tb,$(filter-out rtl/dwp_tap.sv,$(CHECK_TOP_RTL)) \
+	  $(CHECKS_BUILD)/bist_top_tap_bad/dwp_tap.sv $(FAULTY_SRAM_MODELS) $(RTL_CELL_MODELS) tb/bist_top_tb.sv,\
+	  +view=rtl +stuck_scope=u_channel_5 +expect_fail=53)) )
+	grep -q '^bist run dwp_top AHB: .*count 1, first failing 53), map 0x0000_00200000_00000000$$' \
+	  $(CHECKS_BUILD)/bist_top_tap_bad/simulation.log
+	grep -q '^bist run dwp_top: FAIL TAP shows other than macro 53 .*; TAP and AHB differ,' \
+	  $(CHECKS_BUILD)/bist_top_tap_bad/simulation.log
 
 # Four-state reset of the top with TCK stopped: $(call reset_x,RUN,SIMULATION)
 reset_x = mkdir -p $(CHECKS_BUILD)/$(1) && \
   { $(CHECK_TIMEOUT) $(2) > $(CHECKS_BUILD)/$(1)/simulation.log 2>&1; \
-    status=$$?; grep -h '^reset x' $(CHECKS_BUILD)/$(1)/simulation.log \
+    status=$$?; grep -h '^reset x' $(CHECKS_BUILD)/$(1)/simulation.log; \
+    grep -q '^reset x dwp_top [a-z]*: [A-Z]' $(CHECKS_BUILD)/$(1)/simulation.log \
     || echo "reset x: FAIL cannot run, status $$status, see $(CHECKS_BUILD)/$(1)/simulation.log"; \
     [ $$status = 0 ] && grep -q '^reset x dwp_top [a-z]*: PASS' $(CHECKS_BUILD)/$(1)/simulation.log; }
 

@@ -27,6 +27,7 @@ module bist_channel_tb;
   int          cycles;
   int          started;
   int          run_cycles;
+  string       view;
 
   // Everything but the clock, reset and BIST ports is held idle.
   dwp_channel dut (
@@ -80,6 +81,26 @@ module bist_channel_tb;
     end
   end
 
+  function automatic string setting(string name);
+    if (name == "rtl")
+      return "RTL, four-state, zero delay, no corner";
+    if (name == "netlist")
+      return {"netlist on the kit's cell models, four-state from X, no SDF and specify blocks off ",
+              "(zero delay, 10 ps clock to output on flops and latches), no corner"};
+    return {"view ", name, ", not rtl or netlist"};
+  endfunction
+
+  function automatic string failing(logic [9:0] bits);
+    string list;
+    if ($isunknown(bits))
+      return "unknown";
+    list = "";
+    for (int macro = 0; macro < 10; macro++)
+      if (bits[macro])
+        list = {list, list == "" ? "macro " : ", ", $sformatf("%0d", macro)};
+    return list == "" ? "none" : list;
+  endfunction
+
   // one command a cycle, applied after the falling edge
   task automatic command(input logic [2:0] op, input int address, input logic background);
     @(negedge clk);
@@ -116,6 +137,15 @@ module bist_channel_tb;
   endtask
 
   initial begin
+    logic [9:0] expected;
+    int         expected_macro;
+
+    if (!$value$plusargs("view=%s", view))
+      view = "not given";
+    if (!$value$plusargs("expect_fail=%d", expected_macro))
+      expected_macro = -1;
+    $display("bist run dwp_channel setting: %s", setting(view));
+
     cycles = 0;
     rst_n = 1'b0;
     bist_mode = 1'b0;
@@ -137,10 +167,14 @@ module bist_channel_tb;
     pause(DRAIN_CYCLES);
     run_cycles = cycles - started;
 
-    if ($isunknown(bist_fail) || bist_fail !== 10'd0 || run_cycles > CYCLE_LIMIT)
-      $display("bist run dwp_channel: FAIL fail bits 0x%03x after %0d cycles", bist_fail, run_cycles);
+    // The channel has no register for its fail bits, so bist_fail is the only path.
+    expected = expected_macro >= 0 ? 10'd1 << expected_macro : 10'd0;
+    if ($isunknown(bist_fail) || bist_fail !== expected || expected_macro >= 10 || run_cycles > CYCLE_LIMIT)
+      $display("bist run dwp_channel: FAIL fail bits 0x%03x (%s) where 0x%03x (%s) was expected, %0d cycles (limit %0d)",
+               bist_fail, failing(bist_fail), expected, failing(expected), run_cycles, CYCLE_LIMIT);
     else
-      $display("bist run dwp_channel: PASS fail bits 0x%03x after %0d cycles", bist_fail, run_cycles);
+      $display("bist run dwp_channel: PASS fail bits 0x%03x (%s) as expected, %0d cycles (limit %0d)", bist_fail,
+               failing(bist_fail), run_cycles, CYCLE_LIMIT);
     $finish;
   end
 

@@ -109,6 +109,15 @@ module reset_x_tb;
     forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
   end
 
+  function automatic string setting(string name);
+    if (name == "rtl")
+      return "RTL, four-state, zero delay, no corner";
+    if (name == "netlist")
+      return {"netlist on the kit's cell models, four-state from X, no SDF and specify blocks off ",
+              "(zero delay, 10 ps clock to output on flops and latches), no corner"};
+    return {"view ", name, ", not rtl or netlist"};
+  endfunction
+
   // Every control output is known, and no channel sees bist_mode or a command, at every edge
   // of either clock once both resets have been released and settled.
   task automatic judge(input string clock);
@@ -126,7 +135,8 @@ module reset_x_tb;
   initial begin
     logic [31:0] status;
     if (!$value$plusargs("view=%s", view))
-      view = "rtl";
+      view = "not given";
+    $display("reset x dwp_top %s setting: %s, TCK stopped and tap_trst_n low throughout", view, setting(view));
     watching = 1'b0;
     unknown = 0;
     rst_n = 1'b1;
