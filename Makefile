@@ -10,6 +10,7 @@ SIGNOFF_OUT = build/signoff
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include model/model.mk
 
