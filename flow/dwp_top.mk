@@ -29,10 +29,11 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_CHANNEL_VIEW)/dwp_channel_ff.li
 # a spine of SPINE_HEIGHT between the rows give the height, in whole rows; the width is twice
 # that. The partitions are centred across it, which leaves the spine's west and east ends
 # wider for the AXI master and for the AHB and TAP logic. The core keeps 1.08 um (4 rows) from
-# the die edge.
+# the die edge. A 48.6 um spine left 550 gcell edges over the adjusted capacity in global
+# routing with the partitions of 162.216 x 148.5 um; at 54 um the top is 710.64 x 355.32 um.
 export PARTITION_EDGE_MARGIN = 2.16
 export PARTITION_CHANNEL = 9.504
-export SPINE_HEIGHT = 48.6
+export SPINE_HEIGHT = 54
 partition_size := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TOP_CHANNEL_VIEW)/dwp_channel.lef)
 die_size := $(shell echo $(partition_size) | awk -v margin=$(PARTITION_EDGE_MARGIN) -v spine=$(SPINE_HEIGHT) \
   '{rows = int((2 * margin + 2 * $$2 + spine) / 0.27 + 0.999); printf "%.3f %.3f", 2 * rows * 0.27, rows * 0.27}')

@@ -1,9 +1,8 @@
 # Placement regions of the top's units, in the spine between the partition rows
 #
-# The AXI master sits at the west end, where its pins are, the hubs at a quarter and three
-# quarters of the width among the four partitions each serves, the BIST controller and the
-# reset synchronizer at the centre, and the AHB slave, top registers, register bridge and TAP
-# at the east end. Each channel clock gate sits just inside the spine at its partition's clock
+# The AXI master sits at the west end, where its pins are, the BIST controller and the reset
+# synchronizer at the centre, and the AHB slave, top registers, register bridge and TAP at the
+# east end. Each channel clock gate sits just inside the spine at its partition's clock
 # pin. Only the named registers and gates join a region; the logic between them follows its
 # connections.
 
@@ -81,20 +80,19 @@ foreach inst [$block getInsts] {
   lappend gate_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
 }
 
-# Units along the spine, by their share of its width. Each hub's region is centred on its
-# quarter and reaches towards both pairs of partitions it serves: in a narrower one (8% of the
-# width) the hub's registers for each pair gathered at the region's edge nearest to their
-# pins, and all their wires crowded the spine there. One that spans all four partitions' pins
-# (34%) left too little of the spine for the logic between the units, which no region takes,
-# and pushed it out to the die's ends. No cell can stand in a region that is not its own, so
-# the units also leave the clock gates' places free.
+# Units along the spine, by their share of its width: the AXI master at the west end, where its
+# pins are, the BIST controller and the reset synchronizer at the centre, and the host units at
+# the east end. The hubs have no region. A region holds only a unit's registers, and the
+# hub's logic gathered with them at the region's edge nearest to their pins, where the spine's
+# horizontal tracks overflowed in global routing: by 47 gcell edges with a region over 20% of
+# the width, 96 over 27%, 473 with one over each column's pins, and by none without. No cell
+# can stand in a region that is not its own, so the units also leave the clock gates' places
+# free.
 set core_lx [$core xMin]
 set core_ux [$core xMax]
 foreach {name from to patterns} [list \
   axi_master $core_lx [expr {0.07 * $width}] {u_axi_master.*} \
-  hub_0 [expr {0.15 * $width}] [expr {0.35 * $width}] {u_hub_0.*} \
   bist_centre [expr {0.44 * $width}] [expr {0.56 * $width}] {u_bist_ctrl.* u_reset_sync.*} \
-  hub_1 [expr {0.65 * $width}] [expr {0.85 * $width}] {u_hub_1.*} \
   host_east [expr {0.90 * $width}] $core_ux {u_ahb_slave.* u_top_regs.* u_reg_bridge.* u_tap.*}] {
   unit_region $block $name [spine_boxes $from $to $spine_ly $spine_uy $reach $gate_x] $patterns
 }
