@@ -76,12 +76,13 @@ if {$slvt > $::env(SLVT_LIMIT_PCT)} {
   lappend faults [format "SLVT cells are %.1f%%, over %s%%" $slvt $::env(SLVT_LIMIT_PCT)]
 }
 
-# utilization: standard cells, taps and macros over the core
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set utilization [expr {100.0 * $used_area / $core_area}]
-lappend figures [format "utilization %.1f%% of a %.0f um2 core" $utilization $core_area]
+# Utilization: standard cells, taps and macros over the core, where the level has a limit. The
+# top's rows lie in the spine alone, so its partitions would count against the spine.
 if {[info exists ::env(UTILIZATION_LIMIT_PCT)] && $::env(UTILIZATION_LIMIT_PCT) ne ""} {
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set utilization [expr {100.0 * $used_area / $core_area}]
+  lappend figures [format "utilization %.1f%% of a %.0f um2 core" $utilization $core_area]
   if {$utilization > $::env(UTILIZATION_LIMIT_PCT)} {
     lappend faults [format "utilization %.1f%% is over %s%%" $utilization $::env(UTILIZATION_LIMIT_PCT)]
   }
