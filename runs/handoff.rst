@@ -32,5 +32,5 @@ SPEF files of a level are equal. Each written SDC was read back in a second sess
 same slack at every endpoint and port as the constraint it was written from. ``make
 handoff-checks-bad`` feeds each check a broken view (a pin moved to M1, the SS model given as
 the FF one, two chain elements swapped, a partition instance renamed, a changed input budget, a
-file left out of the manifest); each was refused when the target was written, and the target is
-not part of the CI.
+file left out of the manifest); on these views each was refused (run handoff-bad-1). Neither
+target is part of the CI, which builds no routed top.
