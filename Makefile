@@ -6,6 +6,8 @@ SHELL := /bin/bash
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
+# options of the whole runs of make signoff, such as --record or --release
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
@@ -46,7 +48,7 @@ test:
 signoff:
 	$(MAKE) -j1 channel-backend channel-views top-final top-scan-view
 	status=0; \
-	$(SIGNOFF) run signoff/dwp_channel.toml || status=1; \
-	$(SIGNOFF) run signoff/dwp_top.toml || status=1; \
+	$(SIGNOFF) run signoff/dwp_channel.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/dwp_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -j1 checks || status=1; \
 	exit $$status
