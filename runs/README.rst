@@ -4,20 +4,31 @@ Runs
 Each row is a run that decided something; the records beside this table give the cause and
 fix. Slack is at SS unless marked, hold at FF after repair; clocks are ideal before the tree.
 
-=============  ===========  ====================  =========  ======  ========  ==============  =====  ==================
-run            level        stage reached         WNS (ps)   TNS     hold (ps) overflow        DRC    area
-=============  ===========  ====================  =========  ======  ========  ==============  =====  ==================
-syn-w2/w4/w8   channel      synthesis             -85/-73    est.    n/a       n/a             n/a    33,331/33,679/33,895 cells
-place-real-1   channel      placement             +34.4      0       n/a       n/a             n/a    63.6% on the plan's core
-place-final    channel      placement             +41.9      0       +18.6 SS  none (trial)    n/a    50.3%, 24,114 um2 core
-so-ch-1        channel      whole sign-off        +35.1      0       +11.6     none            0      50.9%; IR 2.23%
-so-ch-2        channel      layout checks rerun   +31.4      0       +11.2     none            0      50.9%; IR 0.28%
-so-ch-3        channel      whole sign-off, PASS  +23.2      0       +11.0     none            0      51.4%; IR 0.32%
-top-place-9    top          placement             +79.4      0       +33.8 SS  55 edges        n/a    78.7% of 254,812 um2 core
-top-final      top          routed, merged GDS    +88.1      0       +5.9      165 edges       0      die 717.12 x 358.56 um
-so-top-1       top          whole sign-off, FAIL  slack ok   0       ok        165 edges       n/a    8 LVS shorts; netlist read error
-=============  ===========  ====================  =========  ======  ========  ==============  =====  ==================
+============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
+run           level        stage reached         WNS (ps)  TNS   hold (ps)  overflow        DRC  area
+============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
+syn-w2/w4/w8  channel      synthesis             -85/-73   est.  n/a        n/a             n/a  33,331/33,679/33,895 cells
+place-real-1  channel      placement             +34.4     0     n/a        n/a             n/a  63.6% on the plan's core
+place-final   channel      placement             +41.9     0     +18.6 SS   none (trial)    n/a  50.3%, 24,114 um2 core
+so-ch-1       channel      whole sign-off        +35.1     0     +11.6      none            0    50.9%; IR 2.23%
+so-ch-2       channel      layout checks rerun   +31.4     0     +11.2      none            0    50.9%; IR 0.28%
+so-ch-3       channel      whole sign-off, PASS  +23.2     0     +11.0      none            0    51.4%; IR 0.32%
+top-place-9   top          placement             +79.4     0     +33.8 SS   55 edges        n/a  78.7% of 254,812 um2 core
+top-final     top          routed, merged GDS    +88.1     0     +5.9       165 edges       0    die 717.12 x 358.56 um
+so-top-1      top          whole sign-off, FAIL  slack ok  0     ok         165 edges       n/a  8 LVS shorts; netlist read error
+so-ch-4       channel      whole sign-off, FAIL  +22.5     0     +11.6      none            0    52.8%; IR 0.42%; tie net name
+so-ch-5       channel      whole sign-off, PASS  +28.5     0     +9.2       none            0    52.8%; IR 0.28%; 24,089 um2 die
+grt-1 to 6    top          global route trials   n/a       n/a   n/a        550 to 0 edges  n/a  runs/top_congestion.rst
+top-final-2   top          routed, merged GDS    -0.0 (1)  0     +10.7      none            0    die 710.64 x 355.32 um
+flat-1        both levels  flat timing, PASS     0.0 (1)   0     +10.0      n/a             n/a  insertion 451-490 ps SS, skew 38.7 ps
+checks-2      both levels  netlist simulations   n/a       n/a   n/a        n/a             n/a  all pass; runs/final_netlist_sims.rst
+handoff-1     both levels  hand-off views        n/a       n/a   n/a        n/a             n/a  31 files; runs/handoff.rst
+============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
+
+(1) The TCK lockup latches of the top's scan chains borrow time and show 0.0 ps; no endpoint
+fails.
 
 Records: ``first_synthesis.rst``, ``channel_placement.rst``, ``top_placement.rst``,
-``channel_back_end.rst``, ``channel_signoff.rst``, ``top_back_end.rst``, ``top_signoff.rst``. Pictures: ``channel_placed.png``,
+``channel_back_end.rst``, ``channel_signoff.rst``, ``top_back_end.rst``, ``top_signoff.rst``,
+``top_congestion.rst``, ``flat_timing.rst``, ``final_netlist_sims.rst``, ``handoff.rst``. Pictures: ``channel_placed.png``,
 ``top_placed.png``, ``channel_routed.png``, ``top_routed.png``.
