@@ -10,10 +10,12 @@ outputs fall at once with ``rst_n``, the cell area is estimated with scan flops 
 size, and the AXI pins use M4 and M6.
 
 The last column names what covers each row. A channel bench run or top bench run is a ``+test``
-run of ``channel_tb`` or ``top_tb``, a run record is one in ``runs/``, a ``make`` target is one of
-the project's own checks, and "signoff" names a check of the sign-off command. "Planned" marks a
-test or run that does not exist yet or has not yet run on the data named, and "open" a fault that
-the design does not yet meet.
+run of ``channel_tb`` or ``top_tb``, as the design files list them for the sign-off bench check. A
+model case is one of ``make model-cases``, which must fail with the counterexample it names. A
+``make`` target is one of the project's own checks, and "signoff" names a check of the sign-off
+command. A run record is cited by its title, and a figure names the run that made it. No row is
+open. Where the top's whole sign-off covers a row, its result stands in run record "Top whole
+sign-off".
 
 .. list-table::
    :header-rows: 1
@@ -34,14 +36,16 @@ the design does not yet meet.
      - Tiles of 64 x 8 (still 512 bytes, eight banks and a 46-bit entry) need about 0.125 beats a
        pixel, 0.6 a cycle. The next block's windows are looked up one block ahead.
      - top bench run ``workload`` and channel bench run ``workload``, which print
-       ``FIGURE pixels_per_cycle``; signoff bench at each level
+       ``FIGURE pixels_per_cycle`` (0.864 on the slowest of eight channels and 0.921 for the
+       channel alone, against 0.6); signoff bench at each level, in so-ch-5 for the channel
    * - R2
      - Mesh beats arrive back to back with two SRAM words each, the single-port mesh SRAM writes
        one word a cycle, and the read data has no back-pressure, so words are lost on every strip.
      - high
      - An 8-beat FIFO in front of the mesh buffer, and at most two mesh bursts in flight.
      - channel bench runs ``mesh_burst`` (zero read latency, back-to-back beats) and ``findings``
-       (rows of five mesh bursts); assertion ``fifo_overflow`` in the mesh buffer
+       (rows of five mesh bursts); assertion ``fifo_overflow`` in the mesh buffer, on in every
+       channel bench run
    * - R3
      - The hit latency of 16 cycles was counted to the packer's input. The packer waits for 16
        pixels, so pixel k of a row reaches the port 29 - k cycles after it left the interpolator,
@@ -70,7 +74,7 @@ the design does not yet meet.
        otherwise with a REFUSED bit readable through AHB and TAP. Every run ends with a synchronous
        reset of each channel.
      - top bench runs ``bist`` (requests during frames refused, runs after them, checked frames
-       after each run) and ``bist_disabled``
+       after each run) and ``bist_disabled``; ``make model`` (read protocol model)
    * - R6
      - In BIST the clock gates follow only their functional enables (their test enable is
        ``scan_en``), so an idle or disabled channel's SRAMs get no clock and read as passing
@@ -79,8 +83,9 @@ the design does not yet meet.
      - Every channel-level and stage-level gate enable includes ``bist_mode``, and every one also
        includes "reset active".
      - top bench run ``bist_disabled`` (``test_mode`` over the second background makes all 80
-       macros fail, the disabled channels' included); ``make bist-channel`` on the routed channel
-       and ``make bist-top`` on the placed top; ``make bist-top`` on the routed top (planned)
+       macros fail, the disabled channels' included); ``make bist-channel``, ``make bist-top``,
+       ``make bist-channel-fault`` and ``make bist-top-fault`` on the routed netlists (run
+       checks-2)
    * - R7
      - ``hresetn`` through a two-flop synchronizer releases two cycles late, so the first AHB
        transfer after the reset is dropped and answered OKAY.
@@ -97,25 +102,26 @@ the design does not yet meet.
      - The TAP controller and instruction register reset asynchronously on ``tap_trst_n``, as
        non-scan flops off the chains.
      - top bench runs ``tap_boot`` and ``reset_tap``; ``make reset-x-rtl`` and
-       ``make reset-x-netlist``, four-state runs with TCK stopped and the TAP held in reset
+       ``make reset-x-netlist``, four-state runs with TCK stopped and the TAP held in reset, on
+       the RTL and the routed netlists (run checks-2)
    * - R9
      - West of the first hub the spine would carry eight request and write buses and the refill
        bus, about 1,760 wires, against about 1,230 east-west tracks on M4 and M6 in a 45 um spine.
      - high
      - Each hub merges the requests and writes of its four channels round-robin, which leaves
        about 560 wires in the west half.
-     - run record "Top placement" (global route of the placed top); open, since the routed top's
-       global route still leaves gcell edges over the adjusted capacity, although its detailed
-       route is clean; congestion map in ``runs/`` (planned)
+     - closed by run record "Spine congestion (design review R9)": a 54 um spine and no hub
+       regions leave no gcell edge over the adjusted capacity in the global route of run
+       top-final-2, whose tightest gcell is at 93%
    * - R10
      - Eight 16.72 x 42 um banks with every pin on one long edge do not fit the far half of the
        core (140 x 62.5 um), and channels under 14 um between macros get no taps.
      - high
      - Two rows of four upright banks, each facing pair around a channel with 14 um of rows,
        crossbar and filter on the spine side, and a larger core.
-     - run record "Channel placement" (bank channels with rows, outline resized for the first
-       synthesis); macro check after macro placement; ``make channel-floorplan-check`` in CI;
-       signoff --early placement (taps) on the placed channel; ``make layout-targets-channel``
+     - run record "Channel placement" (bank channels with rows); macro check after macro
+       placement; ``make channel-floorplan-check`` in CI; signoff placement and macros in
+       so-ch-5; ``make layout-targets-channel`` (utilization 52.8%, run checks-2)
    * - R11
      - VDD bumps in a 50 um checkerboard are 71 um apart and feed about 12 mA each at 1.25 times
        the workload, and an M8/M9 mesh of stock strength gives an estimated 2.7 to 3.9% drop at the
@@ -125,7 +131,8 @@ the design does not yet meet.
        farthest partition pin, and checked by an early IR run on the floorplanned top before RTL
        freeze.
      - calculation in the specification (Power); early IR in run record "Top placement";
-       signoff ir at the channel; signoff ir at the top (planned)
+       signoff ir at the channel (0.28%, estimate, so-ch-5); signoff ir at the top, whose result
+       stands in run record "Top whole sign-off"
    * - R12
      - A clock trunk of about 400 um on M4 or M5 costs about 240 ps, and with 35 ps for the
        channel gate, 300 ps inside a partition and the 5% derate the insertion delay comes to
@@ -133,8 +140,8 @@ the design does not yet meet.
      - medium
      - The trunk runs on M7 and M6 with a non-default rule, the tree builder is given those
        layers' RC, and the budget is carried with the derate.
-     - signoff clocks at each level; ``make flat-timing`` at every corner on the routed levels
-       (planned, the routed top's parasitics are not yet in)
+     - signoff clocks at each level; ``make flat-timing`` at SS, TT and FF on the routed levels
+       (run flat-1: 451.4 to 490.1 ps at SS against 590 ps, skew 38.7 ps)
    * - S1
      - A channel could be started during a BIST run and then reset with reads in flight. Software
        starts channel 3 while a TAP-started run is going, with its SRAMs held by the collars. The
@@ -145,7 +152,7 @@ the design does not yet meet.
        reset has ended, and a BIST start is refused while a channel register access is in progress
        or a START has not yet reached ``busy``.
      - top bench runs ``bist`` and ``bist_disabled`` (a TAP request placed inside an AHB START
-       write); ``make model``, counterexamples ``read_protocol.hclk_bist_check`` and
+       write); ``make model``; model cases ``read_protocol.hclk_bist_check`` and
        ``read_protocol.bist_ignores_access``
    * - S2
      - The TAP's flop that carries a BIST request to the engine had no reset while TCK is stopped,
@@ -154,7 +161,7 @@ the design does not yet meet.
      - That flop resets asynchronously on ``tap_trst_n``, off the scan chains, and a four-state
        simulation with TCK stopped from time zero shows no run and no unknown control output.
      - top bench run ``tap_boot``; ``make reset-x-rtl`` and ``make reset-x-netlist`` (TCK
-       stopped from time zero)
+       stopped from time zero, run checks-2)
    * - S3
      - ``hresetn`` was used as a synchronous reset, but AHB-Lite lets it fall asynchronously. A fall
        close to an ``hclk`` edge resets the slave and the bridge only in part, which can raise a
@@ -171,8 +178,8 @@ the design does not yet meet.
      - The mesh buffer stands upright beside the bank block, and the floorplan check allows only
        R0, MX, MY and R180.
      - macro check after macro placement (``flow/macro_check.tcl``);
-       ``make channel-floorplan-check`` on the placed channel, in CI; run record "Channel
-       placement"
+       ``make channel-floorplan-check`` on the placed channel, in CI; signoff macros in so-ch-5;
+       run record "Channel placement"
    * - S5
      - The next-block lookups missed the middle row of tiles. Near unit scale a block's windows
        cover 19 source rows, and corner windows at rows 2 to 5 and 17 to 20 skip tile row 1, so in
@@ -182,4 +189,6 @@ the design does not yet meet.
      - Eight lookahead windows per next block, at pixel rows 0, 5, 10 and 15 on both edges. A
        lookahead that misses a tile takes the tag stage ahead of new pixels, since the pixel
        stream leaves no gaps for it.
-     - channel bench runs ``workload`` and ``findings``; top bench run ``workload``
+     - channel bench runs ``workload``, ``findings`` and ``hits`` (a lookahead whose tiles are
+       present finishes in its own compare); top bench run ``workload``; model cases
+       ``tag_pipeline.lookahead_before_held`` and ``tag_pipeline.lookahead_full_queue``

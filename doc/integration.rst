@@ -1,12 +1,56 @@
 Klondike-DWP integration notes
 ==============================
 
-Klondike-DWP is handed to chip integration as one hardened block, ``dwp_top``, with its eight
-channel partitions inside. It has no pads and no boundary-scan register. It needs an engine clock,
-an AHB-Lite fabric port, one AXI4 master port into the memory interconnect, a JTAG connection to
-the chip's TAP chain, scan and BIST access, and power from bumps over the whole die. The ports,
-registers and protocols are specified in the interface document, and the design in the
-specification.
+Klondike-DWP is handed to chip integration as one hardened block, ``dwp_top``, of 710.64 x 355.32
+um with its eight channel partitions inside. It has no pads and no boundary-scan register. It
+needs an engine clock in common with its neighbour on the network on chip, an AHB-Lite fabric
+port, one AXI4 master port into the memory interconnect, a JTAG connection to the chip's TAP
+chain, scan access, and power from bumps over the whole die. The ports, registers and protocols
+are specified in the document Klondike-DWP interface, and the design in the Klondike-DWP
+specification. Every measured figure here names the run that made it. The block's sign-off verdict
+is recorded in the run record "Top whole sign-off".
+
+Instantiation
+-------------
+
+The block is the module ``dwp_top`` and has no parameters, since the cache's ``WAYS`` is fixed
+inside it. Its netlist instantiates the partition ``dwp_channel`` eight times as a hard macro, and
+a hierarchical netlist that includes the partition's own netlist is supplied for gate-level
+simulation (see `Hand-off views`_). The block routes on M1 to M7 and carries its supply mesh on M8
+and M9. Its abstract blocks every layer from M1 to M9 over the whole die, so the chip routes
+nothing across it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - ports
+     - connect to
+     - pins
+   * - ``clk``, ``rst_n``
+     - the engine clock, from the tree that also clocks the block's neighbour on the network on
+       chip, and that link's ARESETn
+     - north edge, M7, ``clk`` at x = 355.34 um and ``rst_n`` 1 um east of it
+   * - ``axi_*``
+     - one AXI4 slave port of the memory interconnect, on ``clk``
+     - west edge, M4 and M6, y = 152.84 to 202.48 um
+   * - ``hclk``, ``hresetn``, ``ahb_*``, ``irq``
+     - the AHB-Lite fabric and its reset; ``irq`` to the interrupt controller, on ``hclk``
+     - east edge, M4 and M6, same span
+   * - ``tap_*``
+     - the chip's TAP chain, with ``tap_tdo_en`` enabling ``tap_tdo``; ``tap_trst_n`` from the
+       chip's TRST or power-on reset
+     - east edge
+   * - ``test_mode``, ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``
+     - the chip's test control; ``test_mode`` and ``scan_en`` are held low in functional
+       operation
+     - east edge
+   * - ``VDD``, ``VSS``
+     - bumps on the block's M9 straps (see `Power and bumps`_)
+     - M9 over the whole die
+
+The AXI and host pins lie within the spine between the two partition rows, which is the only
+part of the die with the block's own logic.
 
 Clocks
 ------
@@ -33,187 +77,228 @@ Clocks
      - TCK, asynchronous to both
 
 Every crossing between the three clocks goes through the block's own synchronizers, so no phase
-relation is needed between them. If the chip derives ``hclk`` by division, it gives the block that
-divided clock at the ``hclk`` port, so the AHB port is timed against the clock its registers use.
-In scan shift the tester drives all three clocks in phase at 100 MHz, and the scan chains pass
-from one clock to the next. The block delays its ``hclk`` and ``tck`` trees to the mean arrival of
-its engine registers, so the three clock ports need no skew between them beyond the tester's
-own. In capture and BIST the clocks run at their functional frequencies.
+relation is needed between them. If the chip derives ``hclk`` by division, it gives the block
+that divided clock at the ``hclk`` port, so that the AHB port is timed against the clock its
+registers use. In scan shift the tester drives all three clocks in phase at 100 MHz and the
+chains pass from one clock to the next, so the block delays its ``hclk`` and ``tck`` trees to
+the mean arrival of its engine registers. The three clock ports then need no skew between them
+beyond the tester's own. In capture and BIST the clocks run at their functional frequencies.
+
+Insertion delay. The engine clock reaches every flop and SRAM clock pin of the block within
+590 ps of the ``clk`` port at SS with the 5% late derate, with at most 100 ps of skew between
+them at every corner. The 590 ps limit is the budget against the neighbour on the network on
+chip. The chip balances that neighbour's registers to the block's mean insertion delay, so that
+the AXI budget of 400 ps holds on both sides. Flat timing of the routed block with all
+eight partitions (run flat-1) measures the following, from the ``clk`` port to 59,258 clock pins
+with the late derate. The SRAM clock pins use the SRAMs' typical Liberty at every corner, so
+their arrivals are estimates.
+
+.. list-table:: Clock insertion delay and skew (run flat-1)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - corner
+     - insertion delay
+     - skew
+   * - SS
+     - 451.4 to 490.1 ps
+     - 38.7 ps
+   * - TT
+     - 328.5 to 362.9 ps
+     - 34.4 ps
+   * - FF
+     - 257.8 to 293.9 ps
+     - 36.1 ps
+
+At SS the eight partitions' mean arrivals lie between 466.1 and 470.4 ps, and the top's own
+registers, delayed into the same range, average 467.0 ps. The port budgets below count from that
+mean, so the neighbour is balanced to about 467 ps at SS.
+The block's Liberty views carry the insertion delay in their arcs. The ``hclk`` and ``tck``
+trees are small, and their latencies are in the same views.
 
 Resets
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 60
+   :widths: 14 30 56
 
    * - reset
      - kind
      - needs
    * - ``rst_n``
      - asynchronous assertion, released inside through a synchronizer; the AXI link's ARESETn
-     - low for at least 32 ``clk`` cycles with ``clk`` running; the interconnect resets its side of
-       the AXI link with the same signal
+     - low for at least 32 ``clk`` cycles with ``clk`` running; the interconnect resets its side
+       of the AXI link with the same signal
    * - ``hresetn``
      - AHB-Lite reset; may fall asynchronously, must rise in step with ``hclk``
      - low for at least three ``hclk`` rising edges
    * - ``tap_trst_n``
      - asynchronous, also with TCK stopped
-     - released while TCK is low or stopped
+     - low at power-up; released while TCK is low or stopped, with TMS high
 
-The three resets may be asserted and released in any order, and each may be used alone. At power-up
-we expect all three asserted together. ``tap_trst_n`` must be asserted at power-up (tie it to the
-chip's TRST or power-on reset), so that the TAP starts in Test-Logic-Reset even if TCK never runs.
-After ``rst_n`` has been released, AHB accesses may get ERROR for a short time (the interface
-document gives the bound), and channel registers answer ERROR until the channels' own reset has
-run out. Boot software therefore reads ID until it answers OKAY with 0x4457_0100, and then a
-channel's STATUS until that answers OKAY too.
+The three resets may be asserted and released in any order, and each may be used alone. At
+power-up all three are expected asserted together, and ``tap_trst_n`` must be asserted then (tie
+it to the chip's TRST or to the power-on reset). After ``rst_n`` rises, AHB accesses may get
+ERROR for up to 64 engine cycles, and channel registers answer ERROR until the channels' own
+reset has run out. Boot software therefore reads ID until it answers OKAY with 0x4457_0100, and
+then a channel's STATUS until that answers OKAY too.
+
+Power-up with TCK stopped. The TAP's controller, instruction register and BIST request flop
+reset asynchronously on ``tap_trst_n``, so TCK may stay stopped for as long as the chip likes.
+The TAP then sits in Test-Logic-Reset with ``tap_tdo`` and ``tap_tdo_en`` low, and no BIST run
+can start. Four-state simulations with ``tap_trst_n`` low and TCK stopped from time zero, on the
+RTL and on the routed netlists, show every control output known and no channel in BIST over 400
+cycles of ``clk`` and ``hclk`` while both other resets pulse (run checks-2). The top bench's
+``tap_boot`` run shows the same on the RTL.
 
 Port timing
 -----------
 
-.. list-table::
+Every budget counts from the mean arrival of the port's clock at the block's own registers,
+which the chip balances to its own registers. For an input, the logic outside may take up to the
+budget from its clock edge to the block's pin. For an output, it may need up to the budget from
+the block's pin to the setup of its capturing register. The minimum delay outside is taken as 0
+for hold. Every input is assumed driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with
+5 fF. Setup uncertainty is 3% of each clock's period and hold uncertainty 10 ps, with a 5% early
+and late derate on cells and nets.
+
+.. list-table:: Port budgets in the func, capture and bist modes
    :header-rows: 1
-   :widths: 16 44 20 20
+   :widths: 16 40 14 30
 
    * - interface
      - ports
-     - input and output delay
      - clock
+     - input and output delay
    * - AXI4
      - ``axi_*``
-     - 400 ps
      - ``clk``
+     - 400 ps
    * - AHB-Lite
-     - ``ahb_*``, ``irq``
-     - 1.0 ns
+     - ``ahb_*``, ``irq``, ``hresetn``
      - ``hclk``
+     - 1.0 ns
    * - TAP
-     - ``tap_*``
-     - 8 ns
+     - ``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``tap_tdo_en``
      - ``tck``
-   * - scan shift
-     - every port
-     - 30% of 10 ns
-     - the shift clocks
+     - 8 ns
+   * - test
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 300 ps (30% of the engine period)
+   * - engine reset
+     - ``rst_n``
+     - ``clk``
+     - wire bounded to one engine period, clock latency ignored at both ends; no hold check
+   * - TAP reset
+     - ``tap_trst_n``
+     - ``tck``
+     - bounded like ``rst_n``; no hold check
 
-The budgets are measured from the mean arrival of the clock at the block's registers, which the
-chip balances to its own registers. For an input, the logic outside may take up to the budget from
-its clock edge to the block's pin; for an output, it may need up to the budget from the block's pin
-to the setup of its capturing register. The minimum delay outside is taken as 0 for hold. Every
-input is assumed driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF. ``tap_tdo``
-changes on the falling edge of TCK and is captured outside on the rising edge.
-
-Clock insertion delay and skew
-------------------------------
-
-The engine clock reaches every flop and SRAM clock pin of the block within 590 ps of the ``clk``
-port at SS with the 5% late derate, with at most 100 ps of skew between them at every corner.
-The clock port sits at the middle of the north edge, over the channel between partitions 5 and
-6, and the trunk runs from there on M7 and M6 to the eight partitions and the top's own
-registers, which are delayed to the partitions' mean internal arrival. The chip balances its
-neighbour on the network on chip to the block's mean insertion delay, which the Liberty views of
-the hand-off carry, so that the AXI budget of 400 ps holds on both sides. The ``hclk`` and
-``tck`` trees are small, delayed to the engine registers' mean arrival for scan shift, and their
-latencies are in the same views.
-
-Hand-off views
---------------
-
-``make`` builds the views from a clean checkout. The table names the target of each, and the
-views of the top that have no target yet are marked planned.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 56 24
-
-   * - view
-     - content
-     - target
-   * - GDS
-     - the top with the eight partitions merged in
-     - ``top-final``
-   * - LEF
-     - abstract of the top: outline 717.12 x 358.56 um, pins, and obstructions on M1 to M9
-     - planned
-   * - Liberty
-     - one timing view per corner: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C);
-       each written in a session with that corner alone and without the port driving cell in its
-       arcs; arcs through the SRAMs are estimates, since the SRAMs have typical views only
-     - planned for the top; ``channel-views`` for the partition
-   * - netlist
-     - Verilog of the top and the channel partition, with the scan chains stitched
-     - ``top-final``, ``channel-final``
-   * - SPEF
-     - extracted parasitics of the top and of the partition
-     - ``channel-final``; planned for the top
-   * - SDC
-     - one file per mode: ``func``, ``shift``, ``capture`` and ``bist``
-     - in ``constraints/``
-   * - scan chain definitions
-     - SCANDEF of the 32 chains with their ports, order, lockup latches and inversions, and a
-       plain listing
-     - ``top-scan-view``
-   * - test results
-     - the scan shift simulation through every chain and the BIST run, on the final netlists
-     - ``scan-shift-top``, ``bist-top``
-
-Scan
-----
-
-The block has 32 full mux-D scan chains, from ``scan_in[k]`` to ``scan_out[k]``, each about 1,850
-bits long and balanced to 2%. Chain k runs through a segment of 68 or 69 of the top's flops, a
-lockup latch at the partition edge and chain k mod 4 of channel floor(k / 4), about 1,780 flops.
-Twelve more lockup latches sit where a top segment passes from ``clk`` to ``hclk`` or from
-``hclk`` to ``tck`` flops. The scan flops have only an inverted output, so a chain inverts the
-data that passes an odd number of them, which the chain definitions state.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 14 14 52
-
-   * - mode
-     - ``test_mode``
-     - ``scan_en``
-     - other inputs during the mode
-   * - shift
-     - 1
-     - 1
-     - ``rst_n`` and ``hresetn`` high, ``tap_trst_n`` low, all clocks at 100 MHz in phase
-   * - capture
-     - 1
-     - 0
-     - as in shift; launch and capture at the functional frequencies
-
-``test_mode`` blocks every SRAM enable, so scan leaves memory contents alone, and it bypasses the
-``rst_n`` synchronizer, so the tester controls the engine reset directly. Holding ``tap_trst_n``
-low keeps the TAP in Test-Logic-Reset, so scan can never request a BIST run. The ``rst_n``
-synchronizer and the TAP's controller, instruction register and BIST request flop are not on the
-chains.
-
-BIST
-----
-
-March C- runs on all 80 SRAMs in parallel at speed, in about 5,200 engine cycles. It can be started
-and read both from AHB and from the TAP, so a tester needs only the TAP. A run needs every channel
-idle, the AXI port quiet and no channel register access in flight, and it ends with a reset of
-every channel, which returns their registers, coefficient tables included, to their reset
-values.
+In the shift mode all three clocks have a period of 10 ns, and every port has 3 ns (30% of the
+period) on either side. ``tap_tdo`` and ``tap_tdo_en`` leave on the falling edge of TCK and are
+captured outside on the next rising edge, so the 8 ns of the logic outside come out of that half
+cycle of 10 ns. ``hresetn`` rises in step with ``hclk`` by the AHB protocol and so takes the AHB
+budget.
 
 Power and bumps
 ---------------
 
-The block has one supply, VDD at 0.70 V nominal (0.63 V at SS, 0.77 V at FF), and VSS. It expects
-bumps on a 50 um pitch over the whole die, VDD and VSS alternating in a checkerboard, each with a
-16 um pad on the block's M9 straps. The bumps are centred on the die, 14 columns by 7 rows, 49
-for each net, the first (a VDD bump) at (33.56, 29.28) um from the lower left corner, and each
-pad lies over two 1.6 um M9 straps of its net. The plan put the workload power at about 0.23 W
-(estimate), some 10 to 13 mA a VDD bump at 1.25 times the workload. The SRAMs' Liberty power
-(2.8 mW for a 256x64 and 5.5 mW for the 32x46) is above the figures the plan took for them, and
-the IR runs use it, so the sign-off power of the block is higher than the plan's. The block keeps
-its static IR drop within 2.4% of VDD at the workload, 2.0% from the bumps to the partition pins
-and 0.4% inside a partition, and the drop in the package and the bumps is the chip's. There are no
-power switches and no retention.
+The block has one supply, VDD at 0.70 V nominal (0.63 V at SS, 0.77 V at FF), and VSS. It
+expects bumps on a 50 um pitch over the whole die, VDD and VSS alternating in a checkerboard, each
+with a 16 um pad on the block's M9 straps. The bumps are centred on the die, 14 columns by 7
+rows, 49 for each net, the first (a VDD bump) at (30.32, 27.66) um from the lower left corner,
+and each pad lies over two 1.6 um M9 straps of its net. There are no power switches and no
+retention.
+
+IR budget. The block's static drop is judged at TT at 1.25 times the power of the sustained
+workload, where the limit is 3% of VDD, 2.4% at the workload itself. The drops of the two levels
+add, so the budget is split between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - part
+     - share of the 2.4%
+     - result
+   * - inside a partition, from its M6 supply pins to its cells and macros
+     - 0.4% (2.8 mV)
+     - 0.28% (1.98 mV, estimate) in run so-ch-5
+   * - the top's grid, from the bumps to the partition pins
+     - 2.0% (14 mV)
+     - run record "Top whole sign-off"
+   * - the package and the bumps
+     - the chip's
+     - 
+
+The plan put the workload power at about 0.23 W (estimate). The SRAMs' Liberty power (2.8 mW for
+a 256x64 and 5.5 mW for the 32x46) is above the figures the plan took for them, and the IR runs
+use it, so the block's sign-off power is higher than the plan's. A partition draws 47.0 mW
+(estimate, 30.8 mW of it in the SRAMs) in run so-ch-5. All power and IR figures rest on the
+SRAMs' typical-only Liberty and are estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels from a clean checkout (the channel's back end and views, the
+top's layout and scan view) and then writes the views of each level into ``build/handoff/``,
+with a manifest that names every file with its size and SHA-256. The views of the top are the
+ones for chip integration. The partition's views are the same set for ``dwp_channel``, for
+anyone who times or changes the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - file
+     - content
+   * - ``dwp_top.gds``
+     - the layout, with the eight partitions merged in
+   * - ``dwp_top.lef``
+     - abstract: outline 710.64 x 355.32 um, signal pins on their edges and layers, the VDD and
+       VSS straps on M9, and obstructions on M1 to M9
+   * - ``dwp_top_ss.lib``, ``dwp_top_tt.lib``, ``dwp_top_ff.lib``
+     - timing model of each corner: SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+   * - ``dwp_top.v``
+     - netlist, with the partitions as instances of ``dwp_channel`` and the scan chains
+       stitched
+   * - ``dwp_top_hier.v``
+     - the same netlist with the partition's own netlist, for gate-level simulation
+   * - ``dwp_top_ss.spef``, ``dwp_top_tt.spef``, ``dwp_top_ff.spef``
+     - parasitics of the top's own nets, one file per corner
+   * - ``dwp_top_func.sdc``, ``dwp_top_shift.sdc``, ``dwp_top_capture.sdc``, ``dwp_top_bist.sdc``
+     - the signed-off constraints of each mode, resolved on the final layout
+   * - ``dwp_top.scandef``, ``dwp_top_scan_chains.txt``
+     - SCANDEF of the 32 chains with their ports, order, lockup latches and inversions, and a
+       plain listing
+
+Each view is checked as it is written. The LEF's pins must lie on the edges and layers that the
+floorplan fixes, the three timing models must be ordered (every delay shorter from SS to TT to
+FF, at their own voltages), each mode's written constraints must give the same slack at every
+endpoint and port as the signed-off file when read back, the chains are traced through the final
+database against the stitch's listing, and the hierarchical netlist must hold eight partitions.
+``make handoff-checks-bad`` gives each of these checks a broken input, on which it must fail.
+
+The views rest on these assumptions:
+
+- Each timing model is written with that corner's libraries loaded alone, together with the
+  partitions' model of the same corner. With several corners loaded, a model took some of the
+  slow corner's values and could hide hold misses in the chip.
+- The timing models are written with constraints that have no driving cell on any port, the
+  clock port included, and no source latency, so the chip's own driver and source latency count
+  once, in the chip's timing. ``test_mode`` and ``scan_en`` stay free in them, so the models
+  keep an arc or check on every pin and the chip chooses the mode by its own case analysis.
+- The mode constraints, unlike the models, keep the ``BUFx4_ASAP7_75t_R`` driver on every input
+  (the clock port included) and the 5 fF loads, as sign-off timed the block. The driving cell is
+  written without a library, so each corner takes its own.
+- The kit has one set of extraction rules, which sign-off also takes at every corner. The three
+  SPEF files of a level are therefore identical, as the manifest's checksums show for the
+  hand-off built from runs so-ch-5 and top-final-2, and the corners differ only through their
+  libraries.
+- The SRAMs have a typical Liberty view only, which every corner uses. Arcs through the SRAMs in
+  the SS and FF models, and every power figure, are estimates.
 
 AXI master
 ----------
@@ -311,27 +396,460 @@ STATUS (DONE, and RD_ERR, WR_ERR and CFG_IGNORED for trouble) and writes 0x0000_
 clear them, which lowers ``irq``. A channel's configuration stays in place, so the next frame needs
 only new base addresses and a START.
 
-Run BIST from AHB:
+BIST
+----
 
-1. Check that BUSY_STATUS reads 0.
-2. Write 0x0000_0001 to BIST_CTRL.
-3. Poll BIST_STATUS until DONE or REFUSED is set. REFUSED means that a channel was busy or a
-   transfer or register access was in flight. Try again later.
-4. On DONE, PASS tells the result. Otherwise bits [10:4] give the number of failing macros,
-   [17:11] the first one (10 x channel + macro, where 0 to 7 are banks, 8 the mesh buffer and 9
-   the reorder buffer), and BIST_MAP0 to BIST_MAP2 the full map.
+March C- runs on all 80 SRAMs in parallel at speed. It can be started and read both from AHB and
+from the TAP, so a tester needs only the TAP. A run needs every channel idle, the AXI port quiet
+and no channel register access in flight, and it ends with a reset of every channel, which returns
+their registers, coefficient tables included, to their reset values. On the routed netlists a
+run takes 5,200 engine cycles from the request to DONE at the top and 5,145 cycles in a channel
+alone, against a limit of 10,000, and a stuck bit in bank 3 of channel 5 is reported as macro 53
+through AHB and the TAP alike (run checks-2).
+
+.. list-table:: BIST result
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - field
+     - AHB BIST_STATUS, TAP DR
+     - meaning
+   * - DONE
+     - [0]
+     - the last run has ended
+   * - PASS
+     - [1]
+     - no macro failed in it
+   * - REFUSED
+     - [2]
+     - the last request was refused
+   * - RUNNING
+     - [3]
+     - a run is in progress
+   * - count
+     - [10:4]
+     - number of failing macros, 0 to 80
+   * - first failing macro
+     - [17:11]
+     - lowest 10 x channel + macro that failed, 127 when none
+   * - fail map
+     - TAP [97:18]; AHB BIST_MAP0 to BIST_MAP2
+     - bit 10 x channel + macro, where macros 0 to 7 are banks, 8 the mesh buffer and 9 the
+       reorder buffer
+
+From AHB:
+
+1. Check that BUSY_STATUS (0x000C) reads 0.
+2. Write 0x0000_0001 to BIST_CTRL (0x0010).
+3. Poll BIST_STATUS (0x0014) until DONE or REFUSED is set. REFUSED means that a channel was busy
+   or a transfer or register access was in flight, and the request can be repeated later.
+4. On DONE, PASS gives the result. Otherwise the count, the first failing macro and BIST_MAP0 to
+   BIST_MAP2 (0x0018 to 0x0020) locate the failures.
 5. Configure the channels again before the next frame.
 
-While the run lasts, channel registers answer ERROR and top registers answer normally. A
-channel register access sent in the same engine cycle as the BIST request wins, and the request
-is then refused.
+While the run lasts, channel registers answer ERROR and top registers answer normally. A channel
+register access sent in the same engine cycle as the BIST request wins, and the request is then
+refused.
 
-Run BIST from the TAP: shift 4'b0100 (BIST_CTRL) into the instruction register, shift a 1 through
-Shift-DR and pass Update-DR, which requests the run on the rising TCK edge that leaves
-Update-DR. Then shift 4'b0101 (BIST_STATUS) into the
-instruction register and read the 98-bit data register, LSB first, until bit 0 (DONE) or bit 2
-(REFUSED) is set. A run takes about 5.2 us, some 260 TCK cycles at 50 MHz, so the first reads
-show RUNNING (bit 3).
+From the TAP, starting in Run-Test/Idle:
+
+1. Shift 4'b0100 (BIST_CTRL) into the instruction register.
+2. Shift a 1 through Shift-DR and pass Update-DR. The request is made on the rising TCK edge
+   that leaves Update-DR.
+3. Shift 4'b0101 (BIST_STATUS) into the instruction register.
+4. Read the 98-bit data register, LSB first, until bit 0 (DONE) or bit 2 (REFUSED) is set.
+
+A run takes about 5.2 us, some 260 TCK cycles at 50 MHz, so the first reads show RUNNING
+(bit 3). The TAP's status word is a copy that the engine refreshes whenever the TAP has taken
+the last one, so it can be a few TCK cycles old. On the routed netlists, once AHB had seen DONE,
+the first TAP read returned the same status word (run checks-2). Those runs request BIST over
+AHB, and the TAP's own request was simulated on the RTL only (top bench run ``bist``).
+
+Scan
+----
+
+The block has 32 full mux-D scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs
+through a segment of 68 or 69 of the top's own flops, a lockup latch at the partition edge and
+chain k mod 4 of channel floor(k / 4), which has 1,789 or 1,790 flops. A top segment runs its
+``clk`` flops first, then its ``hclk`` flops, then its ``tck`` flops, with a lockup latch
+wherever the clock changes ahead of a rising-edge flop. The two falling-edge TAP flops at the end
+of chain 15's segment need none. Every chain begins on ``clk`` flops and ends in its partition's
+chain on the partition's ``clk``. The scan flops have only an inverted output, so the data that
+reaches ``scan_out[k]`` is inverted where the table says so, and the chain listing gives the
+inversion at every flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 10 10 14 32
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``rst_n``
+     - ``hresetn``
+     - ``tap_trst_n``
+     - clocks
+   * - shift
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     - ``clk``, ``hclk`` and ``tap_tck`` in phase at 10 ns
+   * - capture
+     - 1
+     - 0
+     - 1
+     - 1
+     - 0
+     - launch and capture at 1.0, 2.5 and 20 ns
+
+``test_mode`` blocks every SRAM enable, so scan leaves memory contents alone, and it bypasses the
+``rst_n`` synchronizer, so the tester controls the engine reset directly. Holding ``tap_trst_n``
+low keeps the TAP in Test-Logic-Reset, so scan can never request a BIST run. Twelve flops are not
+on the chains, because they keep their asynchronous resets: the two of the ``rst_n``
+synchronizer and the TAP's controller, Test-Logic-Reset flag, instruction register and BIST
+request flop. A load or unload takes 1,859 shift cycles, 18.6 us at 100 MHz.
+
+The table lists every chain as stitched in run top-final-2, from its listing and SCANDEF. In all
+there are 2,200 top flops and 46 lockup latches, and the chains are 1,857 to 1,859 bits long,
+0.11% apart. A random pattern shifted through every chain of the routed netlist came out after
+the listed lag and with the listed inversion (run checks-2).
+
+.. list-table:: Scan chains (run top-final-2)
+   :header-rows: 1
+   :widths: 6 12 12 16 7 9 9 13 8 8
+
+   * - chain
+     - scan input
+     - scan output
+     - partition chain
+     - top flops
+     - partition flops
+     - bits
+     - top segment clocks
+     - lockup latches
+     - output inverted
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``u_channel_0`` chain 0
+     - 68
+     - 1,789
+     - 1,857
+     - clk
+     - 1
+     - no
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``u_channel_0`` chain 1
+     - 69
+     - 1,790
+     - 1,859
+     - clk
+     - 1
+     - yes
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``u_channel_0`` chain 2
+     - 69
+     - 1,789
+     - 1,858
+     - clk
+     - 1
+     - yes
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``u_channel_0`` chain 3
+     - 69
+     - 1,790
+     - 1,859
+     - clk
+     - 1
+     - yes
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``u_channel_1`` chain 0
+     - 68
+     - 1,789
+     - 1,857
+     - clk
+     - 1
+     - no
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``u_channel_1`` chain 1
+     - 69
+     - 1,790
+     - 1,859
+     - clk
+     - 1
+     - yes
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``u_channel_1`` chain 2
+     - 69
+     - 1,789
+     - 1,858
+     - clk
+     - 1
+     - yes
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``u_channel_1`` chain 3
+     - 69
+     - 1,790
+     - 1,859
+     - clk
+     - 1
+     - yes
+   * - 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - ``u_channel_2`` chain 0
+     - 68
+     - 1,789
+     - 1,857
+     - clk
+     - 1
+     - no
+   * - 9
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+     - ``u_channel_2`` chain 1
+     - 69
+     - 1,790
+     - 1,859
+     - clk
+     - 1
+     - yes
+   * - 10
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+     - ``u_channel_2`` chain 2
+     - 69
+     - 1,789
+     - 1,858
+     - clk
+     - 1
+     - yes
+   * - 11
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+     - ``u_channel_2`` chain 3
+     - 69
+     - 1,790
+     - 1,859
+     - clk, tck
+     - 2
+     - yes
+   * - 12
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+     - ``u_channel_3`` chain 0
+     - 68
+     - 1,789
+     - 1,857
+     - clk, tck
+     - 2
+     - no
+   * - 13
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+     - ``u_channel_3`` chain 1
+     - 69
+     - 1,790
+     - 1,859
+     - clk, tck
+     - 2
+     - yes
+   * - 14
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+     - ``u_channel_3`` chain 2
+     - 69
+     - 1,789
+     - 1,858
+     - clk, hclk, tck
+     - 3
+     - yes
+   * - 15
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - ``u_channel_3`` chain 3
+     - 69
+     - 1,790
+     - 1,859
+     - clk, hclk, tck
+     - 3
+     - yes
+   * - 16
+     - ``scan_in[16]``
+     - ``scan_out[16]``
+     - ``u_channel_4`` chain 0
+     - 68
+     - 1,789
+     - 1,857
+     - clk
+     - 1
+     - no
+   * - 17
+     - ``scan_in[17]``
+     - ``scan_out[17]``
+     - ``u_channel_4`` chain 1
+     - 69
+     - 1,790
+     - 1,859
+     - clk
+     - 1
+     - yes
+   * - 18
+     - ``scan_in[18]``
+     - ``scan_out[18]``
+     - ``u_channel_4`` chain 2
+     - 69
+     - 1,789
+     - 1,858
+     - clk
+     - 1
+     - yes
+   * - 19
+     - ``scan_in[19]``
+     - ``scan_out[19]``
+     - ``u_channel_4`` chain 3
+     - 69
+     - 1,790
+     - 1,859
+     - clk
+     - 1
+     - yes
+   * - 20
+     - ``scan_in[20]``
+     - ``scan_out[20]``
+     - ``u_channel_5`` chain 0
+     - 68
+     - 1,789
+     - 1,857
+     - clk
+     - 1
+     - no
+   * - 21
+     - ``scan_in[21]``
+     - ``scan_out[21]``
+     - ``u_channel_5`` chain 1
+     - 69
+     - 1,790
+     - 1,859
+     - clk
+     - 1
+     - yes
+   * - 22
+     - ``scan_in[22]``
+     - ``scan_out[22]``
+     - ``u_channel_5`` chain 2
+     - 69
+     - 1,789
+     - 1,858
+     - clk
+     - 1
+     - yes
+   * - 23
+     - ``scan_in[23]``
+     - ``scan_out[23]``
+     - ``u_channel_5`` chain 3
+     - 69
+     - 1,790
+     - 1,859
+     - clk
+     - 1
+     - yes
+   * - 24
+     - ``scan_in[24]``
+     - ``scan_out[24]``
+     - ``u_channel_6`` chain 0
+     - 68
+     - 1,789
+     - 1,857
+     - clk
+     - 1
+     - no
+   * - 25
+     - ``scan_in[25]``
+     - ``scan_out[25]``
+     - ``u_channel_6`` chain 1
+     - 69
+     - 1,790
+     - 1,859
+     - clk
+     - 1
+     - yes
+   * - 26
+     - ``scan_in[26]``
+     - ``scan_out[26]``
+     - ``u_channel_6`` chain 2
+     - 69
+     - 1,789
+     - 1,858
+     - clk
+     - 1
+     - yes
+   * - 27
+     - ``scan_in[27]``
+     - ``scan_out[27]``
+     - ``u_channel_6`` chain 3
+     - 69
+     - 1,790
+     - 1,859
+     - clk, tck
+     - 2
+     - yes
+   * - 28
+     - ``scan_in[28]``
+     - ``scan_out[28]``
+     - ``u_channel_7`` chain 0
+     - 68
+     - 1,789
+     - 1,857
+     - clk, tck
+     - 2
+     - no
+   * - 29
+     - ``scan_in[29]``
+     - ``scan_out[29]``
+     - ``u_channel_7`` chain 1
+     - 69
+     - 1,790
+     - 1,859
+     - clk, tck
+     - 2
+     - yes
+   * - 30
+     - ``scan_in[30]``
+     - ``scan_out[30]``
+     - ``u_channel_7`` chain 2
+     - 69
+     - 1,789
+     - 1,858
+     - clk, hclk, tck
+     - 3
+     - yes
+   * - 31
+     - ``scan_in[31]``
+     - ``scan_out[31]``
+     - ``u_channel_7`` chain 3
+     - 69
+     - 1,790
+     - 1,859
+     - clk, hclk, tck
+     - 3
+     - yes
 
 IDCODE manufacturer field
 -------------------------

@@ -15,158 +15,235 @@ a register. The exceptions are ``clk``, ``scan_in``, ``test_mode`` and ``scan_en
 clock gates, SRAM enables and scan muxes, and ``rdreq_ready`` and ``wr_ready``, which each reach
 only the register of their valid, through one gate. Every port is on the partition's spine edge.
 
+The clock column names the clock that launches or samples the port. The reset column gives an
+output's value from the third rising edge of ``clk`` with ``rst_n`` low until two cycles after
+``rst_n`` rises (see `Channel protocols`_). An output marked not reset keeps its last value,
+which is unknown after power-up, and means something only with its valid or acknowledge.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 7 8 65
+   :widths: 16 6 7 11 18 42
 
    * - port
      - dir
      - width
+     - clock
+     - reset
      - meaning
    * - ``clk``
      - in
      - 1
+     - clock
+     - 
      - engine clock, already gated at the top by the channel-level gate
    * - ``rst_n``
      - in
      - 1
+     - ``clk``
+     - 
      - synchronous reset, active low, already synchronized at the top
    * - ``cfg_req``
      - in
      - 1
+     - ``clk``
+     - 
      - one-cycle pulse: a register access, with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` valid
        in the same cycle
    * - ``cfg_we``
      - in
      - 1
+     - ``clk``
+     - 
      - 1 for a write
    * - ``cfg_addr``
      - in
      - 10
+     - ``clk``
+     - 
      - word index of the channel register (byte offset / 4)
    * - ``cfg_wdata``
      - in
      - 32
+     - ``clk``
+     - 
      - write data
    * - ``cfg_ack``
      - out
      - 1
+     - ``clk``
+     - 0
      - one-cycle pulse answering each request exactly once, within 8 cycles of ``cfg_req``
        (three cycles in this design)
    * - ``cfg_rdata``
      - out
      - 32
+     - ``clk``
+     - not reset; 0 outside a read's ``cfg_ack``
      - read data, valid with ``cfg_ack``; 0 for a write
    * - ``rdreq_valid``
      - out
      - 1
+     - ``clk``
+     - 0
      - read request
    * - ``rdreq_ready``
      - in
      - 1
+     - ``clk``
+     - 
      - the receiver takes the request
    * - ``rdreq_addr``
      - out
      - 32
+     - ``clk``
+     - not reset
      - byte address, 64-byte aligned; one burst of 4 beats of 16 bytes
    * - ``rdreq_tag``
      - out
      - 4
+     - ``clk``
+     - not reset
      - 0 to 7: miss queue entry; 8: mesh fetch
    * - ``rdrsp_valid``
      - in
      - 1
+     - ``clk``
+     - 
      - a read beat for this channel
    * - ``rdrsp_tag``
      - in
      - 4
+     - ``clk``
+     - 
      - tag of the request that the beat answers
    * - ``rdrsp_last``
      - in
      - 1
+     - ``clk``
+     - 
      - fourth beat of a burst
    * - ``rdrsp_err``
      - in
      - 1
+     - ``clk``
+     - 
      - error response on this beat (AXI SLVERR or DECERR)
    * - ``rdrsp_data``
      - in
      - 128
+     - ``clk``
+     - 
      - beat data; byte k at bits [8k+7:8k]; beat i holds bytes 16i to 16i+15 of the burst
    * - ``wr_valid``
      - out
      - 1
+     - ``clk``
+     - 0
      - output write
    * - ``wr_ready``
      - in
      - 1
+     - ``clk``
+     - 
      - the receiver takes the write
    * - ``wr_addr``
      - out
      - 32
+     - ``clk``
+     - [3:0] 0, the rest not reset
      - byte address, 16-byte aligned
    * - ``wr_data``
      - out
      - 128
+     - ``clk``
+     - not reset
      - 16 output pixels; pixel k (byte k) goes to address ``wr_addr`` + k
    * - ``wr_done``
      - in
      - 1
+     - ``clk``
+     - 
      - one-cycle pulse for each write response, in the order of the writes
    * - ``wr_err``
      - in
      - 1
+     - ``clk``
+     - 
      - with ``wr_done``: the response was an error
    * - ``irq``
      - out
      - 1
+     - ``clk``
+     - 0
      - level: STATUS.DONE and CTRL.IRQ_EN
    * - ``busy``
      - out
      - 1
+     - ``clk``
+     - 0
      - level: a frame is in progress (see `Channel protocols`_)
    * - ``bist_mode``
      - in
      - 1
+     - ``clk``
+     - 
      - BIST run in progress: the collars own the macros and every clock gate is forced on
    * - ``bist_cmd_valid``
      - in
      - 1
+     - ``clk``
+     - 
      - one-cycle pulse: apply ``bist_cmd_op`` at ``bist_cmd_addr`` with background
        ``bist_cmd_bg``
    * - ``bist_cmd_op``
      - in
      - 3
+     - ``clk``
+     - 
      - collar operation (table below)
    * - ``bist_cmd_addr``
      - in
      - 8
+     - ``clk``
+     - 
      - macro word address
    * - ``bist_cmd_bg``
      - in
      - 1
+     - ``clk``
+     - 
      - 0: solid background (all zeros); 1: checkerboard (bit i of the word at address a is
        (i + a) mod 2)
    * - ``bist_fail``
      - out
      - 10
+     - ``clk``
+     - 0
      - sticky fail bit per macro: bits 0 to 7 banks 0 to 7, bit 8 mesh buffer, bit 9 reorder
        buffer
    * - ``test_mode``
      - in
      - 1
+     - static
+     - 
      - scan test: blocks every SRAM chip enable and write enable
    * - ``scan_en``
      - in
      - 1
+     - ``clk``
+     - 
      - test enable of every clock gate, shift enable of the scan flops
    * - ``scan_in``
      - in
      - 4
+     - ``clk`` in shift
+     - 
      - scan chain inputs (stitched in layout)
    * - ``scan_out``
      - out
      - 4
+     - ``clk`` in shift
+     - 0 in the RTL; the chain's last flop in the netlist
      - scan chain outputs (tied to 0 in the RTL, stitched in layout)
 
 Channel protocols
@@ -202,9 +279,11 @@ raises ``rdreq_valid`` and expects no beat. DONE rises in the cycle in which ``b
 ``irq`` follows one cycle later if IRQ_EN is set.
 
 BIST commands. Commands act only while ``bist_mode`` is high. Each collar applies one command a
-cycle, in the order received. A macro with fewer words (the 32x46 reorder buffer) ignores a
-write or read at an address at or above its depth. ``bist_fail`` is valid at most 16 cycles
-after the last command.
+cycle, in the order received. A macro with fewer words (the 32x46 reorder buffer) ignores a write
+or read at an address at or above its depth. ``bist_fail`` is valid at most 16 cycles after the
+last command. In the top, ``bist_mode`` rises 8 cycles before the first command, which is a CLEAR,
+so that every stage gate is open by then. The fail bits are taken 24 cycles after the last
+command, and ``bist_mode`` stays high through the channel reset that ends the run.
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +303,14 @@ after the last command.
      - READ and compare with the inverted background word
    * - 1, 6, 7
      - no action
+
+Clock and test inputs. The channel needs ``clk`` while ``busy`` is high, while a register access
+is in flight, while ``bist_mode`` is high and while ``rst_n`` is low. In the top a channel's clock
+runs while its CHAN_EN bit is set, while it is busy, during a BIST run and while a channel reset
+is active, and it stops about two cycles after the last of these has ended. ``test_mode`` and
+``scan_en`` are low in functional operation and in BIST. With ``test_mode`` high no SRAM is
+enabled, and with ``scan_en`` high every clock gate is open and every scan flop takes its scan
+input.
 
 Reset. ``rst_n`` passes the pin register and a register of the reset pipeline before it resets
 the channel's registers, so every output is idle from the third rising edge of ``clk`` with
@@ -319,237 +406,359 @@ driven by a register. The exceptions are the clocks, the resets, the scan ports,
 (registers gated by the reset). AXI is on the west edge, ``clk`` and ``rst_n`` at the middle of
 the north edge, and AHB, TAP and test on the east edge.
 
+The reset column gives each output's value under its own domain's reset. The AXI valid and
+ready outputs fall as soon as ``rst_n`` falls, without a clock. The AHB outputs and ``irq`` take
+their values from the third rising edge of ``hclk`` with ``hresetn`` low, and ``tap_tdo`` and
+``tap_tdo_en`` are low at once while ``tap_trst_n`` is low, and in Test-Logic-Reset. An output
+marked not reset keeps its last value, which is unknown after power-up, and means something only
+with its valid or in the last cycle of an OKAY read. The test ports are static in functional
+operation, with ``test_mode`` and ``scan_en`` low.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 7 8 63
+   :widths: 16 6 7 13 18 40
 
    * - port
      - dir
      - width
+     - clock
+     - reset
      - meaning
    * - ``clk``
      - in
      - 1
+     - clock
+     - 
      - engine clock, 1.0 GHz
    * - ``rst_n``
      - in
      - 1
+     - asynchronous
+     - 
      - engine reset, active low, asynchronous assertion; the AXI link's ARESETn
    * - ``axi_arvalid``
      - out
      - 1
+     - ``clk``
+     - 0 at once
      - read address valid
    * - ``axi_arready``
      - in
      - 1
+     - ``clk``
+     - 
      - read address ready
    * - ``axi_araddr``
      - out
      - 32
+     - ``clk``
+     - [5:0] 0, the rest not reset
      - read address, 64-byte aligned
    * - ``axi_arid``
      - out
      - 7
+     - ``clk``
+     - not reset
      - {channel[2:0], tag[3:0]}
    * - ``axi_arlen``
      - out
      - 8
+     - ``clk``
+     - constant
      - 3 (four beats)
    * - ``axi_arsize``
      - out
      - 3
+     - ``clk``
+     - constant
      - 4 (16 bytes)
    * - ``axi_arburst``
      - out
      - 2
+     - ``clk``
+     - constant
      - 1 (INCR)
    * - ``axi_rvalid``
      - in
      - 1
+     - ``clk``
+     - 
      - read data valid
    * - ``axi_rready``
      - out
      - 1
+     - ``clk``
+     - 0 at once; 1 from the fifth or sixth ``clk`` edge after ``rst_n`` rises
      - high whenever the engine is out of reset
    * - ``axi_rdata``
      - in
      - 128
+     - ``clk``
+     - 
      - read data, byte k at bits [8k+7:8k]
    * - ``axi_rid``
      - in
      - 7
+     - ``clk``
+     - 
      - read ID
    * - ``axi_rresp``
      - in
      - 2
+     - ``clk``
+     - 
      - read response; bit 1 set (SLVERR, DECERR) is an error
    * - ``axi_rlast``
      - in
      - 1
+     - ``clk``
+     - 
      - last beat of a burst
    * - ``axi_awvalid``
      - out
      - 1
+     - ``clk``
+     - 0 at once
      - write address valid
    * - ``axi_awready``
      - in
      - 1
+     - ``clk``
+     - 
      - write address ready
    * - ``axi_awaddr``
      - out
      - 32
+     - ``clk``
+     - [3:0] 0, the rest not reset
      - write address, 16-byte aligned
    * - ``axi_awid``
      - out
      - 7
+     - ``clk``
+     - [3:0] 0, the rest not reset
      - {channel[2:0], 4'b0000}
    * - ``axi_awlen``
      - out
      - 8
+     - ``clk``
+     - constant
      - 0 (one beat)
    * - ``axi_awsize``
      - out
      - 3
+     - ``clk``
+     - constant
      - 4 (16 bytes)
    * - ``axi_awburst``
      - out
      - 2
+     - ``clk``
+     - constant
      - 1 (INCR)
    * - ``axi_wvalid``
      - out
      - 1
+     - ``clk``
+     - 0 at once
      - write data valid
    * - ``axi_wready``
      - in
      - 1
+     - ``clk``
+     - 
      - write data ready
    * - ``axi_wdata``
      - out
      - 128
+     - ``clk``
+     - not reset
      - 16 output pixels, byte k to address ``axi_awaddr`` + k
    * - ``axi_wstrb``
      - out
      - 16
+     - ``clk``
+     - constant
      - all ones
    * - ``axi_wlast``
      - out
      - 1
+     - ``clk``
+     - constant
      - 1
    * - ``axi_bvalid``
      - in
      - 1
+     - ``clk``
+     - 
      - write response valid
    * - ``axi_bready``
      - out
      - 1
+     - ``clk``
+     - 0 at once; 1 as ``axi_rready``
      - high whenever the engine is out of reset
    * - ``axi_bid``
      - in
      - 7
+     - ``clk``
+     - 
      - write response ID
    * - ``axi_bresp``
      - in
      - 2
+     - ``clk``
+     - 
      - write response; bit 1 set is an error
    * - ``hclk``
      - in
      - 1
+     - clock
+     - 
      - AHB clock, 400 MHz, asynchronous to ``clk``
    * - ``hresetn``
      - in
      - 1
+     - ``hclk``; falls asynchronously
+     - 
      - AHB reset, active low; may fall asynchronously, rises in step with ``hclk``
    * - ``ahb_hsel``
      - in
      - 1
+     - ``hclk``
+     - 
      - slave select
    * - ``ahb_haddr``
      - in
      - 16
+     - ``hclk``
+     - 
      - byte address
    * - ``ahb_htrans``
      - in
      - 2
+     - ``hclk``
+     - 
      - IDLE, BUSY, NONSEQ, SEQ
    * - ``ahb_hwrite``
      - in
      - 1
+     - ``hclk``
+     - 
      - 1 for a write
    * - ``ahb_hsize``
      - in
      - 3
+     - ``hclk``
+     - 
      - must be 2 (32 bits)
    * - ``ahb_hburst``
      - in
      - 3
+     - ``hclk``
+     - 
      - ignored
    * - ``ahb_hprot``
      - in
      - 4
+     - ``hclk``
+     - 
      - ignored
    * - ``ahb_hwdata``
      - in
      - 32
+     - ``hclk``
+     - 
      - write data, taken in the first cycle of the data phase
    * - ``ahb_hready``
      - in
      - 1
+     - ``hclk``
+     - 
      - the bus's HREADY
    * - ``ahb_hreadyout``
      - out
+     - 1
+     - ``hclk``
      - 1
      - this slave's HREADYOUT
    * - ``ahb_hresp``
      - out
      - 1
+     - ``hclk``
+     - 0
      - 0 OKAY, 1 ERROR
    * - ``ahb_hrdata``
      - out
      - 32
+     - ``hclk``
+     - not reset
      - read data
    * - ``irq``
      - out
      - 1
+     - ``hclk``
+     - 0
      - level, ``hclk`` domain: OR of the eight channels' ``irq``, synchronized to ``hclk``
    * - ``tap_tck``
      - in
      - 1
+     - clock
+     - 
      - TCK, 50 MHz, asynchronous to both other clocks
    * - ``tap_trst_n``
      - in
      - 1
+     - asynchronous
+     - 
      - TRST, active low, asynchronous
    * - ``tap_tms``
      - in
      - 1
+     - ``tck``
+     - 
      - TMS
    * - ``tap_tdi``
      - in
      - 1
+     - ``tck``
+     - 
      - TDI
    * - ``tap_tdo``
      - out
      - 1
+     - ``tck``, falling edge
+     - 0
      - TDO, changes on the falling edge of TCK; 0 when ``tap_tdo_en`` is low
    * - ``tap_tdo_en``
      - out
      - 1
+     - ``tck``, falling edge
+     - 0
      - high in Shift-IR and Shift-DR
    * - ``test_mode``
      - in
      - 1
+     - static
+     - 
      - scan test (shift and capture)
    * - ``scan_en``
      - in
      - 1
+     - ``clk``; all three in shift
+     - 
      - scan shift enable, test enable of every clock gate
    * - ``scan_in``
      - in
      - 32
+     - ``clk``; all three in shift
+     - 
      - scan chain inputs
    * - ``scan_out``
      - out
      - 32
+     - ``clk``; all three in shift
+     - 0 in the RTL; the chain's last flop in the netlist
      - scan chain outputs
 
 AXI4
@@ -564,12 +773,15 @@ A burst must end with RLAST on its fourth beat. Write responses of a channel ret
 because its writes share one AWID.
 
 Every AXI valid is held with its payload unchanged until its ready. AW and W of a write are
-presented in the same cycle, and each waits for its own ready. A channel has at most 66 reads in
-flight (8 tiles of 8 rows and 2 mesh bursts), so the engine has at most 528 in flight on 72 IDs.
-The engine does not limit its writes in flight, and the interconnect must keep them at or below
-1,023, because the engine counts its writes in flight in 10 bits. The read and write response
-channels never stall. The ports have no AxLOCK, AxCACHE, AxPROT, AxQOS, AxREGION or user
-signals. A burst never crosses a 4 KB boundary.
+presented in the same cycle, and each waits for its own ready. The next write is offered only once
+both have been taken, and a valid stays low for at least one cycle after its handshake, so the
+port offers at most one read burst and one write every two cycles. No valid rises before
+``axi_rready`` and ``axi_bready`` have risen after a reset, and an idle engine sends nothing. A
+channel has at most 66 reads in flight (8 tiles of 8 rows and 2 mesh bursts), so the engine has at
+most 528 in flight on 72 IDs. The engine does not limit its writes in flight, and the interconnect
+must keep them at or below 1,023, because the engine counts its writes in flight in 10 bits. The
+read and write response channels never stall. The ports have no AxLOCK, AxCACHE, AxPROT, AxQOS,
+AxREGION or user signals. A burst never crosses a 4 KB boundary.
 
 AHB-Lite
 --------
@@ -588,9 +800,14 @@ channel whose CHAN_EN bit is 0, or when it addresses a channel register while th
 being reset or tested: during a BIST run (from the run's acceptance until its final channel reset
 has ended) and after ``rst_n`` until the channels' reset has ended. None of these reaches a
 channel. The engine side decides every case but the first, the BIST case against the BIST
-controller's own state. A channel register access that arrives while the BIST controller checks a start request waits for
-that cycle and then gets ERROR if the run was accepted. Accesses to top registers are answered
-during a BIST run.
+controller's own state. A channel register access that arrives while the BIST controller checks
+a start request waits for that cycle and then gets ERROR if the run was accepted. Accesses to top
+registers are answered during a BIST run.
+
+``ahb_hrdata`` is valid only in the last cycle of an OKAY read, and is not defined otherwise.
+``irq`` is the OR of the channels' ``irq`` lines, registered on ``clk`` and passed through a
+two-flop synchronizer to a register on ``hclk``. It follows a channel's ``irq`` about two engine
+cycles and three ``hclk`` cycles later, rising and falling alike.
 
 .. list-table:: Address map and top registers
    :header-rows: 1

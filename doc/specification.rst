@@ -13,7 +13,8 @@ The design is built in ASAP7 for an engine clock of 1.0 GHz. Timing is signed of
 protocols are specified in the document Klondike-DWP interface, and the notes for chip
 integration are in Klondike-DWP integration notes. Every figure in this document that rests on
 the SRAMs' Liberty views, which exist for the typical corner only, is marked as an estimate.
-Figures that runs measure are kept with the run records and in the README, not here.
+A figure measured on the layout names the run that made it, and that run's record gives the
+detail.
 
 Levels and names
 ----------------
@@ -663,10 +664,9 @@ Top
        bursts, decodes read beats and write responses by ID, counts transfers outstanding
    * - spine hubs
      - ``dwp_hub`` (``u_hub_0``, ``u_hub_1``)
-     - in the spine where it meets the channel between partition columns 0 and 1 (hub 0) and
-       between columns 2 and 3 (hub 1); one register stage each way for everything between the
-       spine and the four partitions around it; round-robin merge of their read requests and
-       writes; channel resets and clock gate enables
+     - in the spine, without a placement region; one register stage each way for everything
+       between the spine and the four partitions it serves; round-robin merge of their read
+       requests and writes; channel resets and clock gate enables
    * - register bridge
      - ``dwp_reg_bridge``
      - east end; AHB clock to engine clock, four-phase request and acknowledge
@@ -803,22 +803,46 @@ against the registers. The SRAMs need 50 ps of hold on every input at every corn
 Their clock pins are not scheduled early, and hold repair pads their inputs.
 
 Top clock tree. The engine clock enters at the middle of the top's north edge, over the channel
-between partitions 5 and 6, and runs 179 um down that channel on M7 to a root buffer at the
-spine's centre. From there it runs 172 um west and east on M6 along the spine to two branch
-buffers, and from each branch to a tap buffer at the x of each partition column's clock pins.
-Each tap drives the channel gates of its south and north partition and the root of a tree for
-the top's own registers of that column. The trunk nets have a non-default rule of double width
-and spacing, stay on M6 and M7, and the tree builder is given those layers' resistance and
-capacitance for the register trees. On M4 or M5 the same trunk would cost about 60 ps more. The
-register trees are then delayed with buffer columns to the partitions' mean internal clock
-arrival. The ``hclk`` and ``tck`` trees are small, and their roots are delayed to the mean
-arrival of the engine registers, because the scan shift runs all three clocks in phase and the
-chains pass between them.
+between partitions 5 and 6, and runs down that channel on M7 to a root buffer (``BUFx16f``) at the
+centre of the spine. From there a balanced tree on M6 runs west and east along the spine's centre
+line to two branch buffers, each halfway between the two partition columns it serves, and from
+each branch to a tap buffer (``BUFx12f``) at the x of a column's clock pins. Each tap drives the
+channel gates of its south and north partition, which stand at the partitions' clock pins, and a
+``BUFx8`` root for the top's own registers of that column. Every tap therefore sees the same
+buffer depth and nearly the same wire, and the north and south partitions of a column match by
+construction. The trunk nets have a non-default rule of double width and spacing and stay on M6
+and M7, and the tree builder is given those layers' resistance and capacitance for the register
+trees. On M4 or M5 the same trunk would cost about 60 ps more.
 
-The longest trunk path runs from the clock port (358.56, 358.56) down 179.3 um to the spine's
-centre line, 171.7 um west to the west branch, 85.9 um on to partition 0's column at
-x = 101.0 and 24.3 um to the clock pin at the spine edge, about 461 um in all. A clock pin on the
-west edge would need about 640 um.
+The register trees are delayed with ``BUFx2`` cells ahead of their roots to the partitions' mean
+internal arrival, and the ``hclk`` and ``tck`` roots are delayed to the mean arrival of the
+engine registers, because the scan shift runs all three clocks in phase and the chains pass
+between them. The built tree of run top-final-2 is as follows.
+
+.. list-table:: Top clock tree as built (run top-final-2)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - root buffer
+     - (355.32, 177.66) um, the die's centre
+   * - tap buffers, columns 0 to 3
+     - x = 97.79, 269.48, 441.23 and 612.92 um, on the spine's centre line
+   * - top registers on each tap's tree
+     - 637, 557, 315 and 397
+   * - delay cells ahead of each register tree
+     - 4, 5, 4 and 4
+   * - delay cells at the ``hclk`` and ``tck`` roots
+     - 14 and 13
+   * - partition internal latency taken for the balance
+     - 205.1 ps mean at SS, late derate included
+
+The longest trunk path runs from the clock port at (355.34, 355.32) down 177.7 um to the
+spine's centre line, 171.7 um west to the west branch, 85.8 um on to the tap of column 0 and
+27.0 um to a clock gate at the spine's edge, about 462 um in all. A clock pin on the west edge
+would need about 640 um. The budget below was planned before layout, with the partition's own
+tree estimated at 300 ps.
 
 .. list-table:: Insertion delay budget at SS
    :header-rows: 1
@@ -826,18 +850,116 @@ west edge would need about 640 um.
 
    * - segment
      - planned
-   * - trunk, about 461 um at 0.45 ps/um
-     - 207 ps
+   * - trunk, about 462 um at 0.45 ps/um
+     - 208 ps
    * - channel-level clock gate
      - 35 ps
    * - inside a partition, through one stage gate (estimate for the SRAM pins)
      - 300 ps
    * - sum
-     - 542 ps
+     - 543 ps
    * - with the 5% late derate
-     - 569 ps
+     - 570 ps
 
-That leaves 21 ps of the insertion limit (see `Budgets`_).
+That left 20 ps of the insertion limit (see `Budgets`_). The built design has far more margin,
+because the partition's own tree came to 201 ps at SS with a skew of 25.6 ps (run so-ch-5) instead
+of 300 ps.
+
+Insertion delay and skew. Flat timing of the routed top with all eight partitions (run flat-1)
+measures the insertion delay from the ``clk`` port to every register and SRAM clock pin of both
+levels, 59,258 pins of which 88 are SRAM pins, with the late derate. The SRAM clock pins are timed
+with their typical Liberty at every corner, so their arrivals are estimates.
+
+.. list-table:: Insertion delay and skew over both levels (run flat-1, mode func)
+   :header-rows: 1
+   :widths: 16 30 18 36
+
+   * - corner
+     - insertion delay
+     - skew
+     - limit
+   * - SS
+     - 451.4 to 490.1 ps
+     - 38.7 ps
+     - 590 ps insertion, 100 ps skew
+   * - TT
+     - 328.5 to 362.9 ps
+     - 34.4 ps
+     - 100 ps skew
+   * - FF
+     - 257.8 to 293.9 ps
+     - 36.1 ps
+     - 100 ps skew
+
+.. list-table:: Insertion delay at SS by partition (run flat-1, mode func)
+   :header-rows: 1
+   :widths: 20 12 14 14 14 26
+
+   * - level
+     - pins
+     - min (ps)
+     - max (ps)
+     - mean (ps)
+     - SRAM pins, mean (ps)
+   * - top registers
+     - 1,906
+     - 451.4
+     - 483.1
+     - 467.0
+     - 
+   * - ``u_channel_0``
+     - 7,169
+     - 458.9
+     - 488.4
+     - 468.7
+     - 475.3
+   * - ``u_channel_1``
+     - 7,169
+     - 460.6
+     - 490.1
+     - 470.4
+     - 477.0
+   * - ``u_channel_2``
+     - 7,169
+     - 456.3
+     - 485.8
+     - 466.1
+     - 472.7
+   * - ``u_channel_3``
+     - 7,169
+     - 458.5
+     - 488.0
+     - 468.3
+     - 474.9
+   * - ``u_channel_4``
+     - 7,169
+     - 458.9
+     - 488.4
+     - 468.7
+     - 475.3
+   * - ``u_channel_5``
+     - 7,169
+     - 459.4
+     - 488.9
+     - 469.2
+     - 475.8
+   * - ``u_channel_6``
+     - 7,169
+     - 459.9
+     - 489.4
+     - 469.7
+     - 476.3
+   * - ``u_channel_7``
+     - 7,169
+     - 458.6
+     - 488.1
+     - 468.4
+     - 475.0
+
+The partition means lie within 4.3 ps of each other (466.1 to 470.4 ps), which is the trunk's
+balance. The spread of 29.5 ps inside each partition is its own tree, and its SRAM pins sit
+about 6.6 ps after its mean. The top's registers fall inside the partitions' range. The shift,
+capture and BIST modes give the same figures.
 
 Resets
 ------
@@ -893,21 +1015,23 @@ Test
 ----
 
 Scan. The design has full mux-D scan. Flops are swapped for scan flops after the floorplan, and
-the chains are stitched by location after the first global placement. Each channel has four
-chains of about 1,780 flops, cut from the flops in four stripes of equal count from west to east
-and walked in 5 um bands from the spine edge. A channel chain needs no lockup latch, because
-every register of the channel hangs on one clock root. Each of the top's 32 chains, from
-``scan_in[k]`` to ``scan_out[k]``, is a segment of 68 or 69 of the top's own flops, a lockup
-latch (``DLLx1``) at the partition edge and chain k mod 4 of channel floor(k / 4). The top's flops are
+the chains are stitched by location after the first global placement. Each channel has four chains
+of 1,789 or 1,790 flops (7,158 in all), cut from the flops in four stripes of equal count from
+west to east and walked in 5 um bands from the spine edge. A channel chain needs no lockup latch,
+because every register of the channel hangs on one clock root. Each of the top's 32 chains, from
+``scan_in[k]`` to ``scan_out[k]``, is a segment of 68 or 69 of the top's own flops, a lockup latch
+(``DLLx1``) at the partition edge and chain k mod 4 of channel floor(k / 4). The top's flops are
 cut into four column stripes of equal count, each stripe into the halves of its south and north
 partition and each half into four segments. A segment runs its ``clk`` flops first, then its
 ``hclk`` flops, then its ``tck`` flops, and a lockup latch goes wherever the clock changes ahead
-of a rising-edge flop, 12 more latches in all. None goes ahead of the TAP's two falling-edge
-flops, which take their data half a shift cycle after the launching edge anyway. Every chain
-begins on ``clk`` flops, so the scan inputs, which are timed against the engine clock, stay
-within one clock. Chains are balanced to 2% within each level. ASAP7's scan flops (``SDFH``,
-``SDFL``) have only an inverted output, so the chains invert at each flop, which the chain
-listings and the SCANDEF of the hand-off record.
+of a rising-edge flop. In run top-final-2 the top's 2,200 flops give whole chains of 1,857 to
+1,859 bits with 46 lockup latches, 32 at the partition edges and 14 at clock changes in chains 11
+to 15 and 27 to 31, and the document Klondike-DWP integration notes lists every chain. No latch
+goes ahead of the TAP's two falling-edge flops, which take their data half a shift cycle after the
+launching edge anyway. Every chain begins on ``clk`` flops, so the scan inputs, which are timed
+against the engine clock, stay within one clock. Chains are balanced to 2% within each level.
+ASAP7's scan flops (``SDFH``, ``SDFL``) have only an inverted output, so the chains invert at each
+flop, which the chain listings and the SCANDEF of the hand-off record.
 
 ``test_mode`` blocks every SRAM chip and write enable, so scan never disturbs memory contents,
 and it bypasses the ``rst_n`` synchronizer. Twelve flops stay off the chains, because they keep
@@ -948,15 +1072,17 @@ prints ``FIGURE bist_cycles``, and the run is also simulated on the final netlis
 Floorplan
 ---------
 
-Partition. The plan's first estimate, 27,000 cells with a sixth of them scan flops, came to
-about 3,400 um2 of standard cells and a core near 145 x 128 um. The first synthesis found 33,331
-cells, about 5,900 um2 with the flops as scan flops. With some 10% growth from the clock tree and
-repair and the 6,274 um2 of the ten macros (their Liberty areas), 53% at the end needs a core
-near 24,100 um2. The core is 160.056 x 150.66 um (2,964 sites by 558 rows, 24,114 um2), about
-9 um wider than tall, so that four partitions with their channels across and two partitions
+Partition. The plan's first estimate, 27,000 cells with a sixth of them scan flops, came to about
+3,400 um2 of standard cells and a core near 145 x 128 um. The first synthesis found 33,331 cells,
+about 5,900 um2 with the flops as scan flops, and with some 10% growth from the clock tree and
+repair and the 6,274 um2 of the ten macros (their Liberty areas) the core was first sized for 53%
+at about 24,100 um2. The routed channel of run so-ch-3 then placed 12,395 um2 of cells, taps and
+macros, which at the specification's 53% asks for a core of 23,390 um2. The width stays at 160.056
+um (2,964 sites), and the height comes down to 146.34 um (542 rows), a core of 23,423 um2. It is
+about 14 um wider than tall, so that four partitions with their channels across and two partitions
 with the spine up keep the top at 2:1. A margin of 1.08 um (four rows) all round gives the
-partition outline of 162.216 x 152.82 um, 566 rows. That is an even number, so the mirrored
-copies keep the rail order.
+partition outline of 162.216 x 148.5 um (24,089 um2), 550 rows. That is an even number, so the
+mirrored copies keep the rail order.
 
 The bank SRAMs are 16.72 x 42 um with every pin on one long edge (the west edge, on M4, as the
 LEF stands). The eight banks therefore stand upright in two rows of four in the core's south-east
@@ -973,7 +1099,7 @@ bank's ``rd_out[0]`` pin lies 48 nm above its lower edge, and with the rows abut
 broke M4 spacing to the bank below. The bank block is then 4 x 16.72 + 2 x 16.58 = 100.04 um
 wide and 2 x 42 + 2.16 = 86.16 um tall, flush with the core's east and south edges.
 
-That leaves a column of 60 um west of the bank block and a strip of about 64 um along the spine
+That leaves a column of 60 um west of the bank block and a strip of 60.2 um along the spine
 edge. The mesh buffer stands upright in the column, flush with the core's west edge and level
 with the north bank row, mirrored (MY) so its pins face east into the front units. It is never
 turned by 90 degrees, because ASAP7 is a FinFET process in which a macro may be mirrored but not
@@ -981,16 +1107,16 @@ rotated, so every macro is placed as R0, MX, MY or R180 and the floorplan check 
 else. The reorder buffer stands upright (R0) in the strip, 5.4 um (20 rows) above the bank block
 and centred over its middle, where its read entry fans out to all eight banks. The standard
 cells are placed without regions. Rows stop 1.08 um short of every macro. Every port of the
-partition is on its spine edge, within the middle half of it (40.6 to 121.7 um), because the
-hubs sit in the spine by the channels between partitions, east of one copy and west of the next.
-The clock pin is at the edge's middle.
+partition is on its spine edge, within the middle half of it (40.6 to 121.7 um), because pin
+placement left free had put 283 ports within 40 um of the west corner (run record "Channel
+placement"). The clock pin is at the edge's middle.
 
-Partition utilization is standard cells, taps and macros over the core, 53% on the final layout.
-Partitions route on M1 to M6.
+Partition utilization is standard cells, taps and macros over the core. It is 52.8% on the
+routed channel of run so-ch-5, against the limit of 53%. Partitions route on M1 to M6.
 
 Top. The top is a 2:1 outline with four partitions above an east-west spine and four below it.
 The north row is mirrored (MX), so every partition's ports face the spine. The outline follows
-from the partition's abstract.
+from the partition's abstract, and the table gives it as placed in run top-final-2.
 
 .. list-table::
    :header-rows: 1
@@ -999,30 +1125,47 @@ from the partition's abstract.
    * - dimension
      - derivation
    * - channel between partitions
-     - 9.504 um (176 sites); wires only, since rows this narrow would get no taps
+     - 9.504 um (176 sites) asked; each copy is placed on the routing tracks, which gives
+       9.480 um between columns 0 and 1 and between 2 and 3 and 9.528 um between 1 and 2;
+       wires only, since rows this narrow would get no taps
    * - die height
-     - 2 x 2.16 (edge) + 2 x 152.82 + 48.6 (spine) = 358.56 um (1,328 rows)
+     - 2 x 2.16 (edge) + 2 x 148.5 + 54 (spine) = 355.32 um (1,316 rows)
    * - die width
-     - twice the height, 717.12 um
+     - twice the height, 710.64 um; the die is 252,510 um2
    * - partition rows
-     - 4 x 162.216 + 3 x 9.504 = 677.376 um, centred, so each end of the spine is 19.872 um
-       wider than the rows
+     - 4 x 162.216 + 9.480 + 9.528 + 9.480 = 677.352 um, centred, which leaves 16.656 um at the
+       west end of the spine and 16.632 um at the east end
    * - partition origins
-     - x = 19.872 + 171.72 k for column k; south row (channels 0 to 3) at y = 2.16, R0; north
-       row (channels 4 to 7) at y = 203.58, MX
+     - x = 16.656, 188.352, 360.096 and 531.792 um for columns 0 to 3; south row (channels 0 to
+       3) at y = 2.16, R0; north row (channels 4 to 7) at y = 204.66, MX
+   * - spine
+     - 54 um, from y = 150.66 to 204.66 um
    * - core
      - 1.08 um inside the die
+   * - utilization
+     - 78% of the core (194,735 um2), partitions included
 
-The spine offers 1,350 east-west tracks on M2, 1,012 on M4 and 759 on M6 across its 48.6 um,
-3,121 in all. Its west half carries the two merged buses and the read data, about 560 wires, and
-the wires from the pins of partitions 0, 1, 4 and 5 to hub 0, which run along it. The units are
-placed in regions by name: the AXI master in the west 7% of the width, hub 0 from 21 to 29%,
-the BIST controller and the reset synchronizer from 44 to 56%, hub 1 from 71 to 79%, and the
-AHB slave, top registers, bridge and TAP in the east 10%. The regions are removed before the
-clock tree, so that the tree's buffers can stand among their registers. AXI enters on the west
-edge within the spine's height (406 pins on M4 and M6), AHB, TAP and test on the east edge
-(172 pins), and ``clk`` and ``rst_n`` at the middle of the north edge on M7, over the channel
-between partitions 5 and 6.
+The spine offers 1,500 east-west tracks on M2, 1,125 on M4 and 843 on M6 across its 54 um,
+3,468 in all. Its west half carries the two merged buses and the read data, about 560 wires, and
+the wires from the partitions' pins to their hubs. Three units are placed in regions by name:
+the AXI master in the west 7% of the width, the BIST controller and the reset synchronizer from
+44 to 56%, and the AHB slave, top registers, bridge and TAP in the east 10%. Each channel clock
+gate has a region of its own, 12 um wide and 6 um deep, at its partition's clock pin. The unit
+regions are removed before the clock tree, so that the tree's buffers can stand among their
+registers, and the gates keep theirs.
+
+The hubs have no region. A region takes only the registers that its name matches, and a hub's
+logic then gathered at the region's edge nearest its pins and overflowed the spine's horizontal
+tracks. Without hub regions the placer keeps each hub's registers and logic together. The
+strips between the outer partitions and the die's east and west edges hold no rows, because
+cells that spilled into them sent their wires back through the spine's corners. With the 54 um
+spine and these two changes, the global route of run top-final-2 leaves no gcell edge over the
+adjusted capacity, and its tightest gcell is at 93% of what detailed routing can fill (run
+record "Spine congestion (design review R9)").
+
+AXI enters on the west edge within the spine's height (406 pins on M4 and M6), AHB, TAP and test
+on the east edge (172 pins), and ``clk`` and ``rst_n`` at the middle of the north edge on M7,
+over the channel between partitions 5 and 6.
 
 The top routes on M1 to M7. M8 and M9 carry power only.
 
@@ -1033,15 +1176,19 @@ Partitions have M1 and M2 rails on every row and M5 (0.12 um) and M6 (0.288 um) 
 2.7 um pitch (ten rows) across the whole partition, macros included, with the supply pins on M6.
 On a 5.4 um pitch the rails at the row ends beside the macros dropped up to 0.6%, over the
 partition's 0.4%. The banks' and the mesh buffer's supply pins on M4 are picked up by the M5
-straps. The reorder buffer draws about 8 mA by its Liberty power (5.5 mW) through twelve pairs
-of thin M4 pins across its 6.08 um width, more than the one core strap that crosses it can carry,
-so it has a grid of its own: 0.216 um M5 straps on a 1.2 um pitch that meet each pin near its
-middle, with a halo of 0.2 um so that the core straps still reach the rails beside it.
+straps, which are offset so that every strap stands at least 0.35 um from a macro's pin edge. A
+supply via any closer comes too near the signal wires that end at the pins. The reorder buffer
+draws about 8 mA by its Liberty power (5.5 mW) through twelve pairs of thin M4 pins across its
+6.08 um width, more than the one core strap that crosses it can carry, so it has a grid of its
+own: M5 straps of the core's 0.12 um width on a 0.6 um pitch that meet each pin along its
+length, with a halo of 0.2 um so that the core straps still reach the rails beside it. Wider
+straps would take the kit's wide via rule, whose M4 plate breaks the M4 width rule on these
+pins. The partition's static drop is 0.28% (1.98 mV, estimate) in run so-ch-5.
 
-The top has the same rails and M5 and M6 straps on a 5.4 um pitch in the spine, M7 straps over
-the whole die that take up the partitions' M6 supply pins, and an M8/M9 mesh fed from bumps on a
-50 um pitch, VDD and VSS alternating in a checkerboard. The bumps are centred on the die, 14
-columns by 7 rows, 49 for each net, the first at (33.56, 29.28) um. Each bump is modelled as
+The top has the same rails and M5 and M6 straps on a 5.4 um pitch in the spine, M7 straps over the
+whole die that take up the partitions' M6 supply pins, and an M8/M9 mesh fed from bumps on a 50 um
+pitch, VDD and VSS alternating in a checkerboard. The bumps are centred on the die, 14 columns by
+7 rows, 49 for each net, the first (a VDD bump) at (30.32, 27.66) um. Each bump is modelled as
 source points on the M9 straps under its 16 um pad, not as one point.
 
 .. list-table:: Top power grid
@@ -1081,13 +1228,13 @@ workload is 2.4% at the workload itself. Since the drops of the two levels add, 
 as 0.4% inside a partition (2.8 mV) and 2.0% from the bumps to the partition pins (14 mV).
 
 Current per bump. A partition draws 9 x 2.5 + 0.8 = 23.3 mW in its macros and about 5 mW in its
-logic (the plan's estimate), 28.3 mW on 24,790 um2, or 2.0 uA/um2 at 0.70 V and 1.25 times the
-workload. In the checkerboard, bumps of one net are 70.7 um apart and each feeds a square of
-5,000 um2 turned by 45 degrees, whose farthest point (a bump of the other net) is 50 um away. A
-VDD bump over the partitions therefore feeds about 10 mA. The plan, with smaller partitions, had
-12.8 mA a bump, and the top's share at 1.25 times the workload, 2.5% of 0.70 V or 17.5 mV, then
-allows 17.5 / 12.8 = 1.37 ohm, about 1.4 ohm, from a bump to the farthest partition pin. The
-grid is sized to stay under 1.4 ohm everywhere.
+logic (the plan's estimate), 28.3 mW on 24,089 um2, or 2.1 uA/um2 at 0.70 V and 1.25 times the
+workload. In the checkerboard, bumps of one net are 70.7 um apart and each feeds a square of 5,000
+um2 turned by 45 degrees, whose farthest point (a bump of the other net) is 50 um away. A VDD bump
+over the partitions therefore feeds about 10.5 mA. The plan, with smaller partitions, had 12.8 mA
+a bump, and the top's share at 1.25 times the workload, 2.5% of 0.70 V or 17.5 mV, then allows
+17.5 / 12.8 = 1.37 ohm, about 1.4 ohm, from a bump to the farthest partition pin. The grid is
+sized to stay under 1.4 ohm everywhere.
 
 Grid resistance. The calculation takes 0.40 ohm a square on M7 to M9 (the extraction gives 0.40
 on M7, 0.34 on M8 and 0.36 on M9).
@@ -1105,10 +1252,10 @@ on M7, 0.34 on M8 and 0.36 on M9).
    1.63 ohm at the corners, and a pad over two straps of its net brought it down.
 
 Via arrays and the partition pins add little, because M7 meets each partition's M6 supply strap
-every 10.8 um. At the corner the drop is then 10.2 mA x 0.90 = 9.2 mV, 1.3% at 1.25 times the
-workload and 1.05% at the workload, within the 2.0% of the top, and away from the edges it is
-half that. An early IR run on the placed top, with estimated power, checked the calculation
-(run record "Top placement").
+every 10.8 um. At the corner the drop is then 10.5 mA x 0.90 = 9.5 mV, 1.35% at 1.25 times the
+workload and 1.08% at the workload, within the 2.0% of the top, and away from the edges it is half
+that. An early IR run on the placed top, with estimated power, checked the calculation (run record
+"Top placement").
 
 Protocol models
 ---------------
@@ -1152,7 +1299,7 @@ Budgets
 -------
 
 Limits are the specification's, and planned values are what the design is built to. Measured
-values are recorded with the runs, not here.
+values are given in the sections above and in the run records, each with the run that made it.
 
 .. list-table::
    :header-rows: 1
@@ -1184,7 +1331,7 @@ values are recorded with the runs, not here.
      - 
    * - clock insertion delay at SS with derate, to every flop and SRAM clock pin
      - 590 ps
-     - 569 ps (estimate at the SRAM pins)
+     - 570 ps (estimate at the SRAM pins)
    * - clock skew over the same pins, at every corner
      - 100 ps
      - 
@@ -1199,7 +1346,7 @@ values are recorded with the runs, not here.
      - about 5,200 cycles
    * - partition utilization (final layout)
      - 53%
-     - 53% (core sized for it at the first synthesis)
+     - 53% (core sized for it from the placed area of run so-ch-3)
    * - channel between partitions
      - 12 um
      - 9.504 um
@@ -1211,7 +1358,7 @@ values are recorded with the runs, not here.
      - 
    * - static IR drop at the workload, partition and top
      - 0.4% and 2.0%
-     - top 1.05% at a die corner (calculated)
+     - top 1.08% at a die corner (calculated)
    * - scan chain balance, within each level
      - 2%
      - chains cut from stripes of equal count
