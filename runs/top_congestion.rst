@@ -45,3 +45,6 @@ ends and the centre, away from the hubs' traffic.
 
 In the final top (top-final-2) the global router's last iteration reports no edge over the
 adjusted capacity, and the tightest gcell is at 93% of what detailed routing can fill.
+
+``top_congestion.png`` is the global router's congestion map of top-final-2 (``make
+top-congestion-picture``); ``top_routed.png`` and ``channel_routed.png`` show the routed levels.
