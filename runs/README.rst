@@ -23,6 +23,7 @@ top-final-2   top          routed, merged GDS    -0.0 (1)  0     +10.7      none
 flat-1        both levels  flat timing, PASS     0.0 (1)   0     +10.0      n/a             n/a  insertion 451-490 ps SS, skew 38.7 ps
 checks-2      both levels  netlist simulations   n/a       n/a   n/a        n/a             n/a  all pass; runs/final_netlist_sims.rst
 handoff-1     both levels  hand-off views        n/a       n/a   n/a        n/a             n/a  31 files; runs/handoff.rst
+so-top-2      top          whole sign-off, PASS  +82.3     0     +9.6       none            0    IR 1.97%; 252,505 um2 die
 ============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
 
 (1) The TCK lockup latches of the top's scan chains borrow time and show 0.0 ps; no endpoint
