@@ -15,61 +15,83 @@ and protocol models). Runs and their records are in `runs/`.
 
 ## Status
 
-The design as a whole is **not signed off**. The channel partition `dwp_channel` is: its whole
-sign-off run gives SIGNOFF PASS (run so-ch-3, `runs/channel_signoff.rst`), though the top's
-DRC later found M4 markers inside the channel's GDS in places the channel's sampled windows
-missed, so that pass is qualified until they are fixed. The top is routed to
-a merged GDS with all 80 macros and has had one whole sign-off run, which is not clean. What is
-still open stands in `signoff/pending`, a row per item with its figure, and in the list below.
+Release 1.0 stands on commit `cb13dce`. Both levels are signed off: the whole sign-off runs give
+SIGNOFF PASS for `dwp_channel` (run so-ch-5, `runs/channel_signoff.rst`) and for `dwp_top`
+(run so-top-2, `runs/top_signoff.rst`), and the project's own checks pass on the final layouts
+and netlists (flat timing, insertion delay and skew, utilization, partition gaps, SLVT share,
+scan shift, BIST and the four-state start). `signoff/pending` is empty.
 
-RTL freeze: commit `b2097cc`. After it, an RTL change needs a reason from a report, a review
-or a failing test, named in its commit.
+The release runs (`signoff run signoff/NAME.toml --release`) ran in a clean clone, on layouts
+that `make signoff` rebuilt there from the committed files: the channel's at commit `527cb4c`
+(SIGNOFF PASS, 29 checks), the top's at `cb13dce` (RELEASE_TOP_RESULT). Those commits differ
+from the one above only in documents and run records. The clean clone's DEFs and netlists of
+both levels came out identical to those the sign-off runs judged.
+
+RTL freeze: commit `b2097cc`. No RTL change has been made since.
 
 ## Targets and measured results
 
-| target (the specification's) | limit | measured | run |
+| target (the specification's) | limit | measured | run (commit of the figure) |
 |---|---|---|---|
-| sustained throughput, lowest channel, all eight running | at least 0.6 pixel/cycle | 0.864 | top bench `test=workload` (sign-off bench check) |
-| sustained throughput, channel alone | at least 0.6 pixel/cycle | 0.921 | channel bench `test=workload` |
-| BIST of all 80 macros | at most 10,000 cycles | 5,220 | top bench `test=bist` |
-| hit latency | at most 16 cycles | 15 (planned path), no assertion failure | channel bench `test=hits`, assertion `hit_latency` |
-| setup at SS, channel (routed) | no negative slack | +23.2 ps | so-ch-3 (runs/channel_signoff.rst) |
-| hold at FF, channel (routed) | no negative slack | +11.0 ps | so-ch-3 |
-| setup and hold, top (routed), all modes, SS/TT/FF | no negative slack | +88.1 ps setup, +5.9 ps hold (FF) | top-final, sign-off slack check (runs/top_back_end.rst) |
-| clock insertion delay, clk port to every flop and SRAM pin | at most 590 ps at SS | 391 to 487 ps (from the channel's Liberty view, not flat) | top-clock-report |
-| clock skew over all levels | at most 100 ps | 95.6 ps SS, 67.5 ps FF (from the views) | top-clock-report |
-| partition utilization | 53% | 51.4% | so-ch-3 |
-| channels between partitions | at most 12 um | 9.5 um | layout-targets-top |
-| SLVT share | at most 35% of cells | 5.2% channel, 3.6% top | channel final, layout-targets-top |
-| static IR drop, channel share | at most 0.4% | 0.32% (estimate) | so-ch-3 |
-| static IR drop, top share | at most 2.0% | 0.73% VDD, 0.78% VSS (estimate, activity 0.1) | top-ir-routed |
-| scan chains balanced | within 2% | 0.06% channel, 0.11% top | scan-shift-channel, scan-shift-top |
-| cells, channel | about 27,000 | 33,331 at the first synthesis (WAYS = 2), 34,292 after the lookahead change | runs/first_synthesis.rst |
-| cells, top's own | about 15,000 | 7,723 | top-synth |
+| sustained throughput, lowest channel, all eight running | at least 0.6 pixel/cycle | 0.864 | so-top-2 bench, `test=workload` (`fc0d8d2`) |
+| sustained throughput, channel alone | at least 0.6 pixel/cycle | 0.921 | so-ch-5 bench, `test=workload` (`d1600b4`) |
+| BIST of all 80 macros | at most 10,000 cycles | 5,220 (RTL), 5,200 (routed netlist) | so-top-2 `test=bist`; checks-2 |
+| hit latency | at most 16 cycles | 15, no assertion failure | channel bench `test=hits` |
+| setup at SS, channel | no negative slack | +28.5 ps | so-ch-5 (`d1600b4`) |
+| hold at FF, channel | no negative slack | +9.2 ps | so-ch-5 |
+| setup, top, all modes, SS/TT/FF | no negative slack | +82.3 ps SS (lockup latches borrow, 0.0 ps) | so-top-2 (`fc0d8d2`) |
+| hold, top, all modes, SS/TT/FF | no negative slack | +9.6 ps FF | so-top-2 |
+| flat setup and hold over both levels | no negative slack | pass in 4 modes at SS, TT, FF; hold +10.0 ps FF | flat-1 (`fc0d8d2`) |
+| clock insertion delay, clk port to every flop and SRAM pin | at most 590 ps at SS | 451.4 to 490.1 ps | flat-1 |
+| clock skew over all levels | at most 100 ps | 38.7 ps SS, 34.4 ps TT, 36.1 ps FF | flat-1 |
+| partition outline | at most 24,100 um2 | 24,089 um2 (162.216 x 148.5 um) | so-ch-5 |
+| partition utilization | 53% | 52.8% | so-ch-5; layout-targets-channel |
+| top outline | at most 257,200 um2 | 252,505 um2 (710.64 x 355.32 um) | so-top-2 |
+| channels between partitions | at most 12 um | 9.480 to 9.528 um | checks-2, layout-targets-top |
+| spine global routing (design review R9) | no overflow | none | top-final-2 (`runs/top_congestion.rst`) |
+| SLVT share | at most 35% of cells | 6.2% channel, 8.6% top | checks-2 |
+| static IR drop, channel share | at most 0.4% | 0.28% (estimate) | so-ch-5 |
+| static IR drop, top share | at most 2.0% | 1.97% at 385 mW (estimate) | so-top-2 |
+| scan chains balanced | within 2% | 0.06% channel, 0.11% top | checks-2 |
+| cells, channel | about 27,000 | 34,282 at synthesis | so-ch-5 |
+| cells, top's own | about 15,000 | 7,713 at synthesis | so-top-2 |
 
-Figures that rest on the SRAMs' typical-only Liberty (power, IR drop) are estimates.
+Figures that rest on the SRAMs' typical-only Liberty (power, IR drop, SRAM paths) are
+estimates. The top's IR drop counts each partition at the 47.0 mW of its own run, in which the
+SRAMs draw their Liberty figures (2.81 and 5.49 mW, above the specification's 2.5 and 0.8 mW).
 
-Open items beyond `signoff/pending`:
+## Closed and open
 
-- Flat timing across both levels and the insertion and skew it gives have not been run on the
-  routed design; the figures above come from the channel's Liberty view.
-- Design review R9: the top's global route leaves 165 gcell edges over the adjusted capacity
-  (none over the full capacity; detailed route clean).
-- The scan shift, BIST and four-state simulations have run on the routed channel and the
-  placed top, not yet on the routed top's netlist.
-- The top's mutant score sits at the bar (26 of 30, and 16 of 20 in control logic, in a
-  clean-clone run of the CI). Two survivors need write back-pressure or full mesh FIFOs at the
-  top, which the top bench does not apply yet; one more survivor would fail the check.
+Closed since the first pass: the channel's DRC faults at the register file's and the banks'
+supply vias, the LVS shorts at its constant outputs, the channel at the 53% outline, the top's
+rebuild and whole sign-off, the spine's congestion (R9), flat timing with insertion delay and
+skew by partition, the simulations on the final netlists, and the hand-off views
+(`make handoff`, `runs/handoff.rst`).
+
+Still open or weak:
+
+- The top's IR drop estimate (1.97%) leaves 0.03 points to its limit.
+- The top's mutant score is 27 of 30 over all modules and 16 of 20 in control logic, against a
+  bar of 26 and 14. Survivors in so-top-2: a reset of the miss queue's order register, an LRU
+  touch, an output FIFO pointer bit, and a mesh FIFO pointer bit.
+- The sign-off DRC samples windows (51 of 255 in the channel, 519 of 2,592 at the top). The
+  places of the first pass's markers were also checked with the kit's deck on clips
+  (`runs/channel_signoff.rst`); the rest of each die is covered by the samples alone.
+- Hold at FF inside the channel is 9.2 ps, 1.8 ps below the first pass's 11.0 ps.
 
 ## Building and testing
 
     make test          # the CI suite: bench, coverage and mutants of both levels, the channel through placement
                        # with its checks and equivalence, the routed channel's views, the top placed, early sign-off
-    make model         # the two Murphi models (needs the Debian package rumur)
-    make channel-route channel-views   # the channel to GDS and its abstract views
+    make signoff       # every level from a clean checkout to GDS, the whole sign-off of each, the own checks
+    make handoff       # GDS, LEF, Liberty, netlists, SPEF, SDC and SCANDEF of both levels, with a manifest
     make checks        # the project's own checks on the final layouts
+    make checks-bad    # their bad cases, each of which must fail
+    make model         # the two Murphi models (needs the Debian package rumur)
 
-`make test` is what `.ci/run` calls. The tools it needs are the installed sign-off command
-`signoff`, the synthesis, place-and-route, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD,
-Verilator and Python 3. Everything that names those four tools lives in `tools/`.
+`make test` is what `.ci/run` calls; the CI run of the first pass took 1,171 s on a clean clone.
+`make signoff SIGNOFF_FLAGS=--release` gives the release runs. The tools it needs are the
+installed sign-off command `signoff`, the synthesis, place-and-route, simulation and
+equivalence tools named in `tools/README.rst`, OpenROAD-flow-scripts with the ASAP7 platform
+(`$FLOW_HOME`), OpenROAD, KLayout, Verilator and Python 3. Everything that names those four
+tools lives in `tools/`.
