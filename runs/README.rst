@@ -24,6 +24,8 @@ flat-1        both levels  flat timing, PASS     0.0 (1)   0     +10.0      n/a 
 checks-2      both levels  netlist simulations   n/a       n/a   n/a        n/a             n/a  all pass; runs/final_netlist_sims.rst
 handoff-1     both levels  hand-off views        n/a       n/a   n/a        n/a             n/a  31 files; runs/handoff.rst
 so-top-2      top          whole sign-off, PASS  +82.3     0     +9.6       none            0    IR 1.97%; 252,505 um2 die
+rel-ch-1      channel      release, PASS         +28.5     0     +9.2       none            0    clean clone at 527cb4c
+rel-top-1     top          release, PASS         +82.3     0     +9.6       none            0    clean clone at cb13dce
 ============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
 
 (1) The TCK lockup latches of the top's scan chains borrow time and show 0.0 ps; no endpoint
@@ -31,5 +33,6 @@ fails.
 
 Records: ``first_synthesis.rst``, ``channel_placement.rst``, ``top_placement.rst``,
 ``channel_back_end.rst``, ``channel_signoff.rst``, ``top_back_end.rst``, ``top_signoff.rst``,
-``top_congestion.rst``, ``flat_timing.rst``, ``final_netlist_sims.rst``, ``handoff.rst``. Pictures: ``channel_placed.png``,
+``top_congestion.rst``, ``flat_timing.rst``, ``final_netlist_sims.rst``, ``handoff.rst``,
+``release.rst``. Pictures: ``channel_placed.png``,
 ``top_placed.png``, ``channel_routed.png``, ``top_routed.png``.

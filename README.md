@@ -23,7 +23,8 @@ scan shift, BIST and the four-state start). `signoff/pending` is empty.
 
 The release runs (`signoff run signoff/NAME.toml --release`) ran in a clean clone, on layouts
 that `make signoff` rebuilt there from the committed files: the channel's at commit `527cb4c`
-(SIGNOFF PASS, 29 checks), the top's at `cb13dce` (RELEASE_TOP_RESULT). Those commits differ
+(SIGNOFF PASS, 29 checks), the top's at `cb13dce` (SIGNOFF PASS, 30 checks), each with the
+same figures as its sign-off run (`runs/release.rst`). Those commits differ
 from the one above only in documents and run records. The clean clone's DEFs and netlists of
 both levels came out identical to those the sign-off runs judged.
 
@@ -34,10 +35,10 @@ RTL freeze: commit `b2097cc`. No RTL change has been made since.
 | target (the specification's) | limit | measured | run (commit of the figure) |
 |---|---|---|---|
 | sustained throughput, lowest channel, all eight running | at least 0.6 pixel/cycle | 0.864 | so-top-2 bench, `test=workload` (`fc0d8d2`) |
-| sustained throughput, channel alone | at least 0.6 pixel/cycle | 0.921 | so-ch-5 bench, `test=workload` (`d1600b4`) |
+| sustained throughput, channel alone | at least 0.6 pixel/cycle | 0.921 | so-ch-5 bench, `test=workload` (`527cb4c`) |
 | BIST of all 80 macros | at most 10,000 cycles | 5,220 (RTL), 5,200 (routed netlist) | so-top-2 `test=bist`; checks-2 |
 | hit latency | at most 16 cycles | 15, no assertion failure | channel bench `test=hits` |
-| setup at SS, channel | no negative slack | +28.5 ps | so-ch-5 (`d1600b4`) |
+| setup at SS, channel | no negative slack | +28.5 ps | so-ch-5 (`527cb4c`) |
 | hold at FF, channel | no negative slack | +9.2 ps | so-ch-5 |
 | setup, top, all modes, SS/TT/FF | no negative slack | +82.3 ps SS (lockup latches borrow, 0.0 ps) | so-top-2 (`fc0d8d2`) |
 | hold, top, all modes, SS/TT/FF | no negative slack | +9.6 ps FF | so-top-2 |
@@ -56,8 +57,9 @@ RTL freeze: commit `b2097cc`. No RTL change has been made since.
 | cells, channel | about 27,000 | 34,282 at synthesis | so-ch-5 |
 | cells, top's own | about 15,000 | 7,713 at synthesis | so-top-2 |
 
-Figures that rest on the SRAMs' typical-only Liberty (power, IR drop, SRAM paths) are
-estimates. The top's IR drop counts each partition at the 47.0 mW of its own run, in which the
+The commit in brackets is the checkout of the run that gave the figure; the channel's figures
+come from so-ch-5 and, equal, from its release run at `527cb4c`. Figures that rest on the
+SRAMs' typical-only Liberty (power, IR drop, SRAM paths) are estimates. The top's IR drop counts each partition at the 47.0 mW of its own run, in which the
 SRAMs draw their Liberty figures (2.81 and 5.49 mW, above the specification's 2.5 and 0.8 mW).
 
 ## Closed and open
