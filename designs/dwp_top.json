@@ -85,7 +85,9 @@
       "+test=reset_tap",
       "+test=errors",
       "+test=tap_boot",
-      "+test=registers"
+      "+test=registers",
+      "+test=stalls",
+      "+test=lookahead"
     ]
   },
   "spec": "doc/specification.rst",

@@ -211,6 +211,29 @@ module top_tb;
   int writes_accepted;
   int reset_cycles;
   int hreset_cycles;
+  longint write_cycles [CHANNELS][$];
+  longint refill_beats [CHANNELS][$];
+  longint last_response_due;
+  int slow_mesh_row;
+  int slow_mesh_cycles;
+
+  // AXI slave back-pressure, for the stalls run
+  random_stream stall_random;
+  bit read_stalls;
+  bit write_stalls;
+  longint write_hold_until;
+  int write_holds;
+  int aw_wait_cycles;
+  int w_wait_cycles;
+  int ar_wait_cycles;
+  bit ar_held;
+  bit aw_held;
+  bit w_held;
+  logic [31:0] ar_held_address;
+  logic [6:0] ar_held_id;
+  logic [31:0] aw_held_address;
+  logic [6:0] aw_held_id;
+  logic [127:0] w_held_data;
 
   // AHB master state
   ahb_transfer_t ahb_list[$];
@@ -262,18 +285,40 @@ module top_tb;
       axi_bvalid = 1'b0;
       r_active = 1'b0;
       b_active = 1'b0;
+      ar_held = 1'b0;
+      aw_held = 1'b0;
+      w_held = 1'b0;
       if (axi_arvalid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_rready !== 1'b0 ||
           axi_bready !== 1'b0)
         bench_error("AXI valid or ready high during rst_n");
     end else begin
       reset_cycles = 0;
-      axi_arready = 1'b1;
-      axi_awready = 1'b1;
-      axi_wready = 1'b1;
 
-      // read addresses
-      if (axi_arvalid === 1'b1)
-        accept_read();
+      // Readies for the coming edge. The stalls run drops each at random, and both write readies also for
+      // long stretches, so that the channels' write ports and packer FIFOs fill up.
+      if (write_stalls && cycle >= write_hold_until && stall_random.next() % 500 == 0) begin
+        write_hold_until = cycle + stall_random.range(150, 400);
+        write_holds++;
+      end
+      axi_arready = !read_stalls || stall_random.next() % 3 != 0;
+      axi_awready = !write_stalls || (cycle >= write_hold_until && stall_random.next() % 4 != 0);
+      axi_wready = !write_stalls || (cycle >= write_hold_until && stall_random.next() % 4 != 0);
+
+      // read addresses, held until taken
+      if (axi_arvalid === 1'b1) begin
+        if (ar_held && (axi_araddr !== ar_held_address || axi_arid !== ar_held_id))
+          bench_error("read address changed before it was accepted");
+        ar_held = !axi_arready;
+        ar_held_address = axi_araddr;
+        ar_held_id = axi_arid;
+        if (axi_arready)
+          accept_read();
+        else
+          ar_wait_cycles++;
+      end else if (ar_held) begin
+        bench_error("axi_arvalid withdrawn before the read address was accepted");
+        ar_held = 1'b0;
+      end
 
       // read data, one beat a cycle; a beat offered while rready is low stays
       if (!(r_active && !r_taken)) begin
@@ -284,6 +329,8 @@ module top_tb;
           axi_rlast = last;
           axi_rresp = error ? (address[6] ? 2'b11 : 2'b10) : 2'b00;
           axi_rdata = read_beat(address);
+          if (id[3:0] < 8)
+            refill_beats[id[6:4]].push_back(cycle);
         end else begin
           r_active = 1'b0;
           axi_rvalid = 1'b0;
@@ -297,24 +344,47 @@ module top_tb;
       if (r_active && axi_rready !== 1'b1)
         bench_error("axi_rready low with a read beat waiting");
 
-      // writes
+      // writes; address and data each held until taken
       if (axi_awvalid === 1'b1) begin
         if (axi_awlen != 0 || axi_awsize != 3'd4 || axi_awburst != 2'b01 || axi_awaddr[3:0] != 0 || axi_awid[3:0] != 0)
           bench_error($sformatf("bad write address: addr 0x%08x id 0x%02x len %0d size %0d burst %0d", axi_awaddr,
                                 axi_awid, axi_awlen, axi_awsize, axi_awburst));
-        aw_address.push_back(axi_awaddr);
-        aw_id.push_back(axi_awid);
+        if (aw_held && (axi_awaddr !== aw_held_address || axi_awid !== aw_held_id))
+          bench_error("write address changed before it was accepted");
+        aw_held = !axi_awready;
+        aw_held_address = axi_awaddr;
+        aw_held_id = axi_awid;
+        if (axi_awready) begin
+          aw_address.push_back(axi_awaddr);
+          aw_id.push_back(axi_awid);
+        end else begin
+          aw_wait_cycles++;
+        end
+      end else if (aw_held) begin
+        bench_error("axi_awvalid withdrawn before the write address was accepted");
+        aw_held = 1'b0;
       end
       if (axi_wvalid === 1'b1) begin
         if (axi_wstrb !== 16'hFFFF || axi_wlast !== 1'b1)
           bench_error("write beat without all strobes or WLAST");
-        w_data.push_back(axi_wdata);
-        w_cycle.push_back(cycle);
+        if (w_held && axi_wdata !== w_held_data)
+          bench_error("write data changed before it was accepted");
+        w_held = !axi_wready;
+        w_held_data = axi_wdata;
+        if (axi_wready) begin
+          w_data.push_back(axi_wdata);
+          w_cycle.push_back(cycle);
+        end else begin
+          w_wait_cycles++;
+        end
+      end else if (w_held) begin
+        bench_error("axi_wvalid withdrawn before the write data was accepted");
+        w_held = 1'b0;
       end
       while (aw_address.size() > 0 && w_data.size() > 0)
         accept_write(aw_address.pop_front(), aw_id.pop_front(), w_data.pop_front(), w_cycle.pop_front());
 
-      // write responses, in order, 32 cycles after the data
+      // write responses, in order, 32 cycles after the data (up to 40 more in the stalls run)
       if (!(b_active && !b_taken)) begin
         if (response_due.size() > 0 && response_due[0] <= cycle) begin
           b_active = 1'b1;
@@ -338,6 +408,7 @@ module top_tb;
   function automatic void accept_read();
     int channel;
     int tag;
+    int delay;
     channel = axi_arid[6:4];
     tag = axi_arid[3:0];
     if (axi_arlen != 3 || axi_arsize != 3'd4 || axi_arburst != 2'b01 || axi_araddr[5:0] != 0 || tag > 8)
@@ -349,7 +420,11 @@ module top_tb;
       bench_error($sformatf("channel %0d mesh read of 0x%08x outside its mesh", channel, axi_araddr));
     else if (tag < 8 && !frames[channel].source_read_ok(axi_araddr))
       bench_error($sformatf("channel %0d refill read of 0x%08x outside its source plane", channel, axi_araddr));
-    reads.push(axi_araddr, axi_arid, cycle + 1);
+    delay = 0;
+    if (tag == 8 && frames[channel] != null && slow_mesh_row >= 0 &&
+        axi_araddr == frames[channel].mesh_base + slow_mesh_row * frames[channel].mesh_stride)
+      delay = slow_mesh_cycles;
+    reads.push(axi_araddr, axi_arid, cycle + 1 + delay);
     reads_accepted++;
     if (tag < 8)
       refill_bursts[channel]++;
@@ -358,6 +433,7 @@ module top_tb;
   function automatic void accept_write(logic [31:0] address, logic [6:0] id, logic [127:0] data, longint data_cycle);
     int channel;
     bit error;
+    longint due;
     channel = id[6:4];
     if (frames[channel] == null)
       bench_error($sformatf("write to 0x%08x from channel %0d, which runs no frame", address, channel));
@@ -367,8 +443,15 @@ module top_tb;
     foreach (write_error_low[k])
       if (address >= write_error_low[k] && address < write_error_high[k])
         error = 1'b1;
-    response_due.push_back(data_cycle + 32);
+    due = data_cycle + 32;
+    if (write_stalls)
+      due += stall_random.range(0, 40);
+    if (due < last_response_due)
+      due = last_response_due;
+    last_response_due = due;
+    response_due.push_back(due);
     response_id.push_back(id);
+    write_cycles[channel].push_back(data_cycle);
     response_error.push_back(error);
     writes_accepted++;
   endfunction
@@ -1440,6 +1523,152 @@ module top_tb;
       bench_error($sformatf("%s: %0d block rows never written", frames[channel].name, frames[channel].missing_writes()));
   endtask
 
+  // Every AXI ready of the memory drops at random, the write readies also for stretches of 150 to 400 cycles,
+  // and write responses come up to 40 cycles late. Each channel then runs two frames over the same planes,
+  // the second on a new image, so a tile kept from the first frame would show in its pixels.
+  task automatic test_stalls();
+    ahb_write(ADDR_CHAN_EN, 32'hFF);
+    read_stalls = 1'b1;
+    write_stalls = 1'b1;
+    run_frames(8'hFF, "stalls_a", 192, 40, 128, 40);
+    run_frames(8'hFF, "stalls_b", 192, 40, 128, 40);
+    $display("%0d long write stalls; cycles waited: %0d read address, %0d write address, %0d write data", write_holds,
+             ar_wait_cycles, aw_wait_cycles, w_wait_cycles);
+    if (write_holds < 4 || ar_wait_cycles == 0 || aw_wait_cycles == 0 || w_wait_cycles == 0)
+      bench_error("too few AXI stalls to judge");
+    read_stalls = 1'b0;
+    write_stalls = 1'b0;
+  endtask
+
+  // One block a strip, so no lookahead, with every window on both tiles of a column pair (0 and 1, or 2 and 3).
+  // Tile rows k, k + 4 and k + 8 of a column share a set. The path runs from row k down to row k + 5, back up
+  // to row k, down to row k + 7, on to row k + 8, whose tiles need victims, and back up to row k + 4. Row k
+  // is then the least recently used, and evicting row k + 4 instead would read it twice. Mesh row 3 comes
+  // late, so the tag stage waits after strip 1 with that strip's last pixel, on row k, in its lookup register.
+  function automatic frame_setup replacement_frame(int channel, int variant);
+    frame_setup setup;
+    real x;
+    real y[6];
+    x = 64.0 * (2 * (variant % 2) + 1) - 1.0;
+    y = '{2.0, 46.0, 2.0, 60.0, 68.0, 36.0};
+    setup = channel_frame(channel, $sformatf("replacement_%0d", variant), 256, 104, 16, 80);
+    for (int j = 0; j < setup.model.node_rows; j++)
+      for (int i = 0; i < setup.model.nodes_per_row; i++)
+        setup.model.set_node(i, j, node_value(x), node_value(y[j] + 8.0 * (variant / 2)));
+    return setup;
+  endfunction
+
+  // A block covers 32 source columns from 32 bx + 16 and 16 rows from 16 by + 17. Every odd block enters a new
+  // tile column halfway along its rows, and its last three pixel rows reach a new tile row, so only the right
+  // windows and the windows of v = 15 of its lookahead find all its tiles before its pixels need them.
+  function automatic frame_setup lookahead_frame(int channel);
+    frame_setup setup;
+    setup = channel_frame(channel, "lookahead", 512, 72, 240, 32);
+    for (int j = 0; j < setup.model.node_rows; j++)
+      for (int i = 0; i < setup.model.nodes_per_row; i++)
+        setup.model.set_node(i, j, node_value(16.0 + 32.0 * i), node_value(17.0 + 16.0 * j));
+    return setup;
+  endfunction
+
+  // A single strip of five pixel rows, eight source rows apart. Its lookaheads take row 0 alone, because
+  // their next row would be v = 5, below the frame, in a tile row that no pixel reads.
+  function automatic frame_setup short_frame(int channel);
+    frame_setup setup;
+    setup = channel_frame(channel, "short_strip", 256, 64, 64, 5);
+    for (int j = 0; j < setup.model.node_rows; j++)
+      for (int i = 0; i < setup.model.nodes_per_row; i++)
+        setup.model.set_node(i, j, node_value(16.0 + 16.0 * i), node_value(4.0 + 128.0 * j));
+    return setup;
+  endfunction
+
+  task automatic check_refills(input logic [7:0] mask);
+    for (int c = 0; c < CHANNELS; c++)
+      if (mask[c]) begin
+        $display("%s: %0d refill bursts, %0d for the tiles touched", frames[c].name, refill_bursts[c],
+                 frames[c].tile_bursts());
+        if (refill_bursts[c] > frames[c].tile_bursts())
+          bench_error($sformatf("%s: %0d refill bursts, more than the %0d of the tiles its windows touch",
+                                frames[c].name, refill_bursts[c], frames[c].tile_bursts()));
+      end
+  endtask
+
+  // Writes of one strip from the first row of block 1 to its end: 16 cycles a row, and one more for each refill
+  // beat of the channel meanwhile, since a beat takes the banks from the reorder buffer for a cycle.
+  task automatic check_write_spacing(input int channel, input int limit);
+    int blocks;
+    int strips;
+    int first;
+    int last;
+    int beats;
+    longint span;
+    blocks = frames[channel].model.dst_width / 16;
+    strips = frames[channel].model.dst_height / 16;
+    if (write_cycles[channel].size() != blocks * strips * 16) begin
+      bench_error($sformatf("%s: %0d writes timed, expected %0d", frames[channel].name, write_cycles[channel].size(),
+                            blocks * strips * 16));
+      return;
+    end
+    for (int s = 0; s < strips; s++) begin
+      first = (s * blocks + 1) * 16;
+      last = (s + 1) * blocks * 16 - 1;
+      span = write_cycles[channel][last] - write_cycles[channel][first];
+      beats = 0;
+      foreach (refill_beats[channel][k])
+        if (refill_beats[channel][k] >= write_cycles[channel][first] &&
+            refill_beats[channel][k] < write_cycles[channel][last])
+          beats++;
+      $display("%s: strip %0d: %0d cycles for %0d rows with %0d refill beats, %0d over", frames[channel].name, s,
+               span, last - first, beats, span - 16 * (last - first) - beats);
+      if (span > 16 * (last - first) + beats + limit)
+        bench_error($sformatf("%s: strip %0d took %0d cycles from block 1 on, over 16 a row, 1 a refill beat and %0d",
+                              frames[channel].name, s, span, limit));
+    end
+  endtask
+
+  task automatic run_cache_frames(input logic [7:0] mask, input string kind, input int variant = 0);
+    logic [31:0] done_bits [CHANNELS];
+    foreach (refill_bursts[c])
+      refill_bursts[c] = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      if (mask[c]) begin
+        case (kind)
+          "replacement": program_channel(c, replacement_frame(c, variant));
+          "lookahead":   program_channel(c, lookahead_frame(c));
+          default:       program_channel(c, short_frame(c));
+        endcase
+        write_cycles[c].delete();
+        refill_beats[c].delete();
+      end
+    for (int c = 0; c < CHANNELS; c++)
+      if (mask[c])
+        start_channel(c, 1'b0);
+    wait_channels(mask, 100000);
+    for (int c = 0; c < CHANNELS; c++)
+      done_bits[c] = STATUS_DONE;
+    check_frames(mask, done_bits);
+    check_refills(mask);
+    if (kind == "lookahead")
+      for (int c = 0; c < CHANNELS; c++)
+        if (mask[c])
+          check_write_spacing(c, 24);
+  endtask
+
+  // Replacement and short strip frames on every channel, then lookahead frames on one channel of each hub at a
+  // time, so that the spine never holds back a write.
+  task automatic test_lookahead();
+    ahb_write(ADDR_CHAN_EN, 32'hFF);
+    slow_mesh_row = 3;
+    slow_mesh_cycles = 6000;
+    for (int variant = 0; variant < 8; variant++)
+      run_cache_frames(8'hFF, "replacement", variant);
+    slow_mesh_row = -1;
+    run_cache_frames(8'hFF, "short_strip");
+    run_cache_frames(8'b0000_0101, "lookahead");
+    run_cache_frames(8'b0000_1010, "lookahead");
+    run_cache_frames(8'b0101_0000, "lookahead");
+    run_cache_frames(8'b1010_0000, "lookahead");
+  endtask
+
   // watchdog
   initial begin
     #(3_000_000.0);
@@ -1473,6 +1702,20 @@ module top_tb;
       seed = 1;
     random = new(seed);
     reads = new(seed * 13 + 5, 64, 128);
+    stall_random = new(seed * 7 + 3);
+    read_stalls = 1'b0;
+    write_stalls = 1'b0;
+    write_hold_until = 0;
+    write_holds = 0;
+    aw_wait_cycles = 0;
+    w_wait_cycles = 0;
+    ar_wait_cycles = 0;
+    ar_held = 1'b0;
+    aw_held = 1'b0;
+    w_held = 1'b0;
+    last_response_due = 0;
+    slow_mesh_row = -1;
+    slow_mesh_cycles = 0;
 
     // tap_trst_n starts high for a moment so that its fall resets the TAP even from a random start.
     rst_n = 1'b0;
@@ -1530,6 +1773,8 @@ module top_tb;
       "errors":        test_errors();
       "tap_boot":      test_tap_boot();
       "registers":     test_registers();
+      "stalls":        test_stalls();
+      "lookahead":     test_lookahead();
       default:         bench_error($sformatf("unknown test %s", test));
     endcase
 
