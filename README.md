@@ -15,7 +15,8 @@ and protocol models). Runs and their records are in `runs/`.
 
 ## Status
 
-Release 1.0 stands on commit `cb13dce`. Both levels are signed off: the whole sign-off runs give
+Release 1.0 stands on commit `cb13dce`; the top bench's two later runs (`a213c35`) change no
+design file. Both levels are signed off: the whole sign-off runs give
 SIGNOFF PASS for `dwp_channel` (run so-ch-5, `runs/channel_signoff.rst`) and for `dwp_top`
 (run so-top-2, `runs/top_signoff.rst`), and the project's own checks pass on the final layouts
 and netlists (flat timing, insertion delay and skew, utilization, partition gaps, SLVT share,
@@ -73,9 +74,12 @@ skew by partition, the simulations on the final netlists, and the hand-off views
 Still open or weak:
 
 - The top's IR drop estimate (1.97%) leaves 0.03 points to its limit.
-- The top's mutant score is 27 of 30 over all modules and 16 of 20 in control logic, against a
-  bar of 26 and 14. Survivors in so-top-2: a reset of the miss queue's order register, an LRU
-  touch, an output FIFO pointer bit, and a mesh FIFO pointer bit.
+- The top's mutant score with the committed bench is 29 of 30 over all modules and 19 of 20 in
+  control logic (run bench-2, `signoff run signoff/dwp_top.toml --only bench,coverage,mutants`,
+  bars 26 and 14); so-top-2 and the release ran the earlier bench, at 27 of 30 and 16 of 20.
+  Three survivors cannot show at the top's ports (`tb/README.rst`), and the LRU update after a
+  lookahead hit is caught by no run. The two new runs passed the netlist runs (gatesim) but
+  have not been through a whole run.
 - The sign-off DRC samples windows (51 of 255 in the channel, 519 of 2,592 at the top). The
   places of the first pass's markers were also checked with the kit's deck on clips
   (`runs/channel_signoff.rst`); the rest of each die is covered by the samples alone.
