@@ -1257,6 +1257,12 @@ workload and 1.08% at the workload, within the 2.0% of the top, and away from th
 that. An early IR run on the placed top, with estimated power, checked the calculation (run record
 "Top placement").
 
+The whole sign-off run of the top (so-top-2) measures 1.97% (13.8 mV) at the workload, an
+estimate. It counts each partition at the 47.0 mW of its own run (so-ch-5), where the SRAMs draw
+their Liberty figures (2.81 mW for a 256x64, 5.49 mW for the 32x46) rather than 2.5 and 0.8 mW,
+so the partitions draw 1.66 times the 28.3 mW taken above. That leaves 0.03 points of the top's
+2.0%.
+
 Protocol models
 ---------------
 
@@ -1358,7 +1364,7 @@ values are given in the sections above and in the run records, each with the run
      - 
    * - static IR drop at the workload, partition and top
      - 0.4% and 2.0%
-     - top 1.08% at a die corner (calculated)
+     - 0.28% (so-ch-5) and 1.97% (so-top-2), estimates; 1.08% calculated at the plan's power
    * - scan chain balance, within each level
      - 2%
      - chains cut from stripes of equal count
