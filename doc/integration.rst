@@ -7,8 +7,8 @@ needs an engine clock in common with its neighbour on the network on chip, an AH
 port, one AXI4 master port into the memory interconnect, a JTAG connection to the chip's TAP
 chain, scan access, and power from bumps over the whole die. The ports, registers and protocols
 are specified in the document Klondike-DWP interface, and the design in the Klondike-DWP
-specification. Every measured figure here names the run that made it. The block's sign-off verdict
-is recorded in the run record "Top whole sign-off".
+specification. Every measured figure here names the run that made it. Both levels pass their whole
+sign-off runs (so-ch-5 and so-top-2) and the release runs of version 1.0.
 
 Instantiation
 -------------
@@ -228,7 +228,7 @@ add, so the budget is split between them.
      - 0.28% (1.98 mV, estimate) in run so-ch-5
    * - the top's grid, from the bumps to the partition pins
      - 2.0% (14 mV)
-     - run record "Top whole sign-off"
+     - 1.97% (13.8 mV, estimate) in run so-top-2, at 385 mW
    * - the package and the bumps
      - the chip's
      - 
