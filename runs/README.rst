@@ -27,6 +27,7 @@ so-top-2      top          whole sign-off, PASS  +82.3     0     +9.6       none
 rel-ch-1      channel      release, PASS         +28.5     0     +9.2       none            0    clean clone at 527cb4c
 rel-top-1     top          release, PASS         +82.3     0     +9.6       none            0    clean clone at cb13dce
 bench-2       top          bench and mutants     n/a       n/a   n/a        n/a             n/a  mutants 29/30, 19/20; gatesim 22/22
+ci-2          both levels  CI on a clean clone   n/a       n/a   n/a        n/a             n/a  pass in 20 min 7 s; mutants 29/30, 19/20
 ============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
 
 (1) The TCK lockup latches of the top's scan chains borrow time and show 0.0 ps; no endpoint

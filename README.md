@@ -95,7 +95,9 @@ Still open or weak:
     make checks-bad    # their bad cases, each of which must fail
     make model         # the two Murphi models (needs the Debian package rumur)
 
-`make test` is what `.ci/run` calls; the CI run of the first pass took 1,171 s on a clean clone.
+`make test` is what `.ci/run` calls. A run of `.ci/run` on a clean clone with an empty HOME
+passed in 20 min 7 s (run ci-2, commit `e90b00a`), most of it the top's mutants beside the
+layout part.
 `make signoff SIGNOFF_FLAGS=--release` gives the release runs. The tools it needs are the
 installed sign-off command `signoff`, the synthesis, place-and-route, simulation and
 equivalence tools named in `tools/README.rst`, OpenROAD-flow-scripts with the ASAP7 platform
