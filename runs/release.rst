@@ -4,11 +4,11 @@ Release 1.0 (runs rel-ch-1 and rel-top-1)
 A clean clone of the repository rebuilt both levels with ``make signoff`` (synthesis to GDS,
 the top merged with the channel, the scan view and the own checks). Its channel DEF and GDS and
 its top DEF and netlist are identical, byte for byte, to those of the sign-off runs so-ch-5 and
-so-top-2; only the top's GDS differs, in the time stamp that its writer puts in the header. The own checks there gave the same lines as run checks-2
-and flat-1 as far as they ran: every simulation and layout target, and flat timing at SS and TT.
-The clone's make was stopped during flat timing at FF, after its whole runs had refused the
-flags (below). The release runs then judged
-that clone's layouts, with ``../shared/lock`` present for the lock comparison:
+so-top-2. The top's GDS files differ in their checksums and were not compared further. The own
+checks there gave the same lines as runs checks-2 and flat-1 as far as they ran: every
+simulation and layout target, and flat timing at SS and TT. The clone's make was stopped during
+flat timing at FF, after its whole runs had refused the flags (below). The release runs then
+judged that clone's layouts, with the locked limits in place for the lock comparison:
 
 ::
 
