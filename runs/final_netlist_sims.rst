@@ -1,5 +1,5 @@
-Simulations on the final netlists (run checks-2)
-================================================
+Simulations on the final netlists (runs checks-2 and tap-bist-1)
+================================================================
 
 The project's own simulations ran on the routed netlists of both levels
 (``build/flow_channel/orfs/results/asap7/dwp_channel/base/6_final.v`` and the top's
@@ -46,7 +46,7 @@ the TAP at the top:
     bist run dwp_top TAP: status 0x1a811 (DONE 1, PASS 0, REFUSED 0, RUNNING 0, count 1, first failing 53), map 0x0000_00200000_00000000, read 1 of at most 4
     bist run dwp_top: PASS macro 53 (channel 5, macro 3) failing alone through AHB and TAP alike, 5200 cycles from request to DONE (limit 10000)
 
-The run is requested over AHB; the TAP's own request is simulated on the RTL only (top bench).
+In checks-2 the run is requested over AHB. Run tap-bist-1 below requests it through the TAP.
 
 Power-up with TCK stopped
 -------------------------
@@ -68,5 +68,71 @@ Layout targets
     layout targets dwp_top: PASS SLVT 8.6% of 15609 cells, 8 partitions, 6 channels of 9.480 to 9.528 um
 
 Each check's bad case (``make checks-bad``) was seen to fail in the same session on its broken
-input. Not simulated: timing in these runs (the flat timing stands for it), the TAP's BIST
-request on a netlist, and faults in the mesh buffer or the reorder buffer.
+input. Not simulated in checks-2: timing in these runs (the flat timing stands for it), the
+TAP's BIST request on a netlist (added by tap-bist-1), and faults in the mesh buffer or the
+reorder buffer.
+
+BIST requested through the TAP (run tap-bist-1)
+-----------------------------------------------
+
+The top's BIST bench now takes ``+start=tap``, which requests the run by Update-DR of the TAP's
+BIST_CTRL with 1 in place of the AHB write. The count starts at the TCK edge that leaves
+Update-DR, and the status, count, first failing macro and map are checked through AHB and the
+TAP as before. Run tap-bist-1 used the routed netlists of the release 1.0 layout (the two
+``6_final.v`` files above) in a checkout of commit ``99fb52f`` with the new bench and targets::
+
+    make bist-top-tap bist-top-tap-fault bist-top-tap-start-bad
+    make bist-top bist-top-fault bist-top-bad bist-top-fault-bad bist-top-tap-bad
+
+Both new runs passed:
+
+::
+
+    bist run dwp_top TAP: status 0x3f803 (DONE 1, PASS 1, REFUSED 0, RUNNING 0, count 0, first failing 127), map 0x0000_00000000_00000000, read 1 of at most 4
+    bist run dwp_top: PASS no failing macro through AHB and TAP alike, 5210 cycles from the TAP BIST_CTRL update to DONE (limit 10000)
+    faulty SRAM model: bist_top_tb.dut.u_channel_5.u_bank_array.u_bank[3].u_sram.u_macro has bit 13 of word 77 stuck at 0
+    bist run dwp_top TAP: status 0x1a811 (DONE 1, PASS 0, REFUSED 0, RUNNING 0, count 1, first failing 53), map 0x0000_00200000_00000000, read 1 of at most 4
+    bist run dwp_top: PASS macro 53 (channel 5, macro 3) failing alone through AHB and TAP alike, 5210 cycles from the TAP BIST_CTRL update to DONE (limit 10000)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 16 44
+
+   * - target
+     - request
+     - cycles to DONE
+     - verdict
+   * - ``bist-top``
+     - AHB
+     - 5,200
+     - PASS, no failing macro
+   * - ``bist-top-fault``
+     - AHB
+     - 5,200
+     - PASS, macro 53 alone
+   * - ``bist-top-tap``
+     - TAP
+     - 5,210
+     - PASS, no failing macro
+   * - ``bist-top-tap-fault``
+     - TAP
+     - 5,210
+     - PASS, macro 53 alone
+
+The two counts start at different points (the TCK edge that sets the TAP's request flop, and
+the end of the AHB write's data phase), so the 10 cycles between them are not a cost of the TAP
+path alone. The AHB runs give the same status words, maps and cycle counts as in checks-2. Only
+the tail of their verdict line has changed, which now names the request ("from the AHB
+BIST_CTRL write to DONE").
+
+The new bad case ties D of ``u_tap.request_q`` low in a copy of the routed top netlist and must
+fail the TAP-requested run:
+
+::
+
+    bist run dwp_top: FAIL no run within 64 cycles of the TAP BIST_CTRL update (status 0x3f800); AHB shows other than no failing macro; TAP shows other than no failing macro; TAP shows no DONE in 4 reads, 70 cycles from the TAP BIST_CTRL update to the last status read (limit 10000)
+
+The same broken netlist passes with the AHB request (5,200 cycles, one trial run outside the
+make targets), so only the TAP-requested runs cover the TAP's request path. The four older bad
+cases failed as before on their unchanged grep strings. Not covered: a TAP request during frames
+or during a run on the netlist, which the top bench checks on the RTL alone.

@@ -48,15 +48,16 @@ corner_liberty = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7)/lib/NLDM/asap7sc
   SEQ_$(vt)_$(1)_nldm_220123.lib)) $(SRAM_LIBERTY)
 
 .PHONY: checks checks-bad check-cells scan-shift-channel scan-shift-top scan-shift-bad bist-channel bist-top \
-  bist-channel-fault bist-top-fault bist-channel-bad bist-top-bad bist-channel-fault-bad bist-top-fault-bad \
-  bist-top-tap-bad reset-x-rtl reset-x-netlist reset-x-bad layout-targets-channel layout-targets-top \
-  layout-targets-bad flat-timing flat-timing-placed flat-timing-bad
+  bist-channel-fault bist-top-fault bist-top-tap bist-top-tap-fault bist-channel-bad bist-top-bad \
+  bist-channel-fault-bad bist-top-fault-bad bist-top-tap-bad bist-top-tap-start-bad reset-x-rtl reset-x-netlist \
+  reset-x-bad layout-targets-channel layout-targets-top layout-targets-bad flat-timing flat-timing-placed \
+  flat-timing-bad
 
-checks: scan-shift-channel scan-shift-top bist-channel bist-top bist-channel-fault bist-top-fault reset-x-rtl \
-  reset-x-netlist layout-targets-channel layout-targets-top flat-timing
+checks: scan-shift-channel scan-shift-top bist-channel bist-top bist-channel-fault bist-top-fault bist-top-tap \
+  bist-top-tap-fault reset-x-rtl reset-x-netlist layout-targets-channel layout-targets-top flat-timing
 
 checks-bad: scan-shift-bad bist-channel-bad bist-top-bad bist-channel-fault-bad bist-top-fault-bad bist-top-tap-bad \
-  reset-x-bad layout-targets-bad flat-timing-bad
+  bist-top-tap-start-bad reset-x-bad layout-targets-bad flat-timing-bad
 
 # kit cell models in every Vt flavour, a run-time copy outside the repository
 check-cells: $(CHECK_CELLS)
@@ -125,6 +126,19 @@ bist-top-fault: $(CHECK_CELLS)
 	$(call bist_run,bist_top_fault,$(call bist_netlist,bist_top_tb,$(FAULTY_SRAM_MODELS) $(BIST_TOP_FILES),\
 	  +stuck_scope=u_channel_5 +expect_fail=53))
 
+# The same two runs requested by the TAP's BIST_CTRL. The verdict line must name that request,
+# because a bench that misses +start falls back to AHB and would pass as well.
+bist-top-tap: $(CHECK_CELLS)
+	$(call bist_run,bist_top_tap,$(call bist_netlist,bist_top_tb,$(SRAM_MODELS) $(BIST_TOP_FILES),+start=tap))
+	grep -q '^bist run dwp_top: PASS .* from the TAP BIST_CTRL update to DONE' \
+	  $(CHECKS_BUILD)/bist_top_tap/simulation.log
+
+bist-top-tap-fault: $(CHECK_CELLS)
+	$(call bist_run,bist_top_tap_fault,$(call bist_netlist,bist_top_tb,$(FAULTY_SRAM_MODELS) $(BIST_TOP_FILES),\
+	  +stuck_scope=u_channel_5 +expect_fail=53 +start=tap))
+	grep -q '^bist run dwp_top: PASS macro 53 .* from the TAP BIST_CTRL update to DONE' \
+	  $(CHECKS_BUILD)/bist_top_tap_fault/simulation.log
+
 # The same faults must fail the clean runs, with the faulty macro named.
 bist-channel-bad: $(CHECK_CELLS)
 	! ( $(call bist_run,bist_channel_bad,$(call bist_netlist,bist_channel_tb,$(FAULTY_SRAM_MODELS) \
@@ -170,6 +184,16 @@ bist-top-tap-bad:
 	  $(CHECKS_BUILD)/bist_top_tap_bad/simulation.log
 	grep -q '^bist run dwp_top: FAIL TAP shows other than macro 53 .*; TAP and AHB differ,' \
 	  $(CHECKS_BUILD)/bist_top_tap_bad/simulation.log
+
+# A top netlist whose TAP request flop has its D tied low must fail the run requested through the
+# TAP for want of a run, while the AHB request would still pass.
+bist-top-tap-start-bad: $(CHECK_CELLS)
+	mkdir -p $(CHECKS_BUILD)/bist_top_tap_start_bad
+	python3 tests/cases/bist_run/tap_request.py $(TOP_FINAL_NETLIST) $(CHECKS_BUILD)/bist_top_tap_start_bad/dwp_top.v
+	! ( $(call bist_run,bist_top_tap_start_bad,$(call bist_netlist,bist_top_tb,$(SRAM_MODELS) \
+	  $(CHANNEL_FINAL_NETLIST) $(CHECKS_BUILD)/bist_top_tap_start_bad/dwp_top.v,+start=tap)) )
+	grep -q '^bist run dwp_top: FAIL no run within 64 cycles of the TAP BIST_CTRL update (status 0x3f800);' \
+	  $(CHECKS_BUILD)/bist_top_tap_start_bad/simulation.log
 
 # Four-state reset of the top with TCK stopped: $(call reset_x,RUN,SIMULATION)
 reset_x = mkdir -p $(CHECKS_BUILD)/$(1) && \

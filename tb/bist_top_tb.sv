@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// BIST run of the whole engine, requested through AHB and read back through AHB and the TAP
+// BIST run of the whole engine, requested through AHB or the TAP and read back through both
 module bist_top_tb;
 
   localparam real CLK_PERIOD_NS = 1.0;
@@ -9,12 +9,14 @@ module bist_top_tb;
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int TAP_READS = 4;
   localparam int MACROS = 80;
+  localparam int START_CYCLES = 64;
 
   localparam logic [15:0] BIST_CTRL = 16'h0010;
   localparam logic [15:0] BIST_STATUS = 16'h0014;
   localparam logic [15:0] BIST_MAP0 = 16'h0018;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST_CTRL = 4'b0100;
   localparam logic [3:0] IR_BIST_STATUS = 4'b0101;
   localparam logic [31:0] IDCODE = 32'h1D3E_0001;
 
@@ -39,6 +41,7 @@ module bist_top_tb;
   logic         tap_tdi;
   logic         tap_tdo;
   int           cycles;
+  int           tck_rise_cycle;
   string        view;
 
   dwp_top dut (
@@ -158,6 +161,7 @@ module bist_top_tb;
     #(TCK_HALF_NS);
     tdo = tap_tdo;
     tap_tck = 1'b1;
+    tck_rise_cycle = cycles;
     #(TCK_HALF_NS);
     tap_tck = 1'b0;
   endtask
@@ -179,14 +183,14 @@ module bist_top_tb;
     tap_move(1'b0);
   endtask
 
-  // from Run-Test/Idle back to it, through Update-DR, shifting zeros LSB first
-  task automatic tap_shift_dr(input int length, output bist_word_t captured);
+  // from Run-Test/Idle back to it, through Update-DR, shifting LSB first
+  task automatic tap_shift_dr(input int length, input bist_word_t value, output bist_word_t captured);
     captured = '0;
     tap_move(1'b1);
     tap_move(1'b0);
     tap_move(1'b0);
     for (int i = 0; i < length; i++)
-      tap_step(i == length - 1, 1'b0, captured[i]);
+      tap_step(i == length - 1, value[i], captured[i]);
     tap_move(1'b1);
     tap_move(1'b0);
   endtask
@@ -195,6 +199,8 @@ module bist_top_tb;
     logic [31:0] status;
     logic [31:0] map [3];
     logic [3:0]  instruction;
+    logic [3:0]  control_instruction;
+    bist_word_t  control_capture;
     bist_word_t  ahb_word;
     bist_word_t  tap_word;
     bist_word_t  expected;
@@ -206,11 +212,15 @@ module bist_top_tb;
     int          tap_reads;
     string       faults;
     string       outcome;
+    string       start;
+    string       request;
 
     if (!$value$plusargs("view=%s", view))
       view = "not given";
     if (!$value$plusargs("expect_fail=%d", expected_macro))
       expected_macro = -1;
+    if (!$value$plusargs("start=%s", start))
+      start = "ahb";
 
     cycles = 0;
     rst_n = 1'b0;
@@ -225,6 +235,10 @@ module bist_top_tb;
     tap_tms = 1'b1;
     tap_tdi = 1'b0;
     $display("bist run dwp_top setting: %s", setting(view));
+    if (start != "ahb" && start != "tap") begin
+      $display("bist run dwp_top: FAIL cannot run: +start=%s, not ahb or tap", start);
+      $finish;
+    end
 
     repeat (8) @(posedge hclk);
     @(posedge hclk);
@@ -238,22 +252,36 @@ module bist_top_tb;
     repeat (5) tap_move(1'b1);
     tap_move(1'b0);
     tap_shift_ir(IR_IDCODE, instruction);
-    tap_shift_dr(32, tap_word);
+    tap_shift_dr(32, '0, tap_word);
     if (instruction !== 4'b0001 || tap_word[31:0] !== IDCODE) begin
       $display("bist run dwp_top: FAIL cannot run: the TAP captures IR %b and IDCODE 0x%08x, expected 0001 and 0x%08x",
                instruction, tap_word[31:0], IDCODE);
       $finish;
     end
 
-    // run requested through AHB, polled there to DONE or REFUSED
-    ahb_access(1'b1, BIST_CTRL, 32'd1, status, response);
-    requested = cycles;
-    if (response !== 1'b0) begin
-      $display("bist run dwp_top: FAIL cannot run: BIST_CTRL write answered ERROR");
-      $finish;
+    // run requested through AHB or the TAP, polled through AHB to DONE or REFUSED
+    control_instruction = 4'b0001;
+    control_capture = '0;
+    if (start == "tap") begin
+      tap_shift_ir(IR_BIST_CTRL, control_instruction);
+      tap_shift_dr(1, 98'd1, control_capture);
+      requested = tck_rise_cycle;
+      request = "TAP BIST_CTRL update";
+    end else begin
+      ahb_access(1'b1, BIST_CTRL, 32'd1, status, response);
+      requested = cycles;
+      request = "AHB BIST_CTRL write";
+      if (response !== 1'b0) begin
+        $display("bist run dwp_top: FAIL cannot run: BIST_CTRL write answered ERROR");
+        $finish;
+      end
     end
+
+    // Either request reaches the controller within a few engine cycles, so a status without
+    // RUNNING after START_CYCLES means that no run was started.
     do ahb_access(1'b0, BIST_STATUS, 32'd0, status, response);
-    while (status[0] !== 1'b1 && status[2] !== 1'b1 && !$isunknown(status[3:0]) && response === 1'b0);
+    while (status[0] !== 1'b1 && status[2] !== 1'b1 && !$isunknown(status[3:0]) && response === 1'b0
+           && (status[3] === 1'b1 || cycles - requested <= START_CYCLES));
     run_cycles = cycles - requested;
     errors = response !== 1'b0;
     for (int word = 0; word < 3; word++) begin
@@ -266,7 +294,7 @@ module bist_top_tb;
     tap_shift_ir(IR_BIST_STATUS, instruction);
     tap_reads = 0;
     do begin
-      tap_shift_dr(98, tap_word);
+      tap_shift_dr(98, '0, tap_word);
       tap_reads++;
     end while (tap_word[0] !== 1'b1 && tap_reads < TAP_READS);
 
@@ -290,8 +318,14 @@ module bist_top_tb;
     end
 
     faults = "";
+    if (status[3:0] === 4'b0000)
+      faults = {faults, $sformatf("; no run within %0d cycles of the %s (status 0x%05x)", START_CYCLES, request,
+                                  status[17:0])};
     if (errors > 0)
       faults = {faults, $sformatf("; %0d AHB reads answered ERROR", errors)};
+    if (control_instruction !== 4'b0001 || control_capture[0] !== 1'b0)
+      faults = {faults, $sformatf("; BIST_CTRL captures IR %b and DR %b on the TAP, expected 0001 and 0",
+                                  control_instruction, control_capture[0])};
     if (instruction !== 4'b0001)
       faults = {faults, $sformatf("; the TAP captures IR %b", instruction)};
     if (expected_macro >= MACROS)
@@ -308,11 +342,12 @@ module bist_top_tb;
       faults = {faults, $sformatf("; over %0d cycles", CYCLE_LIMIT)};
 
     if (faults == "")
-      $display("bist run dwp_top: PASS %s through AHB and TAP alike, %0d cycles from request to DONE (limit %0d)",
-               outcome, run_cycles, CYCLE_LIMIT);
+      $display("bist run dwp_top: PASS %s through AHB and TAP alike, %0d cycles from the %s to DONE (limit %0d)",
+               outcome, run_cycles, request, CYCLE_LIMIT);
     else
-      $display("bist run dwp_top: FAIL %s, %0d cycles from request to DONE (limit %0d)",
-               faults.substr(2, faults.len() - 1), run_cycles, CYCLE_LIMIT);
+      $display("bist run dwp_top: FAIL %s, %0d cycles from the %s to %s (limit %0d)",
+               faults.substr(2, faults.len() - 1), run_cycles, request,
+               status[0] === 1'b1 ? "DONE" : "the last status read", CYCLE_LIMIT);
     $finish;
   end
 
