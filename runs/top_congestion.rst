@@ -44,7 +44,10 @@ The AXI master, the BIST controller and the host units keep their regions, which
 ends and the centre, away from the hubs' traffic.
 
 In the final top (top-final-2) the global router's last iteration reports no edge over the
-adjusted capacity, and the tightest gcell is at 93% of what detailed routing can fill.
+adjusted capacity, and the tightest gcell is at 93% of what detailed routing can fill. Release
+1.1 (top-final-3) replaces the M7 straps over the partitions only, where no signal routes, and
+keeps the spine's: its global route again has no edge over, with the tightest gcell at 94%
+(``build/flow_top/congestion.txt``).
 
-``top_congestion.png`` is the global router's congestion map of top-final-2 (``make
+``top_congestion.png`` is the global router's congestion map of top-final-3 (``make
 top-congestion-picture``); ``top_routed.png`` and ``channel_routed.png`` show the routed levels.
