@@ -41,7 +41,7 @@ TOP_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorpl
 
 .PHONY: top-views top-synth top-place top-picture top-timing top-constraints \
   top-floorplan-check top-floorplan-check-bad top-cts top-grt top-route top-final top-ir early-top top-ci \
-  top-congestion-picture top-routed-picture top-scan-view top-clock-report top-ir-routed
+  top-congestion-picture top-routed-picture top-scan-view top-clock-report top-ir-routed top-ir-map
 
 # The routed channel's views come from its own flow (make channel-views). Views of its
 # placement, one corner a session, from a copy of its database, serve a trial before routing.
@@ -256,3 +256,13 @@ $(TOP_BUILD)/ir_routed/summary.txt: $(TOP_BUILD)/final.gds flow/top_channel_powe
 	grep -hE 'channel cells:|each partition|bumps:|^Total|PSM-0|drop' $(TOP_BUILD)/ir_routed/channel_power.log \
 	  $(TOP_BUILD)/ir_routed/ir.log > $@
 	cat $@
+
+# map of the static drop and of the partitions' current into the grid, from the whole sign-off
+# run's own VDD result files
+TOP_IR_RESULTS ?= $(SIGNOFF_OUT)/dwp_top/ir
+
+top-ir-map: $(TOP_BUILD)/ir_map.png
+
+$(TOP_BUILD)/ir_map.png: $(TOP_IR_RESULTS)/VDD.voltage.csv $(TOP_IR_RESULTS)/VDD.current.csv scripts/ir_map.py
+	python3 scripts/ir_map.py --def $(TOP_BUILD)/final.def --lef $(TOP_CHANNEL_VIEW)/dwp_channel.lef \
+	  --voltage $(TOP_IR_RESULTS)/VDD.voltage.csv --current $(TOP_IR_RESULTS)/VDD.current.csv --output $@
