@@ -50,6 +50,7 @@
       "+test=mesh_burst",
       "+test=edges",
       "+test=hits",
+      "+test=cache",
       "+test=errors",
       "+test=registers",
       "+test=bist",

@@ -119,6 +119,9 @@ module channel_tb;
   int unsigned write_error_high[$];
   int mesh_bursts;
   int refill_bursts;
+  int tile_refills[int];
+  longint tile_first_request[int];
+  longint tile_refill_end[int];
   int unsigned last_mesh_address;
   int unsigned last_tag_address [8];
   longint write_cycles[$];
@@ -212,6 +215,8 @@ module channel_tb;
         rdrsp_data = read_beat(address);
         if (id == 8 && last)
           mesh_last_beat.push_back(cycle + 1);
+        if (id < 8 && last && current != null)
+          note_refill_beat(address);
       end else begin
         rdrsp_valid = 1'b0;
         rdrsp_tag = random.next();
@@ -262,6 +267,7 @@ module channel_tb;
 
   function automatic void accept_read(logic [31:0] address, logic [3:0] tag);
     int row;
+    int tile;
     if (!busy)
       bench_error($sformatf("read of 0x%08x requested by an idle channel", address));
     if (address[5:0] != 0)
@@ -288,8 +294,21 @@ module channel_tb;
                               last_tag_address[tag]));
       last_tag_address[tag] = address;
       refill_bursts++;
+      if (row % 8 == 0) begin
+        tile = (row / 8) * 64 + ((address - current.src_base) % current.src_stride) / 64;
+        tile_refills[tile]++;
+        if (!tile_first_request.exists(tile))
+          tile_first_request[tile] = cycle;
+      end
     end
     reads.push(address, tag, cycle + 1);
+  endfunction
+
+  function automatic void note_refill_beat(int unsigned address);
+    int row;
+    row = (address - current.src_base) / current.src_stride;
+    if (row % 8 == 7 || row == current.model.src_height - 1)
+      tile_refill_end[(row / 8) * 64 + ((address - current.src_base) % current.src_stride) / 64] = cycle;
   endfunction
 
   function automatic void accept_write(logic [31:0] address, logic [127:0] data);
@@ -425,6 +444,9 @@ module channel_tb;
     irq_expected = irq_enable;
     mesh_bursts = 0;
     refill_bursts = 0;
+    tile_refills.delete();
+    tile_first_request.delete();
+    tile_refill_end.delete();
     write_cycles.delete();
     mesh_last_beat.delete();
     register_access(1'b1, REG_CTRL, {30'b0, irq_enable, 1'b1}, unused, start_cycle);
@@ -501,6 +523,18 @@ module channel_tb;
     bist_cmd_valid = 1'b0;
     bist_cmd_op = 3'd1;
     repeat (cycles - 1) @(negedge clk);
+  endtask
+
+  // Operations held on the command port with bist_cmd_valid low, which must not be applied.
+  task automatic bist_offer(input int op, input bit background);
+    for (int a = 0; a < 256; a++) begin
+      @(negedge clk);
+      bist_cmd_valid = 1'b0;
+      bist_cmd_op = op[2:0];
+      bist_cmd_addr = a[7:0];
+      bist_cmd_bg = background;
+    end
+    bist_pause(16);
   endtask
 
   task automatic march(input bit background);
@@ -660,6 +694,100 @@ module channel_tb;
     setup.place(32'h0002_0000, 32'h0000_9000, 32'h0005_0000);
     setup.store(random);
     hit_frame(setup);
+  endtask
+
+  // Each tile that the windows touch must be refilled exactly once, and no other tile at all.
+  task automatic check_tile_refills(frame_setup setup);
+    int touched[int];
+    int ox;
+    int oy;
+    int fx;
+    int fy;
+    for (int y = 0; y < setup.model.dst_height; y++)
+      for (int x = 0; x < setup.model.dst_width; x++) begin
+        setup.model.window(x, y, ox, oy, fx, fy);
+        for (int ty = oy / 8; ty <= (oy + 3) / 8; ty++)
+          for (int tx = ox / 64; tx <= (ox + 3) / 64; tx++)
+            touched[ty * 64 + tx] = 1;
+      end
+    foreach (tile_refills[key])
+      if (!touched.exists(key))
+        bench_error($sformatf("%s: tile (%0d, %0d) refilled, but no window touches it", setup.name, key % 64, key / 64));
+      else if (tile_refills[key] != 1)
+        bench_error($sformatf("%s: tile (%0d, %0d) refilled %0d times, expected once", setup.name, key % 64, key / 64,
+                              tile_refills[key]));
+    foreach (touched[key])
+      if (!tile_refills.exists(key))
+        bench_error($sformatf("%s: tile (%0d, %0d) never refilled", setup.name, key % 64, key / 64));
+  endtask
+
+  // LRU update at a lookahead hit, in a strip of four blocks. Tiles A (2, 4), B (2, 0) and C (6, 4) share a set.
+  // Block 0 reads A in rows 0 and 1 and B last, in row 12, so B is the most recently used. Blocks 1 and 2 stay in
+  // tile column 3. During block 2 the lookahead of block 3 at (15, 0) finds A and misses D (2, 5), so it takes a
+  // lookup, and its hit on A makes A the most recently used way. Its lookahead at (15, 5) then misses C, which must
+  // take B, since A and B are both unlocked and B is now the older. Row 0 of block 3 reads A again. With the LRU
+  // update lost, C takes A, and A is refilled a second time. Rows 1 to 15 of block 3 run right into C at the
+  // clamped edge, so no window reads B again and every other set holds at most two tiles. A variant moves the frame
+  // right by variant / 4 tile columns and down by variant % 4 tile rows, so the 16 variants try every set, and also
+  // down by 16 tile rows for each tile column, so that tags differ in their upper row bits.
+  function automatic frame_setup lru_frame(int variant);
+    frame_setup setup;
+    real dx;
+    real dy;
+    dx = 64.0 * (variant / 4);
+    dy = 8.0 * (variant % 4) + 128.0 * (variant / 4);
+    setup = new_frame($sformatf("lru_%0d", variant), 448 + int'(dx), 48 + int'(dy), 64, 16);
+    setup.model.set_node(0, 0, node_value(130.0 + dx), node_value(34.0 + dy));
+    setup.model.set_node(0, 1, node_value(210.0 + dx), node_value(dy));
+    setup.model.set_node(1, 0, node_value(224.0 + dx), node_value(34.0 + dy));
+    setup.model.set_node(1, 1, node_value(224.0 + dx), node_value(dy));
+    for (int i = 2; i <= 3; i++) begin
+      setup.model.set_node(i, 0, node_value(224.0 + dx), node_value(38.0 + dy));
+      setup.model.set_node(i, 1, node_value(224.0 + dx), node_value(34.0 + dy));
+    end
+    setup.model.set_node(4, 0, node_value(160.0 + dx), node_value(38.0 + dy));
+    setup.model.set_node(4, 1, node_value(1120.0 + dx), node_value(34.0 + dy));
+    return setup;
+  endfunction
+
+  // Reorder buffer capacity, in one block with no lookahead. The nodes keep rows 0 and 1 and the first pixel of
+  // row 2 in tile (1, 2), and the second pixel of row 2 reaches back into tile (0, 2). Pixel 0 misses and waits for
+  // the refill, pixels 1 to 31 park behind it and pixel 32 finds the buffer full, so it holds the lookup. Pixel 33
+  // is the first to need tile (0, 2), which therefore must not be requested before the refill of (1, 2) has ended.
+  task automatic rob_capacity_frame();
+    frame_setup setup;
+    longint cycles;
+    setup = new_frame("rob_capacity", 100, 40, 16, 16);
+    setup.model.set_node(0, 0, 1188, 16 * 20);
+    setup.model.set_node(1, 0, 1116, 16 * 20);
+    setup.model.set_node(0, 1, 16, 16 * 20);
+    setup.model.set_node(1, 1, 0, 16 * 20);
+    setup.place(32'h0001_0000, 32'h0000_8000, 32'h0010_0000);
+    setup.store(random);
+    run_frame(setup, 1'b0, cycles);
+    check_done(STATUS_DONE, 1'b0);
+    register_write(REG_STATUS, STATUS_DONE);
+    check_tile_refills(setup);
+    if (!tile_first_request.exists(2 * 64) || !tile_refill_end.exists(2 * 64 + 1))
+      bench_error("rob_capacity: tiles (0, 2) and (1, 2) not both refilled");
+    else if (tile_first_request[2 * 64] <= tile_refill_end[2 * 64 + 1])
+      bench_error($sformatf("rob_capacity: tile (0, 2) requested at cycle %0d, before the refill of (1, 2) ended at %0d",
+                            tile_first_request[2 * 64], tile_refill_end[2 * 64 + 1]));
+  endtask
+
+  task automatic test_cache();
+    frame_setup setup;
+    longint cycles;
+    for (int variant = 0; variant < 16; variant++) begin
+      setup = lru_frame(variant);
+      setup.place(32'h0001_0000, 32'h0000_8000, 32'h0010_0000);
+      setup.store(random);
+      run_frame(setup, 1'b0, cycles);
+      check_done(STATUS_DONE, 1'b0);
+      register_write(REG_STATUS, STATUS_DONE);
+      check_tile_refills(setup);
+    end
+    rob_capacity_frame();
   endtask
 
   task automatic test_errors();
@@ -840,6 +968,15 @@ module channel_tb;
     if (bist_fail !== 10'b0)
       bench_error($sformatf("March C- fails on good macros: 0x%03x", bist_fail));
 
+    // commands without bist_cmd_valid
+    bist_offer(OP_READ_INVERTED, 1'b1);
+    bist_offer(OP_WRITE_INVERTED, 1'b1);
+    for (int a = 0; a < 256; a++)
+      bist_command(OP_READ, a, 1'b1);
+    bist_pause(16);
+    if (bist_fail !== 10'b0)
+      bench_error($sformatf("reads or writes offered without bist_cmd_valid were applied: fail bits 0x%03x", bist_fail));
+
     // Writes blocked by test_mode leave the old words, so the following reads fail on every macro.
     bist_command(OP_CLEAR, 0, 1'b0);
     for (int a = 0; a < 256; a++)
@@ -864,6 +1001,9 @@ module channel_tb;
     bist_pause(16);
     if (bist_fail !== 10'h3FF)
       bench_error($sformatf("fail bits 0x%03x not sticky", bist_fail));
+    bist_offer(OP_CLEAR, 1'b0);
+    if (bist_fail !== 10'h3FF)
+      bench_error($sformatf("CLEAR offered without bist_cmd_valid was applied: fail bits 0x%03x", bist_fail));
     bist_command(OP_CLEAR, 0, 1'b0);
     bist_pause(16);
     if (bist_fail !== 10'b0)
@@ -1121,6 +1261,7 @@ module channel_tb;
       "mesh_burst": test_mesh_burst();
       "edges":     test_edges();
       "hits":      test_hits();
+      "cache":     test_cache();
       "errors":    test_errors();
       "registers": test_registers();
       "bist":      test_bist();

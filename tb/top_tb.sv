@@ -1558,6 +1558,31 @@ module top_tb;
     return setup;
   endfunction
 
+  // LRU update at a lookahead hit, as in the channel bench's cache run. Tiles A (2, 4), B (2, 0) and C (6, 4) share a
+  // set. Block 0 reads A first and B last, so A is the older. The lookahead of block 3 at (15, 0) hits A and misses
+  // D (2, 5), so it takes a lookup, which makes A the most recently used way. Its lookahead at (15, 5) then misses C,
+  // which must take B. Row 0 of block 3 reads A again, so a lost LRU update shows as a second refill of A. A variant
+  // moves the frame right by variant / 4 tile columns and down by variant % 4 tile rows, so 16 variants try every set.
+  function automatic frame_setup lru_frame(int channel, int variant);
+    frame_setup setup;
+    real dx;
+    real dy;
+    dx = 64.0 * (variant / 4);
+    dy = 8.0 * (variant % 4);
+    setup = channel_frame(channel, $sformatf("lru_%0d", variant), 448 + int'(dx), 48 + int'(dy), 64, 16);
+    setup.model.set_node(0, 0, node_value(130.0 + dx), node_value(34.0 + dy));
+    setup.model.set_node(0, 1, node_value(210.0 + dx), node_value(dy));
+    setup.model.set_node(1, 0, node_value(224.0 + dx), node_value(34.0 + dy));
+    setup.model.set_node(1, 1, node_value(224.0 + dx), node_value(dy));
+    for (int i = 2; i <= 3; i++) begin
+      setup.model.set_node(i, 0, node_value(224.0 + dx), node_value(38.0 + dy));
+      setup.model.set_node(i, 1, node_value(224.0 + dx), node_value(34.0 + dy));
+    end
+    setup.model.set_node(4, 0, node_value(160.0 + dx), node_value(38.0 + dy));
+    setup.model.set_node(4, 1, node_value(1120.0 + dx), node_value(34.0 + dy));
+    return setup;
+  endfunction
+
   // A block covers 32 source columns from 32 bx + 16 and 16 rows from 16 by + 17. Every odd block enters a new
   // tile column halfway along its rows, and its last three pixel rows reach a new tile row, so only the right
   // windows and the windows of v = 15 of its lookahead find all its tiles before its pixels need them.
@@ -1634,6 +1659,7 @@ module top_tb;
         case (kind)
           "replacement": program_channel(c, replacement_frame(c, variant));
           "lookahead":   program_channel(c, lookahead_frame(c));
+          "lru":         program_channel(c, lru_frame(c, (variant + c) % 16));
           default:       program_channel(c, short_frame(c));
         endcase
         write_cycles[c].delete();
@@ -1653,8 +1679,8 @@ module top_tb;
           check_write_spacing(c, 24);
   endtask
 
-  // Replacement and short strip frames on every channel, then lookahead frames on one channel of each hub at a
-  // time, so that the spine never holds back a write.
+  // Replacement, short strip and LRU frames on every channel, then lookahead frames on one channel of each hub at a
+  // time, so that the spine never holds back a write. Over the 16 rounds of LRU frames every channel tries every set.
   task automatic test_lookahead();
     ahb_write(ADDR_CHAN_EN, 32'hFF);
     slow_mesh_row = 3;
@@ -1663,6 +1689,8 @@ module top_tb;
       run_cache_frames(8'hFF, "replacement", variant);
     slow_mesh_row = -1;
     run_cache_frames(8'hFF, "short_strip");
+    for (int round = 0; round < 16; round++)
+      run_cache_frames(8'hFF, "lru", round);
     run_cache_frames(8'b0000_0101, "lookahead");
     run_cache_frames(8'b0000_1010, "lookahead");
     run_cache_frames(8'b0101_0000, "lookahead");
