@@ -132,7 +132,7 @@ sign-off".
        freeze.
      - calculation in the specification (Power); early IR in run record "Top placement";
        signoff ir at the channel (0.28%, estimate, so-ch-5); signoff ir at the top (1.97%, estimate,
-       so-top-2)
+       so-top-2; 1.32% with the release 1.1 grid, so-top-3, run record "Top power grid")
    * - R12
      - A clock trunk of about 400 um on M4 or M5 costs about 240 ps, and with 35 ps for the
        channel gate, 300 ps inside a partition and the 5% derate the insertion delay comes to

@@ -8,7 +8,7 @@ port, one AXI4 master port into the memory interconnect, a JTAG connection to th
 chain, scan access, and power from bumps over the whole die. The ports, registers and protocols
 are specified in the document Klondike-DWP interface, and the design in the Klondike-DWP
 specification. Every measured figure here names the run that made it. Both levels pass their whole
-sign-off runs (so-ch-5 and so-top-2) and the release runs of version 1.0.
+sign-off runs (so-ch-5 and so-top-3) and the release runs of version 1.1.
 
 Instantiation
 -------------
@@ -209,7 +209,7 @@ The block has one supply, VDD at 0.70 V nominal (0.63 V at SS, 0.77 V at FF), an
 expects bumps on a 50 um pitch over the whole die, VDD and VSS alternating in a checkerboard, each
 with a 16 um pad on the block's M9 straps. The bumps are centred on the die, 14 columns by 7
 rows, 49 for each net, the first (a VDD bump) at (30.32, 27.66) um from the lower left corner,
-and each pad lies over two 1.6 um M9 straps of its net. There are no power switches and no
+and each pad lies over two 2.0 um M9 straps of its net. There are no power switches and no
 retention.
 
 IR budget. The block's static drop is judged at TT at 1.25 times the power of the sustained
@@ -227,8 +227,8 @@ add, so the budget is split between them.
      - 0.4% (2.8 mV)
      - 0.28% (1.98 mV, estimate) in run so-ch-5
    * - the top's grid, from the bumps to the partition pins
-     - 2.0% (14 mV)
-     - 1.97% (13.8 mV, estimate) in run so-top-2, at 385 mW
+     - 2.0% (14 mV); the top is held to 1.6%
+     - 1.32% (9.2 mV, estimate) in run so-top-3, at 385 mW
    * - the package and the bumps
      - the chip's
      - 

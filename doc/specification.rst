@@ -1185,11 +1185,12 @@ length, with a halo of 0.2 um so that the core straps still reach the rails besi
 straps would take the kit's wide via rule, whose M4 plate breaks the M4 width rule on these
 pins. The partition's static drop is 0.28% (1.98 mV, estimate) in run so-ch-5.
 
-The top has the same rails and M5 and M6 straps on a 5.4 um pitch in the spine, M7 straps over the
-whole die that take up the partitions' M6 supply pins, and an M8/M9 mesh fed from bumps on a 50 um
-pitch, VDD and VSS alternating in a checkerboard. The bumps are centred on the die, 14 columns by
-7 rows, 49 for each net, the first (a VDD bump) at (30.32, 27.66) um. Each bump is modelled as
-source points on the M9 straps under its 16 um pad, not as one point.
+The top has the same rails and M5 and M6 straps on a 5.4 um pitch in the spine, M7 straps in the
+spine and, denser, over each partition, where they take up the partition's M6 supply pins, and an
+M8/M9 mesh fed from bumps on a 50 um pitch, VDD and VSS alternating in a checkerboard. The bumps
+are centred on the die, 14 columns by 7 rows, 49 for each net, the first (a VDD bump) at (30.32,
+27.66) um. Each bump is modelled as source points on the M9 straps under its 16 um pad, not as
+one point.
 
 .. list-table:: Top power grid
    :header-rows: 1
@@ -1201,67 +1202,71 @@ source points on the M9 straps under its 16 um pad, not as one point.
      - pitch
    * - M9
      - vertical
-     - 1.6 um
+     - 2.0 um
      - each net every 10 um, VDD 2.5 um west and VSS 2.5 um east of each bump column, so every
        pad lands on two straps of its own net
    * - M8
      - horizontal
-     - 1.6 um
+     - 2.0 um
      - each net every 10 um, VDD 2.5 um south and VSS 2.5 um north of each bump row
-   * - M7
+   * - M7, over the partitions
      - vertical
      - 0.544 um
-     - each net every 10.8 um, VDD and VSS 5.4 um apart, over the partitions and the spine
+     - each net every 2.7 um, the partition's own supply strap pitch, VDD and VSS 1.35 um apart,
+       placed from each partition's origin
+   * - M7, in the spine
+     - vertical
+     - 0.544 um
+     - each net every 10.8 um, VDD and VSS 5.4 um apart
    * - M5, M6
      - vertical, horizontal
      - 0.12, 0.288 um
      - 5.4 um, in the spine
 
-The via arrays above M6 are spread to the deck's cut spacing (a cut pitch of 0.078 um for V6 and
-V7 and 0.114 um for V8).
+M8 and M9 straps are 2.0 um wide, the widest the kit allows on those layers, and 0.544 um is the
+widest M7 width. The top routes no signal over the partitions, so M7 there carries only supply.
+In the spine M7 keeps the 10.8 um pitch, so the spine's signal tracks are the same as in release
+1.0. The via arrays above M6 are spread to the deck's cut spacing (a cut pitch of 0.078 um for V6
+and V7 and 0.114 um for V8).
 
 IR budget. IR drop is judged at the typical corner (0.70 V) at 1.25 times the power of the
 sustained workload on all channels, taking 2.5 mW for each 256x64 macro and 0.8 mW for each
 32x46 macro. Where a macro's Liberty power in the workload falls short of that figure, the IR
 run adds the difference. Static drop is linear in current, so the 3% limit at 1.25 times the
 workload is 2.4% at the workload itself. Since the drops of the two levels add, that is split
-as 0.4% inside a partition (2.8 mV) and 2.0% from the bumps to the partition pins (14 mV).
+as 0.4% inside a partition (2.8 mV) and 2.0% from the bumps to the partition pins (14 mV). We
+hold the top to 80% of its share, 1.6% (11.2 mV), so that dynamic drop and the SRAMs'
+typical-only power figures have room.
 
-Current per bump. A partition draws 9 x 2.5 + 0.8 = 23.3 mW in its macros and about 5 mW in its
-logic (the plan's estimate), 28.3 mW on 24,089 um2, or 2.1 uA/um2 at 0.70 V and 1.25 times the
-workload. In the checkerboard, bumps of one net are 70.7 um apart and each feeds a square of 5,000
-um2 turned by 45 degrees, whose farthest point (a bump of the other net) is 50 um away. A VDD bump
-over the partitions therefore feeds about 10.5 mA. The plan, with smaller partitions, had 12.8 mA
-a bump, and the top's share at 1.25 times the workload, 2.5% of 0.70 V or 17.5 mV, then allows
-17.5 / 12.8 = 1.37 ohm, about 1.4 ohm, from a bump to the farthest partition pin. The grid is
-sized to stay under 1.4 ohm everywhere.
+Current per bump. A partition draws 47.0 mW in the workload (run so-ch-5, estimate): 16.2 mW in its
+cells and 30.8 mW in its SRAMs, whose Liberty figures (2.81 mW for a 256x64 and 5.49 mW for the
+32x46) lie above the 2.5 and 0.8 mW stated for them. The top draws 385 mW in all (so-top-3), so at
+1.25 times the workload each net carries 688 mA, 14.0 mA for each of its 49 bumps on average, and a
+partition 58.7 mW or 83.9 mA. With the stated SRAM figures a partition draws 16.2 + 9 x 2.5 + 0.8 =
+39.5 mW.
 
-Grid resistance. The calculation takes 0.40 ohm a square on M7 to M9 (the extraction gives 0.40
-on M7, 0.34 on M8 and 0.36 on M9).
+Where the drop lies. The sign-off solve takes each partition as one load on its supply pins, and
+draws its current where the partition's vertical centre line crosses each M6 supply strap. The
+current therefore leaves the partition along one column, runs along the M6 pins to the nearest M7
+straps, and spreads through M8 and M9 from that column to the bumps. The first grid, with one M7
+strap of each net every 10.8 um over the whole die, left 2.9 um of 0.288 um M6 (3.8 ohm a strap)
+between the centre line of the west partitions and their nearest VDD strap. Those partitions
+dropped 13.7 mV (1.96%), and the two middle ones, whose centre lines lie 0.7 um from a strap, 8.2
+mV. In trial solves with one layer at almost no resistance, M6 alone took the drop to 1.4 mV, M8 to
+5.2 mV, M9 to 7.8 mV and M7 to 9.4 mV, while the vias gave less than 0.6 mV each (run record "Top
+power grid").
 
-1. Per 10 um of mesh, one net's M8 strap is 0.4 x 10 / 1.6 = 2.50 ohm east-west. North-south its
-   M9 strap (2.50 ohm) is in parallel with the M7 straps over the same width (0.93 of a strap,
-   7.94 ohm), 1.90 ohm. That is a sheet of about 2.2 ohm a square for each net.
-2. Replace a bump's 5,000 um2 by a disk of radius 39.9 um with the current drawn evenly, fed over
-   the pad's radius of about 8 um. The drop at the disk's edge is
-   I x 2.2 / (2 pi) x (ln(39.9 / 8) - 1/2) = I x 0.35 x 1.11 = I x 0.39 ohm.
-3. A resistor mesh of the whole die, with a node at each crossing of one net's straps, a uniform
-   load and each bump fed at the strap nodes under its pad, gives 0.46 ohm from a bump to the
-   farthest partition pin away from the die's edges and 0.90 ohm at a die corner, outside the
-   bump array. A first grid with the straps every 12.5 um, one node under each pad, came to
-   1.63 ohm at the corners, and a pad over two straps of its net brought it down.
+Grid resistance. Over the partitions, M7 now meets every M6 supply strap of its net every 2.7 um,
+so no point of a centre line lies more than 1.35 um of M6 from an M7 strap, and 60 straps of each
+net lift the current to the mesh instead of 15. The wider M8 and M9 straps spread it 20% more
+easily. Taken as one node, a partition then sees 0.137 ohm to the bumps in the sign-off solve (its
+drop over its current), against 0.204 ohm before.
 
-Via arrays and the partition pins add little, because M7 meets each partition's M6 supply strap
-every 10.8 um. At the corner the drop is then 10.5 mA x 0.90 = 9.5 mV, 1.35% at 1.25 times the
-workload and 1.08% at the workload, within the 2.0% of the top, and away from the edges it is half
-that. An early IR run on the placed top, with estimated power, checked the calculation (run record
-"Top placement").
-
-The whole sign-off run of the top (so-top-2) measures 1.97% (13.8 mV) at the workload, an
-estimate. It counts each partition at the 47.0 mW of its own run (so-ch-5), where the SRAMs draw
-their Liberty figures (2.81 mW for a 256x64, 5.49 mW for the 32x46) rather than 2.5 and 0.8 mW,
-so the partitions draw 1.66 times the 28.3 mW taken above. That leaves 0.03 points of the top's
-2.0%.
+The sign-off run of the top (so-top-3) gives 1.32% (9.2 mV on VDD, 8.2 mV on VSS) at the workload,
+an estimate. At 1.25 times the workload that is 1.65% (11.5 mV) of the top's 2.5% (17.5 mV), a
+margin of 6.0 mV. With the stated 2.5 and 0.8 mW per SRAM the same grid drops 1.10% (7.7 mV) in a
+trial solve. The two levels together come to 2.0% (14.0 mV) at 1.25 times the workload against the
+3% limit.
 
 Protocol models
 ---------------
@@ -1361,10 +1366,10 @@ values are given in the sections above and in the run records, each with the run
      - 
    * - static IR drop at 1.25 times the workload, per rail
      - 3%
-     - 
+     - 2.0%, both levels added (so-ch-5 and so-top-3), estimate
    * - static IR drop at the workload, partition and top
-     - 0.4% and 2.0%
-     - 0.28% (so-ch-5) and 1.97% (so-top-2), estimates; 1.08% calculated at the plan's power
+     - 0.4% and 2.0% (top held to 1.6%)
+     - 0.28% (so-ch-5) and 1.32% (so-top-3), estimates
    * - scan chain balance, within each level
      - 2%
      - chains cut from stripes of equal count

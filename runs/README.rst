@@ -28,6 +28,16 @@ rel-ch-1      channel      release, PASS         +28.5     0     +9.2       none
 rel-top-1     top          release, PASS         +82.3     0     +9.6       none            0    clean clone at cb13dce
 bench-2       top          bench and mutants     n/a       n/a   n/a        n/a             n/a  mutants 29/30, 19/20; gatesim 22/22
 ci-2          both levels  CI on a clean clone   n/a       n/a   n/a        n/a             n/a  pass in 20 min 7 s; mutants 29/30, 19/20
+tap-bist-1    top          netlist simulations   n/a       n/a   n/a        n/a             n/a  BIST from the TAP, clean and macro 53; 5,210 cycles
+grid-1 to 7   top          IR trial solves       n/a       n/a   n/a        n/a             n/a  worst VDD 13.68 to 7.08 mV; runs/top_power_grid.rst
+top-final-3   top          routed, merged GDS    -0.0 (1)  0     +9.8       none            0    release 1.1 grid; GRT tightest 94%
+checks-3      both levels  own checks, PASS      0.0 (1)   0     +9.7       n/a             n/a  insertion 449-492 ps SS, skew 43.3 ps
+so-top-3      top          whole sign-off, PASS  +120.0    0     +9.0       none            0    IR 1.32% (1.97% in so-top-2); record
+rel-ch-2      channel      release, PASS         +28.5     0     +9.2       none            0    clean clone at 512dfa0
+rel-top-2     top          release, PASS         +120.0    0     +9.0       none            0    clean clone at 512dfa0
+lru_bench     channel      bench and mutants     n/a       n/a   n/a        n/a             n/a  cache run; mutants 29/30, 19/20
+lru_top       top          bench and mutants     n/a       n/a   n/a        n/a             n/a  LRU rounds; mutants 29/30, 19/20
+mut-seed7     both levels  mutants, --seed 7     n/a       n/a   n/a        n/a             n/a  channel 28/30, 19/20; top 27/30, 17/20
 ============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
 
 (1) The TCK lockup latches of the top's scan chains borrow time and show 0.0 ps; no endpoint
@@ -36,5 +46,6 @@ fails.
 Records: ``first_synthesis.rst``, ``channel_placement.rst``, ``top_placement.rst``,
 ``channel_back_end.rst``, ``channel_signoff.rst``, ``top_back_end.rst``, ``top_signoff.rst``,
 ``top_congestion.rst``, ``flat_timing.rst``, ``final_netlist_sims.rst``, ``handoff.rst``,
-``release.rst``. Pictures: ``channel_placed.png``,
-``top_placed.png``, ``channel_routed.png``, ``top_routed.png``.
+``release.rst``, ``top_power_grid.rst``, ``worst_paths.rst``. Pictures: ``channel_placed.png``,
+``top_placed.png``, ``channel_routed.png``, ``top_routed.png`` and ``top_congestion.png`` (the
+last two from top-final-3), ``top_ir_before.png`` and ``top_ir_after.png``.

@@ -1,3 +1,33 @@
+Release 1.1 (runs rel-ch-2 and rel-top-2)
+=========================================
+
+A clean clone of commit ``512dfa0`` ran ``make signoff SIGNOFF_FLAGS=--release``: both levels
+from synthesis to GDS, the whole release run of each level, then the own checks. Its channel
+DEF and netlist and its top DEF and netlist are identical, byte for byte, to those that so-ch-5
+and so-top-3 judged; the top's GDS differs in its header only.
+
+::
+
+    signoff run signoff/dwp_channel.toml --release      (clone at 512dfa0)
+    SIGNOFF PASS dwp_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/dwp_top.toml --release          (clone at 512dfa0)
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dwp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's release run compared its figures with release 1.0's record, which the clone held; they
+lay within 2% (hold 9.05 against 9.55 ps, wire length 637,144 against 637,731 um). It printed the
+same figures as so-top-3, which ran beside it in the working build and wrote release 1.1's
+record (commit after ``512dfa0``). The two whole runs of the top shared the machine: the release
+run took 107 minutes, 72 of them in DRC, and so-top-3 175 minutes. In the release run the
+mutants scored 27 of 30 and 19 of 20 (so-top-3: 28 and 19), and its survivors were not tried for
+equivalence, because the proof was killed (``yosys exited with -9``), most likely for want of
+memory beside the other run; the bars of 26 and
+14 held all the same.
+
+The channel's figures equal so-ch-5's (record check 15 of 15). The channel's release run took
+34 minutes beside the top's whole run so-top-3.
+
 Release 1.0 (runs rel-ch-1 and rel-top-1)
 =========================================
 

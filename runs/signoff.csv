@@ -14,16 +14,16 @@ dwp_channel,timed_endpoints,61100
 dwp_channel,wire_length_um,256921
 dwp_top,bench_bist_cycles,5220
 dwp_top,bench_pixels_per_cycle,0.864
-dwp_top,cell_area_um2,1930.68
+dwp_top,cell_area_um2,1930.81
 dwp_top,core_area_um2,38257.9
 dwp_top,die_area_um2,252505
 dwp_top,excepted_endpoints,1586
 dwp_top,exceptions,22
-dwp_top,hold_slack_ns,0.009552
+dwp_top,hold_slack_ns,0.009047
 dwp_top,max_delays_ns,11
 dwp_top,period_ns,1
-dwp_top,power_mw,384.959
+dwp_top,power_mw,384.983
 dwp_top,setup_slack_ns,0
 dwp_top,synth_cells,7713
 dwp_top,timed_endpoints,25436
-dwp_top,wire_length_um,637731
+dwp_top,wire_length_um,637144

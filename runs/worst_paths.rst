@@ -105,4 +105,6 @@ The ``hclk`` tree starts with 14 delay buffers, which put it at the engine regis
 arrival for the shift mode, and the capture register's leaf arrives 30 ps after the leaf of the
 register that the port budget is counted from. The next four AHB inputs in the report follow
 within 2.4 ps. In so-top-2 the same path
-had +9.6 ps; the rebuilt ``hclk`` tree moved the two leaves 0.6 ps further apart.
+had +9.6 ps, with a delay cell (HB2xp67) as its input buffer and no hold buffer. The rebuild's
+repair chose a plain input buffer and one hold buffer: the path grew 1.1 ps, but the sharper slew
+at D (5 ps against 14 ps) raised the register's hold time from 2.9 to 5.0 ps, which took 0.6 ps.

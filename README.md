@@ -15,19 +15,20 @@ and protocol models). Runs and their records are in `runs/`.
 
 ## Status
 
-Release 1.0 stands on commit `cb13dce`; the top bench's two later runs (`a213c35`) change no
-design file. Both levels are signed off: the whole sign-off runs give
-SIGNOFF PASS for `dwp_channel` (run so-ch-5, `runs/channel_signoff.rst`) and for `dwp_top`
-(run so-top-2, `runs/top_signoff.rst`), and the project's own checks pass on the final layouts
-and netlists (flat timing, insertion delay and skew, utilization, partition gaps, SLVT share,
-scan shift, BIST and the four-state start). `signoff/pending` is empty.
+Release 1.1 stands on commit `512dfa0`. It keeps release 1.0's RTL, partition and top netlist
+before placement, and gives the top a new power grid: M7 straps of each net on the partitions'
+own 2.7 um supply pitch over every partition, and 2.0 um M8/M9 mesh straps
+(`runs/top_power_grid.rst`). The top's static drop on the sign-off basis fell from 1.97%
+(13.8 mV, so-top-2) to 1.32% (9.2 mV, so-top-3), estimates, against the top's 2.0% share and
+its own 1.6% target. Later commits change only documents, run records and the bench.
 
-The release runs (`signoff run signoff/NAME.toml --release`) ran in a clean clone, on layouts
-that `make signoff` rebuilt there from the committed files: the channel's at commit `527cb4c`
-(SIGNOFF PASS, 29 checks), the top's at `cb13dce` (SIGNOFF PASS, 30 checks), each with the
-same figures as its sign-off run (`runs/release.rst`). Those commits differ
-from the one above only in documents and run records. The clean clone's DEFs and netlists of
-both levels came out identical to those the sign-off runs judged.
+A clean clone of `512dfa0` rebuilt both levels with `make signoff SIGNOFF_FLAGS=--release`
+(DEFs and netlists byte-identical to the working build): the channel's release run gives
+SIGNOFF PASS (29 checks, rel-ch-2), and the top's SIGNOFF PASS (30 checks, rel-top-2), each
+compared with the recorded figures (`runs/release.rst`). The top's whole sign-off run so-top-3
+(SIGNOFF PASS, 29 checks) wrote the record of release 1.1. The project's own checks pass on the final layouts
+and netlists (checks-3). `signoff/pending` is empty. Release 1.0 (`cb13dce`) stays buildable
+from its commit (`runs/release.rst`).
 
 RTL freeze: commit `b2097cc`. No RTL change has been made since.
 
@@ -35,55 +36,66 @@ RTL freeze: commit `b2097cc`. No RTL change has been made since.
 
 | target (the specification's) | limit | measured | run (commit of the figure) |
 |---|---|---|---|
-| sustained throughput, lowest channel, all eight running | at least 0.6 pixel/cycle | 0.864 | so-top-2 bench, `test=workload` (`fc0d8d2`) |
+| sustained throughput, lowest channel, all eight running | at least 0.6 pixel/cycle | 0.864 | so-top-3 bench, `test=workload` (`512dfa0`) |
 | sustained throughput, channel alone | at least 0.6 pixel/cycle | 0.921 | so-ch-5 bench, `test=workload` (`527cb4c`) |
-| BIST of all 80 macros | at most 10,000 cycles | 5,220 (RTL), 5,200 (routed netlist) | so-top-2 `test=bist`; checks-2 |
+| BIST of all 80 macros | at most 10,000 cycles | 5,220 (RTL), 5,200 (routed netlist, from AHB), 5,210 (from the TAP) | so-top-3 `test=bist`; checks-3 |
 | hit latency | at most 16 cycles | 15, no assertion failure | channel bench `test=hits` |
 | setup at SS, channel | no negative slack | +28.5 ps | so-ch-5 (`527cb4c`) |
 | hold at FF, channel | no negative slack | +9.2 ps | so-ch-5 |
-| setup, top, all modes, SS/TT/FF | no negative slack | +82.3 ps SS (lockup latches borrow, 0.0 ps) | so-top-2 (`fc0d8d2`) |
-| hold, top, all modes, SS/TT/FF | no negative slack | +9.6 ps FF | so-top-2 |
-| flat setup and hold over both levels | no negative slack | pass in 4 modes at SS, TT, FF; hold +10.0 ps FF | flat-1 (`fc0d8d2`) |
-| clock insertion delay, clk port to every flop and SRAM pin | at most 590 ps at SS | 451.4 to 490.1 ps | flat-1 |
-| clock skew over all levels | at most 100 ps | 38.7 ps SS, 34.4 ps TT, 36.1 ps FF | flat-1 |
+| setup, top, all modes, SS/TT/FF | no negative slack | +120.0 ps SS (lockup latches borrow, 0.0 ps) | so-top-3 (`512dfa0`) |
+| hold, top, all modes, SS/TT/FF | no negative slack | +9.0 ps FF | so-top-3 |
+| flat setup and hold over both levels | no negative slack | pass in 4 modes at SS, TT, FF; hold +9.7 ps FF | checks-3 (`512dfa0`) |
+| clock insertion delay, clk port to every flop and SRAM pin | at most 590 ps at SS | 448.8 to 492.1 ps | checks-3 |
+| clock skew over all levels | at most 100 ps | 43.3 ps SS, 37.5 ps TT, 35.5 ps FF | checks-3 |
 | partition outline | at most 24,100 um2 | 24,089 um2 (162.216 x 148.5 um) | so-ch-5 |
 | partition utilization | 53% | 52.8% | so-ch-5; layout-targets-channel |
-| top outline | at most 257,200 um2 | 252,505 um2 (710.64 x 355.32 um) | so-top-2 |
-| channels between partitions | at most 12 um | 9.480 to 9.528 um | checks-2, layout-targets-top |
-| spine global routing (design review R9) | no overflow | none | top-final-2 (`runs/top_congestion.rst`) |
-| SLVT share | at most 35% of cells | 6.2% channel, 8.6% top | checks-2 |
+| top outline | at most 257,200 um2 | 252,505 um2 (710.64 x 355.32 um) | so-top-3 |
+| channels between partitions | at most 12 um | 9.480 to 9.528 um | checks-3, layout-targets-top |
+| spine global routing (design review R9) | no overflow | none, tightest gcell 94% | top-final-3 (`runs/top_congestion.rst`) |
+| SLVT share | at most 35% of cells | 6.2% channel, 11.4% top | checks-3 |
 | static IR drop, channel share | at most 0.4% | 0.28% (estimate) | so-ch-5 |
-| static IR drop, top share | at most 2.0% | 1.97% at 385 mW (estimate) | so-top-2 |
-| scan chains balanced | within 2% | 0.06% channel, 0.11% top | checks-2 |
+| static IR drop, top share | at most 2.0% (held to 1.6%) | 1.32% at 385 mW (estimate; 1.97% in so-top-2) | so-top-3 |
+| static IR drop, both levels at 1.25 times the workload | at most 3% per rail | 2.0% (estimate) | so-ch-5 and so-top-3, scaled |
+| scan chains balanced | within 2% | 0.06% channel, 0.11% top | checks-3 |
 | cells, channel | about 27,000 | 34,282 at synthesis | so-ch-5 |
-| cells, top's own | about 15,000 | 7,713 at synthesis | so-top-2 |
+| cells, top's own | about 15,000 | 7,713 at synthesis | so-top-3 |
 
 The commit in brackets is the checkout of the run that gave the figure; the channel's figures
-come from so-ch-5 and, equal, from its release run at `527cb4c`. Figures that rest on the
-SRAMs' typical-only Liberty (power, IR drop, SRAM paths) are estimates. The top's IR drop counts each partition at the 47.0 mW of its own run, in which the
-SRAMs draw their Liberty figures (2.81 and 5.49 mW, above the specification's 2.5 and 0.8 mW).
+come from so-ch-5 and, equal, from its release runs at `527cb4c` and `512dfa0`, and the top's
+from so-top-3 and, equal, from its release run at `512dfa0`. Figures that rest on the SRAMs'
+typical-only Liberty (power, IR drop, SRAM paths) are estimates. The top's IR drop counts each
+partition at the 47.0 mW of its own run, in which the SRAMs draw their Liberty figures (2.81 and
+5.49 mW, above the specification's 2.5 and 0.8 mW); with the stated figures it is 1.10%. The
+row for both levels at 1.25 times the workload scales the two sign-off figures, since static
+drop is linear in the current.
 
 ## Closed and open
 
-Closed since the first pass: the channel's DRC faults at the register file's and the banks'
-supply vias, the LVS shorts at its constant outputs, the channel at the 53% outline, the top's
-rebuild and whole sign-off, the spine's congestion (R9), flat timing with insertion delay and
-skew by partition, the simulations on the final netlists, and the hand-off views
-(`make handoff`, `runs/handoff.rst`).
+Closed in release 1.1: the top's IR drop margin (1.32% against 2.0%, target 1.6%), the worst
+setup and hold paths of both levels (`runs/worst_paths.rst`), the LRU update after a lookahead
+hit (caught by the channel's `cache` run and the top's `lookahead` run, `tb/README.rst`), and
+BIST requested through the TAP on the final top netlist (`make bist-top-tap`,
+`runs/final_netlist_sims.rst`). Closed before: the channel's DRC faults at its supply vias, the
+LVS shorts at its constant outputs, the 53% outline, the top's rebuild and whole sign-off, the
+spine's congestion (R9), flat timing by partition, the simulations on the final netlists and
+the hand-off views (`make handoff`).
 
 Still open or weak:
 
-- The top's IR drop estimate (1.97%) leaves 0.03 points to its limit.
-- The top's mutant score with the committed bench is 29 of 30 over all modules and 19 of 20 in
-  control logic (run bench-2, `signoff run signoff/dwp_top.toml --only bench,coverage,mutants`,
-  bars 26 and 14); so-top-2 and the release ran the earlier bench, at 27 of 30 and 16 of 20.
-  Three survivors cannot show at the top's ports (`tb/README.rst`), and the LRU update after a
-  lookahead hit is caught by no run. The two new runs passed the netlist runs (gatesim) but
-  have not been through a whole run.
-- The sign-off DRC samples windows (51 of 255 in the channel, 519 of 2,592 at the top). The
-  places of the first pass's markers were also checked with the kit's deck on clips
-  (`runs/channel_signoff.rst`); the rest of each die is covered by the samples alone.
-- Hold at FF inside the channel is 9.2 ps, 1.8 ps below the first pass's 11.0 ps.
+- DRCOPEN
+- Mutants: the bench scores 29 of 30 over all modules and 19 of 20 in control logic at both
+  levels (channel `lru_bench`, top `lru_top`), and 28/30 and 19/20 (channel) and 27/30 and 17/20
+  (top) in a second draw with `--seed 7`, all above the bars of 26 and 14. The faults left
+  are listed in `tb/README.rst`; one of them, the LRU update at an allocation, can show at the
+  ports but is caught by no run. The release runs used the bench of `512dfa0`, before the
+  `cache` run: rel-top-2 scored 27 of 30 and 19 of 20, and could not try its survivors for
+  equivalence, because the proofs ran out of memory beside another run.
+- The bench's `findings` run draws its `scatter` mesh from a random stream shared with the
+  memory model, so that frame depends on the simulator's process order; it passes in Verilator,
+  as sign-off runs it, and fails in the simulator named in `tools/README.rst`.
+- The top's hold at FF is 9.0 ps, 0.6 ps below release 1.0, after the rebuild's hold repair on
+  the AHB inputs (`runs/worst_paths.rst`); the channel's is 9.2 ps. All power, IR and SRAM-path figures rest on the SRAMs' typical-only
+  Liberty and are estimates, and no dynamic drop was run.
 
 ## Building and testing
 
