@@ -28,6 +28,11 @@ memory beside the other run; the bars of 26 and
 The channel's figures equal so-ch-5's (record check 15 of 15). The channel's release run took
 34 minutes beside the top's whole run so-top-3.
 
+The own checks at the end of the clone's make (scan shift of every chain, BIST from AHB and from
+the TAP, clean and with macro 53 faulted, the four-state start, layout targets, flat timing in
+four modes at SS, TT and FF) printed the same lines as checks-3 in the working build, and the
+make ended without an error after 157 minutes.
+
 Release 1.0 (runs rel-ch-1 and rel-top-1)
 =========================================
 
