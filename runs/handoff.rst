@@ -1,3 +1,24 @@
+Hand-off views of release 1.1 (run handoff-2)
+=============================================
+
+``make handoff`` in the clean clone of ``512dfa0``, after its ``make signoff``, built every view
+of both levels in 2 min 17 s (31 files, 517.3 MB in ``MANIFEST.txt``). The channel's views equal
+release 1.0's, since the channel is unchanged. The top's differ by the new grid in its GDS and
+by the rebuilt placement and tree, which moved the mean of its Liberty arcs from 603.8 to 607.5 ps
+at SS. The checks of the run:
+
+::
+
+    lef check: dwp_channel 162.216 x 148.500 um, 452 signal pins as laid out (452 on M5 at N)
+    lef check: dwp_top 710.640 x 355.320 um, 580 signal pins as laid out (96 on M4 at E, 76 on M6 at E, 2 on M7 at N, 230 on M4 at W, 176 on M6 at W)
+    lib check: 2768 arcs; 978 delays and period limits, mean 336.8 ps at SS, 238.1 at TT, 182.9 at FF, none at the slow value, 0 not shorter from SS to TT to FF; 0.63, 0.70, 0.77 V
+    lib check: 3222 arcs; 1130 delays and period limits, mean 607.5 ps at SS, 437.6 at TT, 340.8 at FF, none at the slow value, 0 not shorter from SS to TT to FF; 0.63, 0.70, 0.77 V
+    scan view: 4 chains of 1789, 1790, 1789, 1790 flops, 0 lockup latches, as listed
+    netlist: dwp_top with 8 instances of dwp_channel (35 ports, 0 of them left open in all), modules dwp_channel, dwp_top
+
+The bad cases (``make handoff-checks-bad``) were not run again for release 1.1; their checks are
+unchanged since handoff-1.
+
 Hand-off views (run handoff-1)
 ==============================
 
