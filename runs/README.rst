@@ -38,6 +38,10 @@ rel-top-2     top          release, PASS         +120.0    0     +9.0       none
 lru_bench     channel      bench and mutants     n/a       n/a   n/a        n/a             n/a  cache run; mutants 29/30, 19/20
 lru_top       top          bench and mutants     n/a       n/a   n/a        n/a             n/a  LRU rounds; mutants 29/30, 19/20
 mut-seed7     both levels  mutants, --seed 7     n/a       n/a   n/a        n/a             n/a  channel 28/30, 19/20; top 27/30, 17/20
+bench-3       both levels  CI function checks    n/a       n/a   n/a        n/a             n/a  final benches; mutants 29/30, 19/20 at both levels
+drc-ch-11-16  channel      DRC, six more draws   n/a       n/a   n/a        n/a             0    135 of 255 windows with the default draw
+drc-top-11    top          DRC, one more draw    n/a       n/a   n/a        n/a             n/a  started after the release; runs/drc_samples.rst
+handoff-2     both levels  hand-off views        n/a       n/a   n/a        n/a             n/a  31 files, clean clone at 512dfa0
 ============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
 
 (1) The TCK lockup latches of the top's scan chains borrow time and show 0.0 ps; no endpoint
@@ -46,6 +50,6 @@ fails.
 Records: ``first_synthesis.rst``, ``channel_placement.rst``, ``top_placement.rst``,
 ``channel_back_end.rst``, ``channel_signoff.rst``, ``top_back_end.rst``, ``top_signoff.rst``,
 ``top_congestion.rst``, ``flat_timing.rst``, ``final_netlist_sims.rst``, ``handoff.rst``,
-``release.rst``, ``top_power_grid.rst``, ``worst_paths.rst``. Pictures: ``channel_placed.png``,
+``release.rst``, ``top_power_grid.rst``, ``worst_paths.rst``, ``drc_samples.rst``. Pictures: ``channel_placed.png``,
 ``top_placed.png``, ``channel_routed.png``, ``top_routed.png`` and ``top_congestion.png`` (the
 last two from top-final-3), ``top_ir_before.png`` and ``top_ir_after.png``.

@@ -1,0 +1,48 @@
+DRC beyond one draw of windows
+==============================
+
+Sign-off's DRC runs the kit's deck on a sample of 10 um windows: 51 of the channel's 255 and 519
+of the top's 2,592 in each whole run, the same windows in every run of one layout, and
+``--seed N`` draws others. Release 1.1 ran further draws with ``signoff run signoff/NAME.toml
+--only drc --seed N --out build/signoff/drc_LEVEL_seedN`` on the layouts of the release (the
+channel unchanged since so-ch-5, the top of so-top-3). ``scripts/drc_windows.py`` counts the
+distinct windows that the draws checked together, from the clipped window files each run leaves.
+
+Channel
+-------
+
+============================  =======  ===========  =========================================
+draw                          windows  new windows  result
+============================  =======  ===========  =========================================
+default (so-ch-5, rel-ch-2)   51       51           PASS, 0 markers beyond the stock rules
+seed 11                       51       31           PASS, 0
+seed 12                       51       21           PASS, 0
+seed 13                       51       11           PASS, 0
+seed 14                       51       7            PASS, 0
+seed 15                       51       9            PASS, 0
+seed 16                       51       5            PASS, 0
+============================  =======  ===========  =========================================
+
+Seven draws (the release run's and six seeds, 11 to 16) checked 135 of the 255 windows, 52.9%
+of the channel, short of the two thirds asked for; the seeds' runs took 36 to 107 minutes each
+beside the whole runs.
+
+The draws overlap far more than independent draws of a fifth would (those would leave about
+half of the windows new in the fourth and fifth draw): the sampler returns to the same windows,
+so more seeds add less and less. No draw found a marker beyond the rules that the kit's own
+blocks break too (11 rules, about 30,000 markers a draw, not judged).
+
+Top
+---
+
+The default draw of 519 windows (20.0% of the die) ran in so-top-3 and again in rel-top-2 on the
+identical layout: PASS, no marker beyond the stock rules, 861,353 markers in 15 stock rules,
+most of them the via arrays under the supply straps. A draw of the top costs about 519 windows
+at 1.3 to 3 CPU-minutes each, about 45 minutes of the whole machine; the two whole runs of the
+top took the machine until the release was out, so no further draw of the top had finished when
+this record was written. Seed 11 was started afterwards (``build/signoff/drc_top_seed11``); the
+other three seeds were not run. The top's DRC therefore rests on one draw, a fifth of the die.
+
+No marker beyond the stock rules was found in the windows checked. The windows that the draws
+did not reach are checked by no deck; they hold the same cells, partitions and grid pattern as
+the checked ones, which is no proof.
