@@ -26,9 +26,9 @@ A clean clone of `512dfa0` rebuilt both levels with `make signoff SIGNOFF_FLAGS=
 (DEFs and netlists byte-identical to the working build): the channel's release run gives
 SIGNOFF PASS (29 checks, rel-ch-2), and the top's SIGNOFF PASS (30 checks, rel-top-2), each
 compared with the recorded figures (`runs/release.rst`). The top's whole sign-off run so-top-3
-(SIGNOFF PASS, 29 checks) wrote the record of release 1.1. The project's own checks pass on the final layouts
-and netlists (checks-3). `signoff/pending` is empty. Release 1.0 (`cb13dce`) stays buildable
-from its commit (`runs/release.rst`).
+(SIGNOFF PASS, 29 checks) wrote the record of release 1.1. The project's own checks pass on the
+final layouts and netlists (checks-3, and again in the clone). `signoff/pending` is empty.
+Release 1.0 (`cb13dce`) stays buildable from its commit (`runs/release.rst`).
 
 RTL freeze: commit `b2097cc`. No RTL change has been made since.
 
@@ -87,18 +87,20 @@ Still open or weak:
   (about 45 minutes of the whole machine each) did not fit beside the release runs
   (`runs/drc_samples.rst`). No draw found a marker beyond the kit's stock rules.
 - Mutants: the bench scores 29 of 30 over all modules and 19 of 20 in control logic at both
-  levels (run bench-3, `make function-channel function-top`), and 28/30 and 19/20 (channel) and 27/30 and 17/20
-  (top) in a second draw with `--seed 7`, all above the bars of 26 and 14. The faults left
+  levels (run bench-3, `make function-channel function-top`), and 28/30 and 19/20 (channel)
+  and 27/30 and 17/20 (top) in a second draw with `--seed 7`, all above the bars of 26 and 14. The faults left
   are listed in `tb/README.rst`; one of them, the LRU update at an allocation, can show at the
   ports but is caught by no run. The release runs used the bench of `512dfa0`, before the
   `cache` run: rel-top-2 scored 27 of 30 and 19 of 20, and could not try its survivors for
-  equivalence, because the proofs ran out of memory beside another run.
+  equivalence, because the proofs were killed, most likely for want of memory beside another
+  run.
 - The bench's `findings` run draws its `scatter` mesh from a random stream shared with the
   memory model, so that frame depends on the simulator's process order; it passes in Verilator,
   as sign-off runs it, and fails in the simulator named in `tools/README.rst`.
 - The top's hold at FF is 9.0 ps, 0.6 ps below release 1.0, after the rebuild's hold repair on
-  the AHB inputs (`runs/worst_paths.rst`); the channel's is 9.2 ps. All power, IR and SRAM-path figures rest on the SRAMs' typical-only
-  Liberty and are estimates, and no dynamic drop was run.
+  the AHB inputs (`runs/worst_paths.rst`); the channel's is 9.2 ps.
+- All power, IR and SRAM-path figures rest on the SRAMs' typical-only Liberty and are estimates,
+  and no dynamic drop was run.
 
 ## Building and testing
 
