@@ -20,7 +20,9 @@ before placement, and gives the top a new power grid: M7 straps of each net on t
 own 2.7 um supply pitch over every partition, and 2.0 um M8/M9 mesh straps
 (`runs/top_power_grid.rst`). The top's static drop on the sign-off basis fell from 1.97%
 (13.8 mV, so-top-2) to 1.32% (9.2 mV, so-top-3), estimates, against the top's 2.0% share and
-its own 1.6% target. Later commits change only documents, run records and the bench.
+its own 1.6% target. Later commits change only documents, run records, the bench and two
+reporting scripts (the drop map, `make top-ir-map`, and the DRC window count); no design,
+constraint or layout step changed.
 
 A clean clone of `512dfa0` rebuilt both levels with `make signoff SIGNOFF_FLAGS=--release`
 (DEFs and netlists byte-identical to the working build): the channel's release run gives
