@@ -1260,7 +1260,10 @@ Grid resistance. Over the partitions, M7 now meets every M6 supply strap of its 
 so no point of a centre line lies more than 1.35 um of M6 from an M7 strap, and 60 straps of each
 net lift the current to the mesh instead of 15. The wider M8 and M9 straps spread it 20% more
 easily. Taken as one node, a partition then sees 0.137 ohm to the bumps in the sign-off solve (its
-drop over its current), against 0.204 ohm before.
+drop over its current), against 0.204 ohm before. Counted per bump in the plan's way, the worst
+partition's drop over the average bump current at the workload (9.2 mV over 11.2 mA) is 0.82 ohm
+from a bump to the farthest partition pin, where the top's share at 1.25 times allows 17.5 mV
+over 14.0 mA, 1.25 ohm.
 
 The sign-off run of the top (so-top-3) gives 1.32% (9.2 mV on VDD, 8.2 mV on VSS) at the workload,
 an estimate. At 1.25 times the workload that is 1.65% (11.5 mV) of the top's 2.5% (17.5 mV), a
