@@ -136,3 +136,9 @@ The same broken netlist passes with the AHB request (5,200 cycles, one trial run
 make targets), so only the TAP-requested runs cover the TAP's request path. The four older bad
 cases failed as before on their unchanged grep strings. Not covered: a TAP request during frames
 or during a run on the netlist, which the top bench checks on the RTL alone.
+
+Release 1.1 (runs checks-3 in the working build and the own checks of the clean clone of
+``512dfa0``) repeated every simulation above on the rebuilt top netlist with the same verdict
+lines and cycle counts: scan shift 4 of 4 and 32 of 32 chains, BIST 5,145 cycles in the channel
+and 5,200 (AHB) and 5,210 (TAP) at the top, clean and with macro 53 faulted, and the four-state
+start with no unknown control output.
