@@ -40,7 +40,7 @@ lru_top       top          bench and mutants     n/a       n/a   n/a        n/a 
 mut-seed7     both levels  mutants, --seed 7     n/a       n/a   n/a        n/a             n/a  channel 28/30, 19/20; top 27/30, 17/20
 bench-3       both levels  CI function checks    n/a       n/a   n/a        n/a             n/a  final benches; mutants 29/30, 19/20 at both levels
 drc-ch-11-16  channel      DRC, six more draws   n/a       n/a   n/a        n/a             0    135 of 255 windows with the default draw
-drc-top-11    top          DRC, one more draw    n/a       n/a   n/a        n/a             n/a  started after the release; runs/drc_samples.rst
+drc-top-11    top          DRC, one more draw    n/a       n/a   n/a        n/a             0    820 of 2,592 windows with the default draw
 handoff-2     both levels  hand-off views        n/a       n/a   n/a        n/a             n/a  31 files, clean clone at 512dfa0
 ============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
 

@@ -35,13 +35,19 @@ blocks break too (11 rules, about 30,000 markers a draw, not judged).
 Top
 ---
 
-The default draw of 519 windows (20.0% of the die) ran in so-top-3 and again in rel-top-2 on the
-identical layout: PASS, no marker beyond the stock rules, 861,353 markers in 15 stock rules,
-most of them the via arrays under the supply straps. A draw of the top costs about 519 windows
-at 1.3 to 3 CPU-minutes each, about 45 minutes of the whole machine; the two whole runs of the
-top took the machine until the release was out, so no further draw of the top had finished when
-this record was written. Seed 11 was started afterwards (``build/signoff/drc_top_seed11``); the
-other three seeds were not run. The top's DRC therefore rests on one draw, a fifth of the die.
+============================  =======  ===========  =========================================
+draw                          windows  new windows  result
+============================  =======  ===========  =========================================
+default (so-top-3, rel-top-2) 519      519          PASS, 0 markers beyond the stock rules
+seed 11                       519      301          PASS, 0
+============================  =======  ===========  =========================================
+
+The default draw ran in so-top-3 and again in rel-top-2 on the identical layout (861,353 markers
+in 15 stock rules, most of them the via arrays under the supply straps); seed 11 found 832,793
+in 16 stock rules. The two draws checked 820 of the 2,592 windows, 31.6% of the top. A draw of
+the top is 519 windows at 1.3 to 3 CPU-minutes each, about 45 minutes of the whole machine, and
+the two whole runs of the top held the machine until the release was out: seed 11 ran after
+them (60 minutes at 13 jobs), and seeds for the other three draws were not run in this release.
 
 No marker beyond the stock rules was found in the windows checked. The windows that the draws
 did not reach are checked by no deck; they hold the same cells, partitions and grid pattern as

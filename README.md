@@ -84,10 +84,10 @@ the hand-off views (`make handoff`).
 
 Still open or weak:
 
-- The sign-off DRC samples windows. Seven draws of the channel checked 52.9% of it, short of
-  two thirds; the top rests on one draw, 20% of its windows, since further draws of the top
-  (about 45 minutes of the whole machine each) did not fit beside the release runs
-  (`runs/drc_samples.rst`). No draw found a marker beyond the kit's stock rules.
+- The sign-off DRC samples windows. Seven draws of the channel checked 52.9% of it and two
+  draws of the top 31.6%, both short of two thirds: the draws overlap, and a draw of the top
+  takes about 45 minutes of the whole machine, so three more did not fit beside the release
+  runs (`runs/drc_samples.rst`). No draw found a marker beyond the kit's stock rules.
 - Mutants: the bench scores 29 of 30 over all modules and 19 of 20 in control logic at both
   levels (run bench-3, `make function-channel function-top`), and 28/30 and 19/20 (channel)
   and 27/30 and 17/20 (top) in a second draw with `--seed 7`, all above the bars of 26 and 14. The faults left
