@@ -775,6 +775,34 @@ module channel_tb;
                             tile_first_request[2 * 64], tile_refill_end[2 * 64 + 1]));
   endtask
 
+  // Allocation behind a full miss queue, in five strips of one block. Tiles A (2, 3), B (2, 7) and C (2, 11) share
+  // set 14. Node rows 1 and 3 lie far beyond the right and bottom edges, so in strips 0 to 3 only row 0 of strips 0
+  // and 2 is not clamped. Clamped rows read tile (3, 11), except row 1 of strip 2, which reads C. Row 0 of strip 0
+  // runs down tile column 2 from A to B, so B is the more recently used. Row 0 of strip 2 runs down the boundary of
+  // tile columns 0 and 1 over tile rows 4 to 7, and its eight refills fill the miss queue. The first pixel of row 1
+  // then needs C while the queue is full and A and B are valid and unlocked, so C must take A once an entry frees.
+  // Strip 4 reads only B, and a C that took B shows as a second refill of B. The plane and every tile named here
+  // move right by shift / 4 tile columns and down by shift % 4 tile rows, so the 16 shifts put C in every set.
+  function automatic frame_setup alloc_wait_frame(int shift, int variant);
+    frame_setup setup;
+    real dx;
+    real dy;
+    dx = 64.0 * (shift / 4);
+    dy = 8.0 * (shift % 4);
+    setup = new_frame($sformatf("alloc_wait_%0d", variant), 256 + int'(dx), 96 + int'(dy), 16, 80);
+    setup.model.set_node(0, 0, node_value(150.0 + dx), node_value(28.0 + dy));
+    setup.model.set_node(1, 0, node_value(150.0 + dx), node_value(62.125 + dy));
+    setup.model.set_node(0, 2, node_value(62.0 + dx), node_value(33.0 + dy));
+    setup.model.set_node(1, 2, node_value(62.0 + dx), node_value(61.8 + dy));
+    for (int i = 0; i <= 1; i++) begin
+      setup.model.set_node(i, 1, node_value(4095.0), node_value(4095.0));
+      setup.model.set_node(i, 3, node_value(1600.0 + dx), node_value(4095.0));
+      setup.model.set_node(i, 4, node_value(150.0 + dx), node_value(60.0 + dy));
+      setup.model.set_node(i, 5, node_value(150.0 + dx), node_value(60.0 + dy));
+    end
+    return setup;
+  endfunction
+
   task automatic test_cache();
     frame_setup setup;
     longint cycles;
@@ -788,6 +816,27 @@ module channel_tb;
       check_tile_refills(setup);
     end
     rob_capacity_frame();
+
+    // The LRU state must not change while the allocation of C waits, however long that is. Refills on tag 0 take
+    // 64 cycles in even variants and 65 in odd ones, and all other reads 300 cycles. Strip 2 starts with the miss
+    // queue empty, so its first refill goes to tag 0 (the lowest free entry), whose beats then arrive alone, and
+    // an odd variant waits exactly one cycle longer than the even one before it.
+    reads.latency_min = 300;
+    reads.latency_max = 300;
+    reads.slow_id = 0;
+    for (int variant = 0; variant < 32; variant++) begin
+      reads.slow_latency = 64 + variant % 2;
+      setup = alloc_wait_frame(variant / 2, variant);
+      setup.place(32'h0002_0000, 32'h0000_8000, 32'h0010_0000);
+      setup.store(random);
+      run_frame(setup, 1'b0, cycles);
+      check_done(STATUS_DONE, 1'b0);
+      register_write(REG_STATUS, STATUS_DONE);
+      check_tile_refills(setup);
+    end
+    reads.slow_id = -1;
+    reads.latency_min = 64;
+    reads.latency_max = 128;
   endtask
 
   task automatic test_errors();
