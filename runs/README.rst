@@ -42,6 +42,10 @@ bench-3       both levels  CI function checks    n/a       n/a   n/a        n/a 
 drc-ch-11-16  channel      DRC, six more draws   n/a       n/a   n/a        n/a             0    135 of 255 windows with the default draw
 drc-top-11    top          DRC, one more draw    n/a       n/a   n/a        n/a             0    820 of 2,592 windows with the default draw
 handoff-2     both levels  hand-off views        n/a       n/a   n/a        n/a             n/a  31 files, clean clone at 512dfa0
+alloc-ch      channel      bench and mutants     n/a       n/a   n/a        n/a             n/a  alloc_wait frames; 29/30, 19/20 default and seed 7
+drc-top-12+   top          DRC, more draws       n/a       n/a   n/a        n/a             0    seeds 12 to 14; 1,456 of 2,592 windows with the default draw
+rel-ch-3      channel      release, PASS         +28.5     0     +9.2       none            0    clean clone at 18fbfd2; mutants 29/30, 19/20
+rel-top-3     top          release, PASS         +120.0    0     +9.0       none            0    clean clone at 18fbfd2; mutants 28/30, 19/20
 ============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
 
 (1) The TCK lockup latches of the top's scan chains borrow time and show 0.0 ps; no endpoint

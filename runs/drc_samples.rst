@@ -38,17 +38,22 @@ Top
 ============================  =======  ===========  =========================================
 draw                          windows  new windows  result
 ============================  =======  ===========  =========================================
-default (so-top-3, rel-top-2) 519      519          PASS, 0 markers beyond the stock rules
+default (so-top-3, rel-top-3) 519      519          PASS, 0 markers beyond the stock rules
 seed 11                       519      301          PASS, 0
+seed 12                       519      247          PASS, 0
+seed 13                       519      211          PASS, 0
+seed 14                       519      178          PASS, 0
 ============================  =======  ===========  =========================================
 
-The default draw ran in so-top-3 and again in rel-top-2 on the identical layout (861,353 markers
-in 15 stock rules, most of them the via arrays under the supply straps); seed 11 found 832,793
-in 16 stock rules. The two draws checked 820 of the 2,592 windows, 31.6% of the top. A draw of
-the top is 519 windows at 1.3 to 3 CPU-minutes each, about 45 minutes of the whole machine, and
-the two whole runs of the top held the machine until the release was out: seed 11 ran after
-them (60 minutes at 13 jobs), and seeds for the other three draws were not run in this release.
+The default draw ran in so-top-3 and again in both release runs (rel-top-2, rel-top-3) on the
+identical layout (861,353 markers in 15 stock rules, most of them the via arrays under the
+supply straps). The seeds found 832,793 (seed 11), 818,686 (12), 851,928 (13) and 865,408 (14)
+markers in 15 or 16 stock rules, and none beyond them. The five draws checked 1,456 of the
+2,592 windows, 56.2% of the top, short of two thirds: each draw added fewer new windows than an
+independent fifth would (about 415, 330, 265 and 210 after the first), and at the rate seen two
+more draws would be needed to reach it. A draw of the top is 519 windows at 1.3 to 3 CPU-minutes each. Seeds 12 and
+13 ran side by side in 115 and 134 minutes, and seed 14 in 99 minutes beside the release run
+rel-top-3.
 
-No marker beyond the stock rules was found in the windows checked. The windows that the draws
-did not reach are checked by no deck; they hold the same cells, partitions and grid pattern as
-the checked ones, which is no proof.
+The windows that the draws did not reach are checked by no deck. They hold the same cells,
+partitions and grid pattern as the checked ones, which is no proof.

@@ -1,3 +1,47 @@
+Release 1.1, final runs (rel-ch-3 and rel-top-3)
+=================================================
+
+Release 1.1's bench changed after ``512dfa0``: the channel's ``cache`` run (the LRU update
+after a lookahead hit and at an allocation) and the top's LRU rounds were added. The release
+was therefore run again on a clean clone of ``18fbfd2`` with ``make signoff
+SIGNOFF_FLAGS=--release``. The design files are those of ``512dfa0``: the
+clone's channel DEF and netlists and its top DEF and netlist are identical, byte for byte, to
+the working build that so-ch-5 and so-top-3 judged.
+
+::
+
+    signoff run signoff/dwp_channel.toml --release      (clone at 18fbfd2)
+    PASS  mutants      2 of 2 items passed
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS dwp_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/dwp_top.toml --release          (clone at 18fbfd2)
+    PASS  drc          3 of 3 items passed, 5996 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dwp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+========================  ============  ============  =========================================
+figure                    rel-ch-3      rel-top-3     note
+========================  ============  ============  =========================================
+bench                     13 of 13      16 of 16      0.921 and 0.864 pixel/cycle
+mutants, all              29 of 30      28 of 30      top: 1 proved equivalent, 1 set aside
+mutants, control          19 of 20      19 of 20      channel: 2 proved equivalent
+hold at FF                +9.2 ps       +9.0 ps       equal to so-ch-5 and so-top-3
+static IR drop            0.28%         1.32%         9.22 mV at the top (estimates)
+DRC beyond stock rules    0             0             the default draw of windows
+========================  ============  ============  =========================================
+
+Both record checks compared every recorded figure with ``runs/signoff.csv`` and found them
+equal. The top's mutant proofs ran to the end this time (rel-top-2's were killed for memory);
+its survivors are the three of the usual draw that ``tb/README.rst`` explains. The channel's
+survivors are the clock gate's test enable and the grid interpolator's timing-only fault, also
+listed there.
+
+The make took 158 minutes: 12 for both levels from synthesis to GDS, 33 for the
+channel's release run, 101 for the top's (its DRC beside a further DRC draw of the top, seed 14)
+and 12 for the own checks, which printed the same lines as checks-3. Release 1.1 is
+commit ``18fbfd2``; the commits after it change documents and run records only.
+
 Release 1.1 (runs rel-ch-2 and rel-top-2)
 =========================================
 

@@ -15,22 +15,24 @@ and protocol models). Runs and their records are in `runs/`.
 
 ## Status
 
-Release 1.1 stands on commit `512dfa0`. It keeps release 1.0's RTL, partition and top netlist
-before placement, and gives the top a new power grid: M7 straps of each net on the partitions'
-own 2.7 um supply pitch over every partition, and 2.0 um M8/M9 mesh straps
+Release 1.1 is commit `18fbfd2`. Its design is that of `512dfa0`: release 1.0's RTL, partition
+and top netlist before placement, and a new power grid for the top with M7 straps of each net
+on the partitions' own 2.7 um supply pitch over every partition, and 2.0 um M8/M9 mesh straps
 (`runs/top_power_grid.rst`). The top's static drop on the sign-off basis fell from 1.97%
 (13.8 mV, so-top-2) to 1.32% (9.2 mV, so-top-3), estimates, against the top's 2.0% share and
-its own 1.6% target. Later commits change only documents, run records, the bench and two
-reporting scripts (the drop map, `make top-ir-map`, and the DRC window count); no design,
-constraint or layout step changed.
+its own 1.6% target. The commits between `512dfa0` and `18fbfd2` add bench frames (the LRU
+update after a lookahead hit and at an allocation), documents, run records and two reporting
+scripts (the drop map, `make top-ir-map`, and the DRC window count). No design, constraint or
+layout step changed, and later commits change documents and run records only.
 
-A clean clone of `512dfa0` rebuilt both levels with `make signoff SIGNOFF_FLAGS=--release`
+A clean clone of `18fbfd2` rebuilt both levels with `make signoff SIGNOFF_FLAGS=--release`
 (DEFs and netlists byte-identical to the working build): the channel's release run gives
-SIGNOFF PASS (29 checks, rel-ch-2), and the top's SIGNOFF PASS (30 checks, rel-top-2), each
-compared with the recorded figures (`runs/release.rst`). The top's whole sign-off run so-top-3
-(SIGNOFF PASS, 29 checks) wrote the record of release 1.1. The project's own checks pass on the
-final layouts and netlists (checks-3, and again in the clone). `signoff/pending` is empty.
-Release 1.0 (`cb13dce`) stays buildable from its commit (`runs/release.rst`).
+SIGNOFF PASS (29 checks, rel-ch-3), and the top's SIGNOFF PASS (30 checks, rel-top-3), each
+compared with the recorded figures, and the project's own checks pass
+(`runs/release.rst`). The top's whole sign-off run so-top-3 (SIGNOFF PASS, 29 checks) wrote
+the record of release 1.1. `signoff/pending` is empty. Release 1.0 (`cb13dce`) and `512dfa0`,
+where 1.1's design first passed its release runs (rel-ch-2, rel-top-2), stay buildable from
+their commits.
 
 RTL freeze: commit `b2097cc`. No RTL change has been made since.
 
@@ -63,8 +65,8 @@ RTL freeze: commit `b2097cc`. No RTL change has been made since.
 | cells, top's own | about 15,000 | 7,713 at synthesis | so-top-3 |
 
 The commit in brackets is the checkout of the run that gave the figure; the channel's figures
-come from so-ch-5 and, equal, from its release runs at `527cb4c` and `512dfa0`, and the top's
-from so-top-3 and, equal, from its release run at `512dfa0`. Figures that rest on the SRAMs'
+come from so-ch-5 and, equal, from its release runs at `527cb4c`, `512dfa0` and `18fbfd2`, and
+the top's from so-top-3 and, equal, from its release runs at `512dfa0` and `18fbfd2`. Figures that rest on the SRAMs'
 typical-only Liberty (power, IR drop, SRAM paths) are estimates. The top's IR drop counts each
 partition at the 47.0 mW of its own run, in which the SRAMs draw their Liberty figures (2.81 and
 5.49 mW, above the specification's 2.5 and 0.8 mW); with the stated figures it is 1.10%. The
@@ -75,7 +77,8 @@ drop is linear in the current.
 
 Closed in release 1.1: the top's IR drop margin (1.32% against 2.0%, target 1.6%), the worst
 setup and hold paths of both levels (`runs/worst_paths.rst`), the LRU update after a lookahead
-hit (caught by the channel's `cache` run and the top's `lookahead` run, `tb/README.rst`), and
+hit (caught by the channel's `cache` run and the top's `lookahead` run, `tb/README.rst`) and
+at an allocation (the `cache` run's `alloc_wait` frames), and
 BIST requested through the TAP on the final top netlist (`make bist-top-tap`,
 `runs/final_netlist_sims.rst`). Closed before: the channel's DRC faults at its supply vias, the
 LVS shorts at its constant outputs, the 53% outline, the top's rebuild and whole sign-off, the
@@ -84,18 +87,17 @@ the hand-off views (`make handoff`).
 
 Still open or weak:
 
-- The sign-off DRC samples windows. Seven draws of the channel checked 52.9% of it and two
-  draws of the top 31.6%, both short of two thirds: the draws overlap, and a draw of the top
-  takes about 45 minutes of the whole machine, so three more did not fit beside the release
-  runs (`runs/drc_samples.rst`). No draw found a marker beyond the kit's stock rules.
-- Mutants: the bench scores 29 of 30 over all modules and 19 of 20 in control logic at both
-  levels (run bench-3, `make function-channel function-top`), and 28/30 and 19/20 (channel)
-  and 27/30 and 17/20 (top) in a second draw with `--seed 7`, all above the bars of 26 and 14. The faults left
-  are listed in `tb/README.rst`; one of them, the LRU update at an allocation, can show at the
-  ports but is caught by no run. The release runs used the bench of `512dfa0`, before the
-  `cache` run: rel-top-2 scored 27 of 30 and 19 of 20, and could not try its survivors for
-  equivalence, because the proofs were killed, most likely for want of memory beside another
-  run.
+- The sign-off DRC samples windows. Seven draws of the channel checked 52.9% of it and
+  five draws of the top 56.2%, both short of two thirds: the draws overlap, more so
+  at the channel, and a draw of the top takes about 45 minutes of the whole machine
+  (`runs/drc_samples.rst`). No draw found a marker beyond the kit's stock rules.
+- Mutants: the release runs score 29 of 30 over all modules and 19 of 20 in control logic at
+  the channel (rel-ch-3) and 28 of 30 and 19 of 20 at the top (rel-top-3); a second draw with
+  `--seed 7` scores 29/30 and 19/20 at the channel (alloc_ch_seed7) and 27/30 and 17/20 at the
+  top (mut-seed7, whose proofs of equivalence were killed for memory). All are above the bars
+  of 26 and 14. The faults left are listed in `tb/README.rst`. One of them, the grid
+  interpolator's early load of a block's first pixel, shows at the ports in timing only, and no
+  run judges cycle-exact timing.
 - The bench's `findings` run draws its `scatter` mesh from a random stream shared with the
   memory model, so that frame depends on the simulator's process order; it passes in Verilator,
   as sign-off runs it, and fails in the simulator named in `tools/README.rst`.
