@@ -46,6 +46,7 @@ alloc-ch      channel      bench and mutants     n/a       n/a   n/a        n/a 
 drc-top-12+   top          DRC, more draws       n/a       n/a   n/a        n/a             0    seeds 12 to 14; 1,456 of 2,592 windows with the default draw
 rel-ch-3      channel      release, PASS         +28.5     0     +9.2       none            0    clean clone at 18fbfd2; mutants 29/30, 19/20
 rel-top-3     top          release, PASS         +120.0    0     +9.0       none            0    clean clone at 18fbfd2; mutants 28/30, 19/20
+mut-top-7b    top          mutants, --seed 7     n/a       n/a   n/a        n/a             n/a  27/30, 17/20 as mut-seed7, proofs run to the end
 ============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
 
 (1) The TCK lockup latches of the top's scan chains borrow time and show 0.0 ps; no endpoint

@@ -93,8 +93,8 @@ Still open or weak:
   (`runs/drc_samples.rst`). No draw found a marker beyond the kit's stock rules.
 - Mutants: the release runs score 29 of 30 over all modules and 19 of 20 in control logic at
   the channel (rel-ch-3) and 28 of 30 and 19 of 20 at the top (rel-top-3); a second draw with
-  `--seed 7` scores 29/30 and 19/20 at the channel (alloc_ch_seed7) and 27/30 and 17/20 at the
-  top (mut-seed7, whose proofs of equivalence were killed for memory). All are above the bars
+  `--seed 7` scores 29/30 and 19/20 at the channel (alloc-ch) and 27/30 and 17/20 at the
+  top (mut-seed7, and again in mut-top-7b with every proof run to the end). All are above the bars
   of 26 and 14. The faults left are listed in `tb/README.rst`. One of them, the grid
   interpolator's early load of a block's first pixel, shows at the ports in timing only, and no
   run judges cycle-exact timing.
