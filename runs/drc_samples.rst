@@ -21,16 +21,21 @@ seed 13                       51       11           PASS, 0
 seed 14                       51       7            PASS, 0
 seed 15                       51       9            PASS, 0
 seed 16                       51       5            PASS, 0
+seed 17                       51       8            PASS, 0
+seed 18                       51       5            PASS, 0
+seed 19                       51       2            PASS, 0
 ============================  =======  ===========  =========================================
 
-Seven draws (the release run's and six seeds, 11 to 16) checked 135 of the 255 windows, 52.9%
-of the channel, short of the two thirds asked for; the seeds' runs took 36 to 107 minutes each
-beside the whole runs.
+Ten draws (the release run's and nine seeds, 11 to 19) checked 150 of the 255 windows, 58.8%
+of the channel, short of the two thirds asked for. Seeds 11 to 16 took 36 to 107 minutes each
+beside the whole runs, and seeds 17 to 19 about 19 minutes each, side by side on an otherwise
+idle machine.
 
 The draws overlap far more than independent draws of a fifth would (those would leave about
-half of the windows new in the fourth and fifth draw): the sampler returns to the same windows,
-so more seeds add less and less. No draw found a marker beyond the rules that the kit's own
-blocks break too (11 rules, about 30,000 markers a draw, not judged).
+half of the windows new in the fourth and fifth draw). The sampler returns to the same windows,
+and the last three draws added 15 between them, so at this rate more seeds would not bring the
+channel to two thirds in any time that a release allows. No draw found a marker beyond the rules that the kit's own
+blocks break too (10 to 12 rules, about 30,000 markers a draw, not judged).
 
 Top
 ---

@@ -87,10 +87,10 @@ the hand-off views (`make handoff`).
 
 Still open or weak:
 
-- The sign-off DRC samples windows. Seven draws of the channel checked 52.9% of it and
-  five draws of the top 56.2%, both short of two thirds: the draws overlap, more so
-  at the channel, and a draw of the top takes about 45 minutes of the whole machine
-  (`runs/drc_samples.rst`). No draw found a marker beyond the kit's stock rules.
+- The sign-off DRC samples windows. Ten draws of the channel checked 58.8% of it and five
+  draws of the top 56.2%, both short of two thirds: the draws overlap, more so at the channel,
+  where the last three draws added 15 windows, and a draw of the top takes about 45 minutes of
+  the whole machine (`runs/drc_samples.rst`). No draw found a marker beyond the kit's stock rules.
 - Mutants: the release runs score 29 of 30 over all modules and 19 of 20 in control logic at
   the channel (rel-ch-3) and 28 of 30 and 19 of 20 at the top (rel-top-3); a second draw with
   `--seed 7` scores 29/30 and 19/20 at the channel (alloc-ch) and 27/30 and 17/20 at the
