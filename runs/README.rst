@@ -45,9 +45,9 @@ handoff-2     both levels  hand-off views        n/a       n/a   n/a        n/a 
 alloc-ch      channel      bench and mutants     n/a       n/a   n/a        n/a             n/a  alloc_wait frames; 29/30, 19/20 default and seed 7
 drc-top-12+   top          DRC, more draws       n/a       n/a   n/a        n/a             0    seeds 12 to 14; 1,456 of 2,592 windows with the default draw
 rel-ch-3      channel      release, PASS         +28.5     0     +9.2       none            0    clean clone at 18fbfd2; mutants 29/30, 19/20
-drc-ch-17+    channel      DRC, more draws       n/a       n/a   n/a        n/a             0    seeds 17 to 19; 150 of 255 windows with the others
 rel-top-3     top          release, PASS         +120.0    0     +9.0       none            0    clean clone at 18fbfd2; mutants 28/30, 19/20
 mut-top-7b    top          mutants, --seed 7     n/a       n/a   n/a        n/a             n/a  27/30, 17/20 as mut-seed7, proofs run to the end
+drc-ch-17+    channel      DRC, more draws       n/a       n/a   n/a        n/a             0    seeds 17 to 19; 150 of 255 windows with the others
 ============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
 
 (1) The TCK lockup latches of the top's scan chains borrow time and show 0.0 ps; no endpoint
