@@ -46,7 +46,7 @@ test:
 # at the end if any did.
 .PHONY: signoff
 signoff:
-	$(MAKE) -j1 channel-backend channel-views top-final top-scan-view
+	$(MAKE) -j1 channel-backend channel-views top-final top-scan-view top-spare-picture
 	status=0; \
 	$(SIGNOFF) run signoff/dwp_channel.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/dwp_top.toml $(SIGNOFF_FLAGS) || status=1; \

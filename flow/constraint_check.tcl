@@ -22,9 +22,14 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 read_sdc $::env(LAYOUT_SDC)
 
 # missing delays, unclocked registers, unconstrained endpoints, loops
-with_output_to_variable gaps {check_setup -verbose}
-if {[string trim $gaps] ne ""} {
+source [file join [file dirname [info script]] unclocked_check.tcl]
+with_output_to_variable gaps {check_setup -verbose -no_input_delay -no_output_delay -multiple_clock \
+  -unconstrained_endpoints -loops -generated_clocks}
+set unclocked [::unclocked_gaps]
+if {[string trim $gaps] ne "" || [llength $unclocked]} {
   puts $gaps
+  puts [join $unclocked \n]
   error "constraint check: $::env(LAYOUT_SDC) leaves gaps"
 }
+puts "constraint check: $::tied_clock_pins register clock pins tied low (spare flops) left out"
 puts "constraint check: $::env(LAYOUT_SDC) names only what exists and constrains every endpoint"

@@ -58,8 +58,20 @@ export IO_PLACER_V = M5
 # Scan: swap after the floorplan, stitch by location after the first global placement.
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
-# Each constant output keeps a tie cell of its own once placement has removed its buffer.
-export POST_GLOBAL_PLACE_TCL = $(flow_dir)/port_ties.tcl
+# After global placement, each constant output gets a tie cell of its own (placement has
+# removed its buffer), and the spare cells go in.
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/channel_place_hooks.tcl
+export CHANNEL_FLOW_DIR = $(flow_dir)
+
+# Spare cells for metal-only fixes, derived in the specification (Spare cells): clusters
+# of eleven gates and a flop on a tie cell, every register within 16 um of a cluster at
+# global placement.
+export SPARE_PREFIX = spare
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_CLUSTER = INVx2_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R:1 NAND2x1_ASAP7_75t_R:2 \
+  NOR2x1_ASAP7_75t_R:2 AOI21x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:1 AO22x1_ASAP7_75t_R:1 \
+  DFFHQNx1_ASAP7_75t_R:1
+export SPARE_RADIUS = 16
 export SCAN_CHAINS = 4
 
 # Pins: every port in the middle half of the spine (north) edge, the clock at its middle.

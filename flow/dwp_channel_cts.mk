@@ -19,7 +19,6 @@ export POST_CTS_TCL = $(flow_dir)/channel_cts_post.tcl
 # SDC_FILE after the floorplan, so the hook gets the path under a name of its own.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CHANNEL_SDC_FILE = $(SDC_FILE)
-export CHANNEL_FLOW_DIR = $(flow_dir)
 
 # Hold is repaired to 15 ps over the 10 ps uncertainty at both corners, so that the
 # extracted wires and the SRAM inputs' 50 ps hold keep their slack after routing.

@@ -64,6 +64,18 @@ export IO_PLACER_V = M5 M7
 export POST_FLOORPLAN_TCL = $(flow_dir)/top_scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/top_scan_stitch.tcl
 
+# Spare cells for metal-only fixes, derived in the specification (Spare cells): a cluster at
+# each hub, the AXI master, the AHB slave, the TAP and the BIST controller, and more until
+# every register of the spine is within 16 um of one at global placement.
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/spare_cells.tcl
+export SPARE_PREFIX = spare
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_CLUSTER = INVx2_ASAP7_75t_R:4 BUFx2_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:2 \
+  NOR2x1_ASAP7_75t_R:2 AOI21x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:1 AO22x1_ASAP7_75t_R:2 \
+  DFFHQNx1_ASAP7_75t_R:2
+export SPARE_ANCHORS = u_hub_0* u_hub_1* u_axi_master* u_ahb_slave* u_tap* u_bist_ctrl*
+export SPARE_RADIUS = 16
+
 # Pins: AXI on the west edge, AHB, TAP and test on the east edge, all within the spine;
 # clk and rst_n at the middle of the north edge.
 export PRE_IO_PLACEMENT_TCL = $(flow_dir)/top_pins.tcl

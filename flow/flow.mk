@@ -40,7 +40,7 @@ CHANNEL_ORFS_ROUTE = $(call channel_orfs,dwp_channel_route.mk)
 
 CHANNEL_HOOKS = $(addprefix flow/,channel_macros.tcl macro_check.tcl tapcell.tcl channel_pdn.tcl \
   supply_check.tcl channel_pdn_check.tcl scan_swap.tcl scan_stitch.tcl port_ties.tcl channel_pins.tcl \
-  write_def.tcl)
+  channel_place_hooks.tcl spare_cells.tcl write_def.tcl)
 
 CHANNEL_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
@@ -143,7 +143,7 @@ channel_def = LAYOUT_IN=$(CHANNEL_RESULTS)/$(1).odb LAYOUT_DEF=$(2) \
   $(LAYOUT_RUN) flow/write_def.tcl > $(CHANNEL_LOGS)/$(1).def.log 2>&1
 
 .PHONY: channel-cts channel-grt channel-route channel-final channel-final-timing channel-gds \
-  channel-views channel-routed-picture channel-backend
+  channel-views channel-routed-picture channel-spare-picture channel-backend
 
 # clock tree, then setup and hold repair at both corners
 channel-cts: $(CHANNEL_BUILD)/cts.def
@@ -215,4 +215,14 @@ $(CHANNEL_BUILD)/routed.png: $(CHANNEL_BUILD)/final.def flow/picture.tcl
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(CHANNEL_BUILD)/routed_picture.log 2>&1
 
-channel-backend: channel-final channel-final-timing channel-gds channel-views channel-routed-picture
+# picture of the channel's spare cells
+channel-spare-picture: $(CHANNEL_BUILD)/spares.png
+
+$(CHANNEL_BUILD)/spares.png: $(CHANNEL_BUILD)/final.def flow/spare_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(CHANNEL_LEFS)" \
+	  SPARE_PREFIX=spare LAYOUT_WIDTH=1600 QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit \
+	  flow/spare_picture.tcl > $(CHANNEL_BUILD)/spare_picture.log 2>&1 \
+	  || { tail -5 $(CHANNEL_BUILD)/spare_picture.log; exit 1; }
+
+channel-backend: channel-final channel-final-timing channel-gds channel-views channel-routed-picture \
+  channel-spare-picture

@@ -41,7 +41,7 @@ TOP_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorpl
 
 .PHONY: top-views top-synth top-place top-picture top-timing top-constraints \
   top-floorplan-check top-floorplan-check-bad top-cts top-grt top-route top-final top-ir early-top top-ci \
-  top-congestion-picture top-routed-picture top-scan-view top-clock-report top-ir-routed top-ir-map
+  top-congestion-picture top-routed-picture top-spare-picture top-scan-view top-clock-report top-ir-routed top-ir-map
 
 # The routed channel's views come from its own flow (make channel-views). Views of its
 # placement, one corner a session, from a copy of its database, serve a trial before routing.
@@ -76,7 +76,7 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_SDC_PARTS) tools/synth.tcl \
 top-place: $(TOP_BUILD)/placed.def
 
 TOP_HOOKS = $(addprefix flow/top_,scan_swap.tcl scan_stitch.tcl partitions.tcl regions.tcl tapcell.tcl pdn.tcl \
-  pins.tcl place_repair.tcl) flow/supply_check.tcl
+  pins.tcl place_repair.tcl) flow/supply_check.tcl flow/spare_cells.tcl
 
 $(TOP_BUILD)/placed.def: $(TOP_NETLIST) flow/dwp_top.mk $(TOP_HOOKS) flow/write_def.tcl $(TOP_SDC) $(TOP_SDC_PARTS)
 	rm -rf $(TOP_WORK)
@@ -215,6 +215,16 @@ $(TOP_BUILD)/routed.png: $(TOP_BUILD)/final.gds flow/top_picture.tcl
 	LAYOUT_DEF=$(TOP_BUILD)/final.def LAYOUT_IMAGE=$@ TOP_CHANNEL_VIEW=$(TOP_CHANNEL_VIEW) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top_picture.tcl \
 	  > $(TOP_BUILD)/routed_picture.log 2>&1
+
+# picture of the top's spare cells, the spine and the partitions' edges
+top-spare-picture: $(TOP_BUILD)/spares.png
+
+$(TOP_BUILD)/spares.png: $(TOP_BUILD)/final.gds flow/spare_picture.tcl
+	LAYOUT_DEF=$(TOP_BUILD)/final.def LAYOUT_IMAGE=$@ SPARE_PREFIX=spare \
+	  LAYOUT_AREA="0 148 710.64 207" LAYOUT_WIDTH=3200 \
+	  LAYOUT_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_CHANNEL_VIEW)/dwp_channel.lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/spare_picture.tcl \
+	  > $(TOP_BUILD)/spare_picture.log 2>&1 || { tail -5 $(TOP_BUILD)/spare_picture.log; exit 1; }
 
 # scan chain hand-off view of the routed top: SCANDEF and a plain listing
 TOP_CHANNEL_CHAINS ?= $(CHANNEL_RESULTS)/scan_chains.txt

@@ -34,7 +34,9 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 read_sdc $::env(LAYOUT_SDC)
 
 # Scan inputs stay open until the chains are stitched; those endpoints are counted, not failed.
-with_output_to_variable gaps {check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks}
+source [file join [file dirname [info script]] unclocked_check.tcl]
+with_output_to_variable gaps {check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks}
+set unclocked [::unclocked_gaps]
 with_output_to_variable endpoints {check_setup -verbose -unconstrained_endpoints}
 set open_scan 0
 set unconstrained {}
@@ -57,9 +59,11 @@ foreach line [split $gaps \n] {
     lappend findings $line
   }
 }
-if {[llength $findings] || [llength $unconstrained]} {
+if {[llength $findings] || [llength $unconstrained] || [llength $unclocked]} {
   puts [join $findings \n]
   puts "unconstrained endpoints: [join $unconstrained {, }]"
+  puts "unclocked register pins: [join $unclocked {, }]"
   error "constraint check: $::env(LAYOUT_SDC) leaves gaps"
 }
+puts "constraint check: $::tied_clock_pins register clock pins tied low (spare flops) left out"
 puts "constraint check: $::env(LAYOUT_SDC) names only what exists and constrains every endpoint ($open_scan unstitched scan inputs left out)"

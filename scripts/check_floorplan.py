@@ -165,6 +165,7 @@ def main():
     parser.add_argument("--min-row", type=float, default=14.0)
     parser.add_argument("--max-fanout", type=int, default=64, help="largest fanout in the scan_en tree")
     parser.add_argument("--max-slvt", type=float, default=35.0, help="share of SLVT cells, in percent")
+    parser.add_argument("--spare-prefix", default="spare", help="name prefix of the spare cells")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
@@ -264,8 +265,14 @@ def main():
 
     # scan: every flop on a chain, chains whole and balanced to 2%
     count = int(settings.get("SCAN_CHAINS", "0"))
+    # Spare flops stay off the chains: their clock is tied, so they can shift nothing.
+    spare = arguments.spare_prefix + "_"
     plain = [name for name, (master, _) in layout["cells"].items()
-             if re.match(r"DFF", master) and not re.match(r"DFFASR", master)]
+             if re.match(r"DFF", master) and not re.match(r"DFFASR", master) and not name.startswith(spare)]
+    spare_flops = [name for name, (master, _) in layout["cells"].items()
+                   if re.match(r"DFF", master) and name.startswith(spare)]
+    if spare_flops:
+        notes.append("%d spare flops, off the chains" % len(spare_flops))
     scan_cells = {name for name, (master, _) in layout["cells"].items() if re.match(r"SDF", master)}
     if plain:
         faults.append("%d flops without scan, such as %s" % (len(plain), plain[0]))

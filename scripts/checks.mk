@@ -227,21 +227,26 @@ layout_targets = mkdir -p $(CHECKS_BUILD) && \
     || echo "layout targets: FAIL cannot run, status $$status, see $(CHECKS_BUILD)/layout_targets_$(1).log"; \
     [ $$status = 0 ]; }
 
+# Spare cells: the kinds every cluster holds, and the farthest a register may lie from a cluster
+SPARE_SETTINGS = SPARE_PREFIX=spare SPARE_DISTANCE_UM=20 \
+  SPARE_KINDS="TIELOx1 INVx2 BUFx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AO22x1 DFFHQNx1"
+
 layout-targets-channel:
 	$(call layout_targets,dwp_channel,$(CHANNEL_FINAL_DEF),$(CHECK_LEFS) $(SRAM_LEFS),\
-	  UTILIZATION_LIMIT_PCT=$(UTILIZATION_LIMIT_PCT))
+	  UTILIZATION_LIMIT_PCT=$(UTILIZATION_LIMIT_PCT) $(SPARE_SETTINGS))
 
 layout-targets-top:
 	$(call layout_targets,dwp_top,$(TOP_FINAL_DEF),$(CHECK_LEFS) $(TOP_CHANNEL_LEF),\
-	  PARTITION_MASTER=dwp_channel CHANNEL_LIMIT_UM=$(CHANNEL_LIMIT_UM))
+	  PARTITION_MASTER=dwp_channel CHANNEL_LIMIT_UM=$(CHANNEL_LIMIT_UM) $(SPARE_SETTINGS))
 
 layout-targets-bad:
 	! ( $(call layout_targets,case,tests/cases/layout_targets/layout.def,$(CHECK_LEFS) \
 	  tests/cases/layout_targets/partition.lef,UTILIZATION_LIMIT_PCT=$(UTILIZATION_LIMIT_PCT) \
-	  PARTITION_MASTER=case_partition CHANNEL_LIMIT_UM=$(CHANNEL_LIMIT_UM)) )
+	  PARTITION_MASTER=case_partition CHANNEL_LIMIT_UM=$(CHANNEL_LIMIT_UM) $(SPARE_SETTINGS)) )
 	grep -q 'SLVT cells are 60.0%' $(CHECKS_BUILD)/layout_targets_case.log
 	grep -q 'utilization .* is over' $(CHECKS_BUILD)/layout_targets_case.log
 	grep -q 'channel of 15.000 um between part_west and part_east' $(CHECKS_BUILD)/layout_targets_case.log
+	grep -q 'no spare cells named spare_' $(CHECKS_BUILD)/layout_targets_case.log
 
 # Flat timing of the top with every channel copy, one session a mode and corner. Each target
 # sets the design, its parasitics and the clock treatment. $(call flat_timing,MODE,CORNER)

@@ -1,7 +1,8 @@
-# SLVT share, utilization and the channels between partitions of a final layout
+# SLVT share, utilization, the channels between partitions and the spare cells of a final layout
 #
 # Environment: LAYOUT_DEF, LAYOUT_LEFS (technology LEF first), LEVEL, SLVT_LIMIT_PCT, and where the
-# level has them UTILIZATION_LIMIT_PCT and PARTITION_MASTER with CHANNEL_LIMIT_UM.
+# level has them UTILIZATION_LIMIT_PCT, PARTITION_MASTER with CHANNEL_LIMIT_UM, and SPARE_PREFIX
+# with SPARE_KINDS and SPARE_DISTANCE_UM.
 
 proc fail_to_run {message} {
   puts "layout targets: FAIL cannot run: $message"
@@ -133,6 +134,98 @@ if {[info exists ::env(PARTITION_MASTER)] && $::env(PARTITION_MASTER) ne ""} {
   }
   lappend figures [format "%d partitions, %d channels of %.3f to %.3f um" [llength $partitions] $channels \
     $narrowest $widest]
+}
+
+# Spare cells: each cluster holds every kind named, its inputs on its own tie-low net and
+# its outputs open, and every register lies within the distance of a cluster's middle.
+if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
+  foreach name {SPARE_KINDS SPARE_DISTANCE_UM} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      fail_to_run "$name is not set"
+    }
+  }
+  set prefix $::env(SPARE_PREFIX)
+  set clusters {}
+  set kinds {}
+  set registers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    if {[regexp "^${prefix}_(\\d+)_" $name -> cluster]} {
+      set kind [regsub {_ASAP7_75t_.*$} [$master getName] {}]
+      dict lappend clusters $cluster [list $kind $centre]
+      dict incr kinds $kind
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} {
+          set net [$pin getNet]
+          if {$net eq "NULL"} {
+            lappend faults "$name/[[$pin getMTerm] getName] is open"
+            continue
+          }
+          set driven 0
+          foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+              set driven 1
+            }
+          }
+          if {!$driven} {
+            lappend faults "$name/[[$pin getMTerm] getName] is on [$net getName], not on a tie-low net"
+          }
+        } elseif {[$pin isOutputSignal] && ![string match TIE* [$master getName]] && [$pin getNet] ne "NULL"} {
+          lappend faults "$name/[[$pin getMTerm] getName] drives [[$pin getNet] getName]"
+        }
+      }
+    } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [$master getName]]} {
+      lappend registers [list $name $centre]
+    }
+  }
+  if {[dict size $clusters] == 0} {
+    lappend faults "no spare cells named ${prefix}_*"
+  } else {
+    set middles {}
+    dict for {cluster members} $clusters {
+      set sum_x 0.0
+      set sum_y 0.0
+      set present {}
+      foreach member $members {
+        lassign $member kind centre
+        set sum_x [expr {$sum_x + [lindex $centre 0]}]
+        set sum_y [expr {$sum_y + [lindex $centre 1]}]
+        lappend present $kind
+      }
+      lappend middles [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+      foreach kind $::env(SPARE_KINDS) {
+        if {$kind ni $present} {
+          lappend faults "spare cluster $cluster has no $kind"
+        }
+      }
+    }
+    set farthest 0.0
+    set farthest_name ""
+    foreach register $registers {
+      lassign $register name centre
+      set nearest ""
+      foreach middle $middles {
+        set distance [expr {hypot([lindex $centre 0] - [lindex $middle 0], [lindex $centre 1] - [lindex $middle 1])}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_name $name
+      }
+    }
+    set counts [join [lmap kind [lsort [dict keys $kinds]] {format "%s %d" $kind [dict get $kinds $kind]}] ", "]
+    lappend figures [format "%d spare clusters (%s), %d registers within %.1f um of one" \
+      [dict size $clusters] $counts [llength $registers] $farthest]
+    if {$farthest > $::env(SPARE_DISTANCE_UM)} {
+      lappend faults [format "register %s is %.1f um from the nearest spare cluster, over %s um" \
+        $farthest_name $farthest $::env(SPARE_DISTANCE_UM)]
+    }
+  }
 }
 
 foreach fault $faults {
