@@ -487,6 +487,107 @@ module channel_tb;
                             needed, margin_percent));
   endtask
 
+  // Refill bursts that the specification's cache can need for a frame at any timing, counting a whole refill
+  // for every look-up that may miss. A tile leaves its set only when another tile of the set is allocated, and
+  // the least recently used way goes first. So a tile is still present if, since the last pixel that used it,
+  // no other tile of its set was looked up, or only one was and the other way could be neither locked nor
+  // pending then. Only a pixel at most 32 back (the reorder buffer's depth) or a lookahead whose own pixel is
+  // still to come can hold that way. A lookahead may be looked up anywhere from a row before the block in
+  // front of its own to a row into its own block.
+  function automatic int refill_bound(frame_setup setup);
+    int tile[$];
+    int first[$];
+    int last[$];
+    int pixel[$];
+    bit lookahead[$];
+    int members[16][$];
+    int position;
+    int rows;
+    int x;
+    int y;
+    int ox;
+    int oy;
+    int fx;
+    int fy;
+    int cache_set;
+    int previous;
+    int other;
+    int others;
+    int m;
+    bit exposed;
+    int bound;
+
+    // every window's tiles, pixels in issue order and the lookaheads of each block after the first
+    position = 0;
+    for (int strip = 0; 16 * strip < setup.model.dst_height; strip++) begin
+      rows = (setup.model.dst_height - 16 * strip < 16) ? setup.model.dst_height - 16 * strip : 16;
+      for (int bx = 0; bx < setup.model.dst_width / 16; bx++) begin
+        for (int k = 0; k < 16 * rows + 8; k++) begin
+          if (k < 16 * rows) begin
+            x = 16 * bx + k % 16;
+            y = 16 * strip + k / 16;
+          end else begin
+            x = 16 * bx + 15 * (k % 2);
+            y = 16 * strip + 5 * ((k - 16 * rows) / 2);
+            if (bx == 0 || y >= setup.model.dst_height)
+              continue;
+          end
+          setup.model.window(x, y, ox, oy, fx, fy);
+          for (int ty = oy / 8; ty <= (oy + 3) / 8; ty++)
+            for (int tx = ox / 64; tx <= (ox + 3) / 64; tx++) begin
+              cache_set = {ty[1], tx[1], ty[0], tx[0]};
+              members[cache_set].push_back(tile.size());
+              tile.push_back(ty * 64 + tx);
+              pixel.push_back(position + 16 * (y - 16 * strip) + x - 16 * bx);
+              lookahead.push_back(k >= 16 * rows);
+              first.push_back((k < 16 * rows) ? pixel[$] : position - 16 * rows - 16);
+              last.push_back((k < 16 * rows) ? pixel[$] : position + 16);
+            end
+        end
+        position += 16 * rows;
+      end
+    end
+
+    bound = 0;
+    foreach (tile[r]) begin
+      cache_set = {tile[r][7], tile[r][1], tile[r][6], tile[r][0]};
+
+      // last pixel surely looked up before this reference that used the same tile
+      previous = -1;
+      for (int k = 0; k < members[cache_set].size(); k++) begin
+        m = members[cache_set][k];
+        if (!lookahead[m] && tile[m] == tile[r] && pixel[m] < first[r] && pixel[m] > previous)
+          previous = pixel[m];
+      end
+
+      // other tiles of the set that may be looked up in between
+      others = 0;
+      other = -1;
+      if (previous >= 0)
+        for (int k = 0; k < members[cache_set].size(); k++) begin
+          m = members[cache_set][k];
+          if (tile[m] != tile[r] && tile[m] != other && first[m] <= last[r] &&
+              (lookahead[m] ? last[m] >= previous : first[m] > previous)) begin
+            others++;
+            other = tile[m];
+          end
+        end
+
+      // with one, the other way may be held by a parked pixel or a lookahead refill
+      exposed = previous < 0 || others >= 2;
+      if (others == 1)
+        for (int k = 0; k < members[cache_set].size(); k++) begin
+          m = members[cache_set][k];
+          if (tile[m] != tile[r] && tile[m] != other && pixel[m] >= previous - 32 &&
+              (lookahead[m] ? first[m] <= previous : pixel[m] < previous))
+            exposed = 1;
+        end
+      if (exposed)
+        bound += (setup.model.src_height - 8 * (tile[r] / 64) < 8) ? setup.model.src_height - 8 * (tile[r] / 64) : 8;
+    end
+    return bound;
+  endfunction
+
   task automatic check_done(input logic [31:0] expected_status, input bit irq_enable);
     expect_register(REG_STATUS, 32'h1F, expected_status, "status after the frame");
     repeat (4) @(negedge clk);
@@ -1128,6 +1229,8 @@ module channel_tb;
   task automatic test_findings();
     frame_setup setup;
     longint cycles;
+    random_stream mesh_random;
+    int bound;
 
     stalls = 2;
     write_stalls = 1;
@@ -1166,18 +1269,21 @@ module channel_tb;
     reads.latency_min = 0;
     reads.latency_max = 4;
     write_stalls = 2;
+    // The mesh has a stream of its own. Drawn from the shared one, it would move with every change in the
+    // cycles that the frames before take.
+    mesh_random = new(seed * 13 + 5);
     setup = new_frame("scatter", 320, 160, 64, 32);
-    scatter_mesh(setup.model, random, 2, 300, 2, 150);
+    scatter_mesh(setup.model, mesh_random, 2, 300, 2, 150);
     setup.place(32'h0005_0000, 32'h0000_C000, 32'h0009_0000);
     setup.store(random);
     run_frame(setup, 1'b0, cycles);
     check_done(STATUS_DONE, 1'b0);
 
-    // This frame's tiles need 416 refill bursts and it has measured 672, the rest being capacity misses.
-    // A bound a little above the measured count is the bench's own regression bound: a replacement fault
-    // shows as more refills and no wrong pixel.
-    if (refill_bursts > 690)
-      bench_error($sformatf("scatter: %0d refill bursts, above the bench's regression bound of 690", refill_bursts));
+    // a cache fault may show as more refills and no wrong pixel
+    bound = refill_bound(setup);
+    $display("scatter: %0d refill bursts, at most %0d from the cache's sets and replacement", refill_bursts, bound);
+    if (refill_bursts > bound)
+      bench_error($sformatf("scatter: %0d refill bursts, above the bound of %0d", refill_bursts, bound));
     register_write(REG_STATUS, STATUS_DONE);
     write_stalls = 0;
     reads.latency_min = 64;

@@ -284,11 +284,17 @@ package dwp_bench_pkg;
                    node_value(y0 + scale_y * 16.0 * j + shear * 8.0 * i + wave * $cos(0.7 * i + 1.3 * j)));
   endfunction
 
-  // nodes at random inside a window, so that neighbouring blocks share few tiles
+  // Nodes at random inside a window, so that neighbouring blocks share few tiles. Simulators differ in the
+  // order in which they evaluate a call's arguments, so x and y are drawn in statements of their own.
   function automatic void scatter_mesh(frame f, random_stream random, int x_low, int x_high, int y_low, int y_high);
+    int x;
+    int y;
     for (int j = 0; j < f.node_rows; j++)
-      for (int i = 0; i < f.nodes_per_row; i++)
-        f.set_node(i, j, random.range(16 * x_low, 16 * x_high), random.range(16 * y_low, 16 * y_high));
+      for (int i = 0; i < f.nodes_per_row; i++) begin
+        x = random.range(16 * x_low, 16 * x_high);
+        y = random.range(16 * y_low, 16 * y_high);
+        f.set_node(i, j, x, y);
+      end
   endfunction
 
   function automatic void constant_mesh(frame f, int x, int y);
