@@ -509,7 +509,8 @@ inversion at every flop.
 low keeps the TAP in Test-Logic-Reset, so scan can never request a BIST run. Twelve flops are not
 on the chains, because they keep their asynchronous resets: the two of the ``rst_n``
 synchronizer and the TAP's controller, Test-Logic-Reset flag, instruction register and BIST
-request flop. A load or unload takes 1,859 shift cycles, 18.6 us at 100 MHz.
+request flop. The spare flops (see `Spare cells`_) are not on the chains either, since their
+clock pins are tied low. A load or unload takes 1,859 shift cycles, 18.6 us at 100 MHz.
 
 The table lists every chain as stitched in run top-final-2, from its listing and SCANDEF. In all
 there are 2,200 top flops and 46 lockup latches, and the chains are 1,857 to 1,859 bits long,
@@ -850,6 +851,277 @@ the listed lag and with the listed inversion (run checks-2).
      - clk, hclk, tck
      - 3
      - yes
+
+Spare cells
+-----------
+
+Both levels carry spare gates and flops for a logic fix on the metal and via layers alone. They
+stand in clusters over each level's registers, so that every register lies within 20 um of a
+cluster's middle. A cluster's cells are named ``spare_NN_KIND_I``, where ``NN`` numbers the
+cluster, ``KIND`` is the cell in lower case (``nand2x1``) and ``I`` counts the cells of that
+kind. Every input is on the cluster's tie-low net ``spare_NN_low``, driven by ``spare_NN_tie``
+(``TIELOx1``), and every output is open. The cell mix is derived in the Klondike-DWP
+specification, section Spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - level
+     - clusters
+     - cells of each cluster
+   * - ``dwp_channel``
+     - 26
+     - ``TIELOx1``, 2 ``INVx2``, ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI21x1``,
+       ``OAI21x1``, ``AO22x1``, ``DFFHQNx1``
+   * - ``dwp_top``
+     - 36
+     - ``TIELOx1``, 4 ``INVx2``, 2 ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI21x1``,
+       ``OAI21x1``, 2 ``AO22x1``, 2 ``DFFHQNx1``
+
+The channel's spares are part of the hardened partition, so each of the eight copies holds
+them at the same place in its own outline (mirrored in y for the north row, channels 4 to 7),
+under the copy's instance (``u_channel_5`` and so on). The top's clusters lie in the spine, with
+one at the middle of the registers of each hub, the AXI master, the AHB slave, the TAP and the
+BIST controller. The tables give each cluster's place as the mean of its cells' origins, in the
+level's own coordinates, from the final DEFs of runs so-ch-6 and so-top-4. They are written by
+``scripts/spare_table.py``, and ``runs/channel_spares.png`` and ``runs/top_spares.png`` show
+them.
+
+A metal-only fix takes these steps on the level's released routed database:
+
+1. Choose the cluster nearest the logic to be changed that has the cells the fix needs. A fix
+   larger than one cluster takes cells from the next one as well.
+2. Disconnect the chosen cells' inputs from ``spare_NN_low`` and connect them to the fix's
+   signals. Disconnect the load from its old driver and connect it to the spare's output. An
+   unused input of a chosen cell stays on the tie net where a 0 serves. Where the function needs
+   a 1, an inverter of the same cluster with its input on the tie net gives one.
+3. Route only the changed nets again (incremental global route, then detailed route) with the
+   cells where they stand, so that no base layer changes, and sign the result off as an ECO of
+   its own, with the rest of the layout frozen.
+4. A fix inside the channel changes the partition once. The top then takes the partition's new
+   GDS and views, and every copy carries the fix.
+
+A spare flop used as a register stage takes its clock from the nearest leaf net of the clock tree,
+which adds one sink to that leaf, so the fix's own timing run must check that leaf's skew and
+hold. The spare flops have no reset, and a gate of the cluster in front of ``D`` gives a
+synchronous one. The spare gates and ties are marked do-not-touch in the database, so a repair
+run on the ECO leaves the remaining spares as they are.
+
+.. list-table:: Spare clusters of the channel, partition coordinates (run so-ch-6)
+   :header-rows: 1
+
+   * - cluster
+     - x, y (um)
+     - cells
+     - cluster
+     - x, y (um)
+     - cells
+     - cluster
+     - x, y (um)
+     - cells
+   * - ``spare_00_*``
+     - 62.6, 102.9
+     - 12
+     - ``spare_09_*``
+     - 29.4, 109.1
+     - 12
+     - ``spare_18_*``
+     - 25.7, 48.4
+     - 12
+   * - ``spare_01_*``
+     - 25.5, 27.0
+     - 12
+     - ``spare_10_*``
+     - 103.0, 115.0
+     - 12
+     - ``spare_19_*``
+     - 92.4, 96.1
+     - 12
+   * - ``spare_02_*``
+     - 131.6, 51.2
+     - 12
+     - ``spare_11_*``
+     - 89.7, 67.1
+     - 12
+     - ``spare_20_*``
+     - 79.3, 119.3
+     - 12
+   * - ``spare_03_*``
+     - 119.8, 138.2
+     - 12
+     - ``spare_12_*``
+     - 48.8, 46.5
+     - 12
+     - ``spare_21_*``
+     - 42.2, 136.6
+     - 12
+   * - ``spare_04_*``
+     - 23.2, 133.4
+     - 12
+     - ``spare_13_*``
+     - 94.8, 138.7
+     - 12
+     - ``spare_22_*``
+     - 46.9, 28.7
+     - 12
+   * - ``spare_05_*``
+     - 136.0, 99.6
+     - 12
+     - ``spare_14_*``
+     - 50.6, 72.2
+     - 12
+     - ``spare_23_*``
+     - 115.7, 98.3
+     - 12
+   * - ``spare_06_*``
+     - 86.8, 33.3
+     - 12
+     - ``spare_15_*``
+     - 134.7, 76.9
+     - 12
+     - ``spare_24_*``
+     - 41.2, 93.7
+     - 12
+   * - ``spare_07_*``
+     - 32.4, 69.3
+     - 12
+     - ``spare_16_*``
+     - 129.3, 119.9
+     - 12
+     - ``spare_25_*``
+     - 79.5, 44.8
+     - 12
+   * - ``spare_08_*``
+     - 66.9, 138.7
+     - 12
+     - ``spare_17_*``
+     - 51.0, 120.4
+     - 12
+     - 
+     - 
+     - 
+
+.. list-table:: Spare clusters of the top (run so-top-4)
+   :header-rows: 1
+
+   * - cluster
+     - x, y (um)
+     - cells
+     - cluster
+     - x, y (um)
+     - cells
+     - cluster
+     - x, y (um)
+     - cells
+   * - ``spare_00_*``
+     - 212.7, 177.2
+     - 17
+     - ``spare_12_*``
+     - 86.6, 160.8
+     - 17
+     - ``spare_24_*``
+     - 105.6, 161.1
+     - 17
+   * - ``spare_01_*``
+     - 358.9, 189.9
+     - 17
+     - ``spare_13_*``
+     - 262.8, 191.9
+     - 17
+     - ``spare_25_*``
+     - 51.3, 163.1
+     - 17
+   * - ``spare_02_*``
+     - 46.8, 185.3
+     - 17
+     - ``spare_14_*``
+     - 309.9, 194.2
+     - 17
+     - ``spare_26_*``
+     - 227.5, 151.9
+     - 17
+   * - ``spare_03_*``
+     - 645.7, 191.9
+     - 17
+     - ``spare_15_*``
+     - 405.3, 161.0
+     - 17
+     - ``spare_27_*``
+     - 76.9, 181.0
+     - 17
+   * - ``spare_04_*``
+     - 642.2, 172.6
+     - 17
+     - ``spare_16_*``
+     - 619.9, 193.6
+     - 17
+     - ``spare_28_*``
+     - 252.5, 179.4
+     - 17
+   * - ``spare_05_*``
+     - 393.7, 174.8
+     - 17
+     - ``spare_17_*``
+     - 262.0, 163.1
+     - 17
+     - ``spare_29_*``
+     - 280.6, 188.7
+     - 17
+   * - ``spare_06_*``
+     - 513.0, 181.3
+     - 17
+     - ``spare_18_*``
+     - 563.3, 187.5
+     - 17
+     - ``spare_30_*``
+     - 431.6, 161.3
+     - 17
+   * - ``spare_07_*``
+     - 290.3, 162.8
+     - 17
+     - ``spare_19_*``
+     - 539.9, 174.5
+     - 17
+     - ``spare_31_*``
+     - 430.3, 203.1
+     - 17
+   * - ``spare_08_*``
+     - 154.4, 175.0
+     - 17
+     - ``spare_20_*``
+     - 620.3, 158.8
+     - 17
+     - ``spare_32_*``
+     - 643.0, 158.6
+     - 17
+   * - ``spare_09_*``
+     - 452.2, 179.4
+     - 17
+     - ``spare_21_*``
+     - 401.7, 191.6
+     - 17
+     - ``spare_33_*``
+     - 419.2, 178.9
+     - 17
+   * - ``spare_10_*``
+     - 592.9, 169.7
+     - 17
+     - ``spare_22_*``
+     - 58.6, 199.4
+     - 17
+     - ``spare_34_*``
+     - 240.1, 199.0
+     - 17
+   * - ``spare_11_*``
+     - 95.3, 202.9
+     - 17
+     - ``spare_23_*``
+     - 482.2, 177.8
+     - 17
+     - ``spare_35_*``
+     - 317.3, 174.3
+     - 17
 
 IDCODE manufacturer field
 -------------------------

@@ -1039,6 +1039,11 @@ their asynchronous resets and ASAP7 has no scan flop with one: the two flops of 
 synchronizer and the TAP's state machine, Test-Logic-Reset flag, instruction register and BIST
 request flop.
 
+The spare flops (see `Spare cells`_) are not on the chains either. Their clock and data pins are
+tied low until a fix uses them, so they could shift nothing, and a fix that takes one would
+otherwise have to break a chain on metal. A fix that needs a scan-testable register accepts that
+the spare flop is not observed by scan.
+
 BIST. A run starts from the AHB register BIST_CTRL or the TAP instruction BIST_CTRL. The
 controller checks a request for one cycle, during which a channel register access waits, and
 accepts it only when every channel's ``busy`` is low, the AXI master has no transfer outstanding
@@ -1168,6 +1173,95 @@ on the east edge (172 pins), and ``clk`` and ``rst_n`` at the middle of the nort
 over the channel between partitions 5 and 6.
 
 The top routes on M1 to M7. M8 and M9 carry power only.
+
+Spare cells
+-----------
+
+Both levels carry spare gates and flops so that a logic fix found after the masks are made can
+be made on the metal and via layers alone. The spares stand in clusters spread over each level's
+registers. Every input of a spare is tied low through its cluster's own ``TIELOx1`` and every
+output is left open. A fix cuts a spare's inputs from the tie net, joins them to the signals it
+needs and routes the output to its load, so only wires and vias change.
+
+A cluster holds the cells that a typical fix needs: a gate in a path, an enable, a select or a
+register stage. The library has no mux cell, so an ``AO22x1`` with an inverter on one select
+serves as a 2:1 mux. The cells are RVT, like the flops and ties elsewhere, and the kit's barred
+``xp`` sizes are left out. The top has room to spare in its spine and takes more of each.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - cell
+     - channel
+     - top
+     - use
+   * - ``TIELOx1``
+     - 1
+     - 1
+     - the cluster's tie-low net
+   * - ``INVx2``
+     - 2
+     - 4
+     - an inversion, a mux select, or two in series as a buffer
+   * - ``BUFx2``
+     - 1
+     - 2
+     - a delay for a hold fix, or a repeater on a long wire
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 2 each
+     - a qualifying term or an enable in a path
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 1 each
+     - an enable with an override in one stage
+   * - ``AO22x1``
+     - 1
+     - 2
+     - a 2:1 mux, with an inverter
+   * - ``DFFHQNx1``
+     - 1
+     - 2
+     - a register stage (inverted output, so an inverter gives Q)
+   * - area
+     - 1.24 um2
+     - 1.85 um2
+     - 12 and 17 cells
+
+Clusters are centred on the registers' places after global placement. A greedy cover puts a
+centre on the register farthest from every centre so far, and each centre then moves toward the
+middle of its own registers as long as the largest distance does not grow. The greedy radius
+starts wide and narrows until the moved centres bring every register within 16 um, which takes
+fewer clusters than the greedy cover alone at 16 um. The cells of a cluster are put in two rows
+at the centre and legalized with the rest. At the top, the two hubs, the AXI master, the AHB
+slave, the TAP and the BIST controller each get a cluster at the middle of their registers before
+the cover starts, so the spares run along the whole spine. A cluster whose centre falls in a
+unit's placement region (see `Floorplan`_) joins that region, because legalization moves every
+other cell out of it. The final layout must keep every
+register within 20 um of a cluster's middle, which leaves 4 um for legalization and the clock
+tree's moves.
+
+The channel's count follows from its area. At 53% of the 23,423 um2 core the channel may use
+12,414 um2, and the routed channel of run so-ch-5 used 12,363 um2 (52.8%), which leaves about
+51 um2. The cover of the channel's 7,158 flops and four clock gates needs 26 clusters, 312 cells
+and 32.2 um2, or 0.14 points of utilization. That leaves about 19 um2 for the flow's own
+variation from one placement to the next. The channel has no logic over its bank block, so the
+clusters gather in the column west of the banks, in the strip along the spine and in the bank
+channels. The top has no utilization limit in its spine, and its cover of 2,266 registers
+(flops, latches and clock gates) needs 36 clusters, 612 cells and 66.7 um2, eight of the
+clusters in placement regions.
+
+From a cluster, a metal-only fix reaches any register within about 20 um. A 20 um wire adds
+about 3 fF at the channel's mean of 0.16 fF per um of routed wire (run so-ch-5), the input load
+of three ``INVx2`` (1.1 fF each at SS), which a spare ``BUFx2`` drives easily. A fix that needs
+more than one cluster's cells takes the next cluster as well, which in the channel lies 14 to
+26 um away (20 um on average, from the final DEF of run so-ch-6). A wider fix, such as a new counter or a register bank,
+needs base layers.
+
+The spare gates and ties are marked do-not-touch, so repair and sizing leave them alone. The
+spare flops are not marked, because the clock tree builder stops on a marked flop, and they take
+no clock tree since their clock pins are tied. They are not on a scan chain (see `Test`_).
 
 Power
 -----
