@@ -121,7 +121,8 @@ sign-off".
        crossbar and filter on the spine side, and a larger core.
      - run record "Channel placement" (bank channels with rows); macro check after macro
        placement; ``make channel-floorplan-check`` in CI; signoff placement and macros in
-       so-ch-5; ``make layout-targets-channel`` (utilization 52.8%, run checks-2)
+       so-ch-5; ``make layout-targets-channel`` (utilization 52.8%, run checks-2; 52.9% with the
+       spare cells of release 1.2, run checks-4)
    * - R11
      - VDD bumps in a 50 um checkerboard are 71 um apart and feed about 12 mA each at 1.25 times
        the workload, and an M8/M9 mesh of stock strength gives an estimated 2.7 to 3.9% drop at the
@@ -132,7 +133,8 @@ sign-off".
        freeze.
      - calculation in the specification (Power); early IR in run record "Top placement";
        signoff ir at the channel (0.28%, estimate, so-ch-5); signoff ir at the top (1.97%, estimate,
-       so-top-2; 1.32% with the release 1.1 grid, so-top-3, run record "Top power grid")
+       so-top-2; 1.32% with the release 1.1 grid, so-top-3, run record "Top power grid"); 0.35%
+       at the channel and 1.32% at the top with the spare cells of release 1.2 (so-ch-6, so-top-4)
    * - R12
      - A clock trunk of about 400 um on M4 or M5 costs about 240 ps, and with 35 ps for the
        channel gate, 300 ps inside a partition and the 5% derate the insertion delay comes to

@@ -8,7 +8,7 @@ port, one AXI4 master port into the memory interconnect, a JTAG connection to th
 chain, scan access, and power from bumps over the whole die. The ports, registers and protocols
 are specified in the document Klondike-DWP interface, and the design in the Klondike-DWP
 specification. Every measured figure here names the run that made it. Both levels pass their whole
-sign-off runs (so-ch-5 and so-top-3) and the release runs of version 1.1.
+sign-off runs (so-ch-6 and so-top-4) and the release runs of version 1.2.
 
 Instantiation
 -------------
@@ -225,10 +225,10 @@ add, so the budget is split between them.
      - result
    * - inside a partition, from its M6 supply pins to its cells and macros
      - 0.4% (2.8 mV)
-     - 0.28% (1.98 mV, estimate) in run so-ch-5
+     - 0.35% (2.48 mV, estimate) in run so-ch-6
    * - the top's grid, from the bumps to the partition pins
      - 2.0% (14 mV); the top is held to 1.6%
-     - 1.32% (9.2 mV, estimate) in run so-top-3, at 385 mW
+     - 1.32% (9.2 mV, estimate) in run so-top-4, at 385 mW
    * - the package and the bumps
      - the chip's
      - 
@@ -236,7 +236,7 @@ add, so the budget is split between them.
 The plan put the workload power at about 0.23 W (estimate). The SRAMs' Liberty power (2.8 mW for
 a 256x64 and 5.5 mW for the 32x46) is above the figures the plan took for them, and the IR runs
 use it, so the block's sign-off power is higher than the plan's. A partition draws 47.0 mW
-(estimate, 30.8 mW of it in the SRAMs) in run so-ch-5. All power and IR figures rest on the
+(estimate, 30.8 mW of it in the SRAMs) in run so-ch-6. All power and IR figures rest on the
 SRAMs' typical-only Liberty and are estimates.
 
 Hand-off views

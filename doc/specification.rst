@@ -1116,8 +1116,9 @@ partition is on its spine edge, within the middle half of it (40.6 to 121.7 um),
 placement left free had put 283 ports within 40 um of the west corner (run record "Channel
 placement"). The clock pin is at the edge's middle.
 
-Partition utilization is standard cells, taps and macros over the core. It is 52.8% on the
-routed channel of run so-ch-5, against the limit of 53%. Partitions route on M1 to M6.
+Partition utilization is standard cells, taps and macros over the core. It is 52.9% on the
+routed channel of run so-ch-6, spare cells included, against the limit of 53% (52.8% in so-ch-5,
+before the spares). Partitions route on M1 to M6.
 
 Top. The top is a 2:1 outline with four partitions above an east-west spine and four below it.
 The north row is mirrored (MX), so every partition's ports face the spine. The outline follows
@@ -1277,7 +1278,8 @@ draws about 8 mA by its Liberty power (5.5 mW) through twelve pairs of thin M4 p
 own: M5 straps of the core's 0.12 um width on a 0.6 um pitch that meet each pin along its
 length, with a halo of 0.2 um so that the core straps still reach the rails beside it. Wider
 straps would take the kit's wide via rule, whose M4 plate breaks the M4 width rule on these
-pins. The partition's static drop is 0.28% (1.98 mV, estimate) in run so-ch-5.
+pins. The partition's static drop is 0.35% (2.48 mV, estimate) in run so-ch-6 (0.28% in so-ch-5,
+before the rebuild with spare cells, see run record "Spare cells").
 
 The top has the same rails and M5 and M6 straps on a 5.4 um pitch in the spine, M7 straps in the
 spine and, denser, over each partition, where they take up the partition's M6 supply pins, and an
@@ -1463,10 +1465,10 @@ values are given in the sections above and in the run records, each with the run
      - 
    * - static IR drop at 1.25 times the workload, per rail
      - 3%
-     - 2.0%, both levels added (so-ch-5 and so-top-3), estimate
+     - 2.1%, both levels added (so-ch-6 and so-top-4), estimate
    * - static IR drop at the workload, partition and top
      - 0.4% and 2.0% (top held to 1.6%)
-     - 0.28% (so-ch-5) and 1.32% (so-top-3), estimates
+     - 0.35% (so-ch-6) and 1.32% (so-top-4), estimates
    * - scan chain balance, within each level
      - 2%
      - chains cut from stripes of equal count

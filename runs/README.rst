@@ -48,6 +48,11 @@ rel-ch-3      channel      release, PASS         +28.5     0     +9.2       none
 rel-top-3     top          release, PASS         +120.0    0     +9.0       none            0    clean clone at 18fbfd2; mutants 28/30, 19/20
 mut-top-7b    top          mutants, --seed 7     n/a       n/a   n/a        n/a             n/a  27/30, 17/20 as mut-seed7, proofs run to the end
 drc-ch-17+    channel      DRC, more draws       n/a       n/a   n/a        n/a             0    seeds 17 to 19; 150 of 255 windows with the others
+scatter       channel      bench and mutants     n/a       n/a   n/a        n/a             n/a  scatter frame's own stream, derived bound; 29/30, 19/20
+so-ch-6       channel      whole sign-off, PASS  +30.9     0     +12.2      none            0    52.9%, 312 spares; IR 0.35%; record
+top-final-4   top          routed, merged GDS    -0.0 (1)  0     +10.5      none            0    612 spares; GRT tightest 90%
+checks-4      both levels  own checks, PASS      0.0 (1)   0     +10.3      n/a             n/a  spares within 14.7/16.0 um; skew 38.2 ps
+so-top-4      top          whole sign-off, PASS  +101.8    0     +9.5       none            0    IR 1.32%; record
 ============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
 
 (1) The TCK lockup latches of the top's scan chains borrow time and show 0.0 ps; no endpoint
@@ -56,6 +61,8 @@ fails.
 Records: ``first_synthesis.rst``, ``channel_placement.rst``, ``top_placement.rst``,
 ``channel_back_end.rst``, ``channel_signoff.rst``, ``top_back_end.rst``, ``top_signoff.rst``,
 ``top_congestion.rst``, ``flat_timing.rst``, ``final_netlist_sims.rst``, ``handoff.rst``,
-``release.rst``, ``top_power_grid.rst``, ``worst_paths.rst``, ``drc_samples.rst``. Pictures: ``channel_placed.png``,
-``top_placed.png``, ``channel_routed.png``, ``top_routed.png`` and ``top_congestion.png`` (the
-last two from top-final-3), ``top_ir_before.png`` and ``top_ir_after.png``.
+``release.rst``, ``top_power_grid.rst``, ``worst_paths.rst``, ``drc_samples.rst``,
+``spare_cells.rst``. Pictures: ``channel_placed.png``, ``top_placed.png``, ``channel_routed.png``
+(so-ch-6), ``top_routed.png`` and ``top_congestion.png`` (top-final-4), ``top_ir_before.png``,
+``top_ir_after.png``, ``channel_spares.png`` and ``top_spares.png`` (the spares of so-ch-6 and
+so-top-4).
