@@ -1186,8 +1186,8 @@ needs and routes the output to its load, so only wires and vias change.
 
 A cluster holds the cells that a typical fix needs: a gate in a path, an enable, a select or a
 register stage. The library has no mux cell, so an ``AO22x1`` with an inverter on one select
-serves as a 2:1 mux. The cells are RVT, like the flops and ties elsewhere, and the kit's barred
-``xp`` sizes are left out. The top has room to spare in its spine and takes more of each.
+serves as a 2:1 mux. The cells are RVT, the flow's lowest-leakage flavour, and the ``xp`` sizes,
+which the flow bars, are left out. The top has room to spare in its spine and takes more of each.
 
 .. list-table:: Cells of one cluster
    :header-rows: 1
@@ -1230,18 +1230,17 @@ serves as a 2:1 mux. The cells are RVT, like the flops and ties elsewhere, and t
      - 1.85 um2
      - 12 and 17 cells
 
-Clusters are centred on the registers' places after global placement. A greedy cover puts a
-centre on the register farthest from every centre so far, and each centre then moves toward the
-middle of its own registers as long as the largest distance does not grow. The greedy radius
-starts wide and narrows until the moved centres bring every register within 16 um, which takes
-fewer clusters than the greedy cover alone at 16 um. The cells of a cluster are put in two rows
-at the centre and legalized with the rest. At the top, the two hubs, the AXI master, the AHB
-slave, the TAP and the BIST controller each get a cluster at the middle of their registers before
-the cover starts, so the spares run along the whole spine. A cluster whose centre falls in a
-unit's placement region (see `Floorplan`_) joins that region, because legalization moves every
-other cell out of it. The final layout must keep every
-register within 20 um of a cluster's middle, which leaves 4 um for legalization and the clock
-tree's moves.
+Clusters are centred on the registers' places after global placement. A greedy cover puts a centre
+on the register farthest from every centre so far, and each centre then moves toward the middle of
+its own registers as long as the largest distance does not grow. The greedy radius starts wide and
+narrows until the moved centres bring every register within 16 um, which takes fewer clusters than
+the greedy cover alone at 16 um. The cells of a cluster are put in two rows at the centre and
+legalized with the rest. At the top, the two hubs, the AXI master, the AHB slave, the TAP and the
+BIST controller each get a cluster at the middle of their registers before the cover starts, so the
+spares run along the whole spine. A cluster whose centre falls in a unit's placement region (see
+`Floorplan`_) joins that region, because legalization moves every other cell out of it. The final
+layout must keep every register within 20 um of a cluster's middle, which leaves 4 um for
+legalization and the clock tree's moves.
 
 The channel's count follows from its area. At 53% of the 23,423 um2 core the channel may use
 12,414 um2, and the routed channel of run so-ch-5 used 12,363 um2 (52.8%), which leaves about
@@ -1253,12 +1252,12 @@ channels. The top has no utilization limit in its spine, and its cover of 2,266 
 (flops, latches and clock gates) needs 36 clusters, 612 cells and 66.7 um2, eight of the
 clusters in placement regions.
 
-From a cluster, a metal-only fix reaches any register within about 20 um. A 20 um wire adds
-about 3 fF at the channel's mean of 0.16 fF per um of routed wire (run so-ch-5), the input load
-of three ``INVx2`` (1.1 fF each at SS), which a spare ``BUFx2`` drives easily. A fix that needs
-more than one cluster's cells takes the next cluster as well, which in the channel lies 14 to
-26 um away (20 um on average, from the final DEF of run so-ch-6). A wider fix, such as a new counter or a register bank,
-needs base layers.
+From a cluster, a metal-only fix reaches any register within about 20 um. A 20 um wire adds about 3
+fF at the channel's mean of 0.16 fF per um of routed wire (run so-ch-5), the input load of three
+``INVx2`` (1.1 fF each at SS), which a spare ``BUFx2`` drives easily. A fix that needs more than
+one cluster's cells takes the next cluster as well, which in the channel lies 14 to 26 um away (20
+um on average, from the final DEF of run so-ch-6). A wider fix, such as a new counter or a register
+bank, needs base layers.
 
 The spare gates and ties are marked do-not-touch, so repair and sizing leave them alone. The
 spare flops are not marked, because the clock tree builder stops on a marked flop, and they take
