@@ -262,8 +262,8 @@ anyone who times or changes the top.
    * - ``dwp_top_ss.lib``, ``dwp_top_tt.lib``, ``dwp_top_ff.lib``
      - timing model of each corner: SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
    * - ``dwp_top.v``
-     - netlist, with the partitions as instances of ``dwp_channel`` and the scan chains
-       stitched
+     - netlist, with the partitions as instances of ``dwp_channel``, the scan chains stitched
+       and the top's spare cells
    * - ``dwp_top_hier.v``
      - the same netlist with the partition's own netlist, for gate-level simulation
    * - ``dwp_top_ss.spef``, ``dwp_top_tt.spef``, ``dwp_top_ff.spef``

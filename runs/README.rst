@@ -53,6 +53,9 @@ so-ch-6       channel      whole sign-off, PASS  +30.9     0     +12.2      none
 top-final-4   top          routed, merged GDS    -0.0 (1)  0     +10.5      none            0    612 spares; GRT tightest 90%
 checks-4      both levels  own checks, PASS      0.0 (1)   0     +10.3      n/a             n/a  spares within 14.7/16.0 um; skew 38.2 ps
 so-top-4      top          whole sign-off, PASS  +101.8    0     +9.5       none            0    IR 1.32%; record
+rel-ch-4      channel      release, PASS         +30.9     0     +12.2      none            0    clean clone at b026fea; mutants 29/30, 19/20
+rel-top-4     top          release, PASS         +101.8    0     +9.5       none            0    clean clone at b026fea; mutants 28/30, 19/20
+handoff-3     both levels  hand-off views        n/a       n/a   n/a        n/a             n/a  31 files with the spares, clean clone at b026fea
 ============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
 
 (1) The TCK lockup latches of the top's scan chains borrow time and show 0.0 ps; no endpoint

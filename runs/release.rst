@@ -1,3 +1,46 @@
+Release 1.2 (rel-ch-4 and rel-top-4)
+====================================
+
+Release 1.2 adds spare cells at both levels (run record "Spare cells") and the ``scatter``
+frame's own mesh stream and derived bound in the channel bench. A clean clone of ``b026fea`` ran
+``make signoff SIGNOFF_FLAGS=--release`` in 113 minutes without an error. The clone's channel
+DEF and netlist and its top DEF and netlist are identical, byte for byte, to the working build
+that so-ch-6 and so-top-4 judged.
+
+::
+
+    signoff run signoff/dwp_channel.toml --release      (clone at b026fea)
+    PASS  mutants      2 of 2 items passed
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS dwp_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/dwp_top.toml --release          (clone at b026fea)
+    PASS  drc          3 of 3 items passed, 4701 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dwp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+========================  ============  ============  =========================================
+figure                    rel-ch-4      rel-top-4     note
+========================  ============  ============  =========================================
+bench                     13 of 13      16 of 16      0.921 and 0.864 pixel/cycle
+mutants, all              29 of 30      28 of 30      survivors as listed in ``tb/README.rst``
+mutants, control          19 of 20      19 of 20
+setup at SS               +30.9 ps      0.0 ps        the top's TCK lockup latch borrows
+hold at FF                +12.2 ps      +9.5 ps       equal to so-ch-6 and so-top-4
+static IR drop            0.35%         1.32%         9.22 mV at the top (estimates)
+DRC beyond stock rules    0             0             the default draw of windows
+spare clusters            26            36            registers within 14.7 and 16.0 um
+========================  ============  ============  =========================================
+
+The own checks that ``make signoff`` runs afterwards printed the same lines as checks-4: scan
+shift through all chains (0.06% and 0.11% apart), BIST from AHB and the TAP on the final
+netlists (5,200 and 5,210 cycles), the four-state reset run, the layout targets with the spares,
+and flat timing in four modes at SS, TT and FF (hold +10.3 ps at FF, insertion 449.0 to 487.3 ps
+at SS, skew 38.2 ps). ``make handoff`` in the same clone then wrote the 31 hand-off files
+(515.2 MB) in under three minutes, and every view check passed. The hand-off netlists hold the
+spares, 312 cells in ``dwp_channel.v``, 612 in ``dwp_top.v`` and 924 in ``dwp_top_hier.v``
+(the partition's module once), and the SCANDEFs name none of them.
+
 Release 1.1, final runs (rel-ch-3 and rel-top-3)
 =================================================
 
