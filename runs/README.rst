@@ -56,6 +56,7 @@ so-top-4      top          whole sign-off, PASS  +101.8    0     +9.5       none
 rel-ch-4      channel      release, PASS         +30.9     0     +12.2      none            0    clean clone at b026fea; mutants 29/30, 19/20
 rel-top-4     top          release, PASS         +101.8    0     +9.5       none            0    clean clone at b026fea; mutants 28/30, 19/20
 handoff-3     both levels  hand-off views        n/a       n/a   n/a        n/a             n/a  31 files with the spares, clean clone at b026fea
+ci-3          both levels  CI on a clean clone   n/a       n/a   n/a        n/a             n/a  pass in 20 min 15 s at 1bae763, with the spares
 ============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
 
 (1) The TCK lockup latches of the top's scan chains borrow time and show 0.0 ps; no endpoint

@@ -119,7 +119,7 @@ Still open or weak:
     make model         # the two Murphi models (needs the Debian package rumur)
 
 `make test` is what `.ci/run` calls. A run of `.ci/run` on a clean clone with an empty HOME
-passed in 20 min 7 s (run ci-2, commit `e90b00a`), most of it the top's mutants beside the
+passed in 20 min 15 s (run ci-3, commit `1bae763`), most of it the top's mutants beside the
 layout part.
 `make signoff SIGNOFF_FLAGS=--release` gives the release runs. The tools it needs are the
 installed sign-off command `signoff`, the synthesis, place-and-route, simulation and
