@@ -57,6 +57,7 @@ rel-ch-4      channel      release, PASS         +30.9     0     +12.2      none
 rel-top-4     top          release, PASS         +101.8    0     +9.5       none            0    clean clone at b026fea; mutants 28/30, 19/20
 handoff-3     both levels  hand-off views        n/a       n/a   n/a        n/a             n/a  31 files with the spares, clean clone at b026fea
 ci-3          both levels  CI on a clean clone   n/a       n/a   n/a        n/a             n/a  pass in 20 min 15 s at 1bae763, with the spares
+drc-ch-r12    channel      DRC, three draws      n/a       n/a   n/a        n/a             0    seeds 11 to 13 on so-ch-6; 114 of 255 windows with the default
 ============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
 
 (1) The TCK lockup latches of the top's scan chains borrow time and show 0.0 ps; no endpoint

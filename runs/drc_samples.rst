@@ -62,3 +62,24 @@ rel-top-3.
 
 The windows that the draws did not reach are checked by no deck. They hold the same cells,
 partitions and grid pattern as the checked ones, which is no proof.
+
+Release 1.2
+-----------
+
+Release 1.2's layouts differ from release 1.1's everywhere, since both levels were placed again
+with the spare cells. The default draw passed at both levels in so-ch-6, so-top-4 and the release
+runs (rel-ch-4, rel-top-4), with no marker beyond the stock rules. Three more draws of the channel
+ran side by side in about 17 minutes each, on the layout of so-ch-6:
+
+============================  =======  ===========  =========================================
+draw                          windows  new windows  result
+============================  =======  ===========  =========================================
+default (so-ch-6, rel-ch-4)   51       51           PASS, 0 markers beyond the stock rules
+seed 11                       51       31           PASS, 0 (30,611 stock markers)
+seed 12                       51       20           PASS, 0 (31,698)
+seed 13                       51       12           PASS, 0 (29,817)
+============================  =======  ===========  =========================================
+
+The four draws checked 114 of the 255 windows, 44.7% of the channel. The top has had its default
+draw only, 519 of 2,592 windows (20.0%), because a further draw takes most of the machine for 45
+minutes or more. Both levels stay short of two thirds, as in release 1.1.

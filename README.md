@@ -89,10 +89,10 @@ views (`make handoff`).
 
 Still open or weak:
 
-- The sign-off DRC samples windows. Ten draws of the channel checked 58.8% of release 1.1's
-  layout and five draws of the top 56.2%, both short of two thirds, and release 1.2's layouts
-  have had the default draw only (`runs/drc_samples.rst`). No draw found a marker beyond the kit's
-  stock rules.
+- The sign-off DRC samples windows. On release 1.2's layouts four draws of the channel checked
+  44.7% of it and the top's default draw 20.0% (on release 1.1's, ten channel draws 58.8% and five
+  top draws 56.2%), all short of two thirds (`runs/drc_samples.rst`). No draw found a marker
+  beyond the kit's stock rules.
 - Mutants: the sign-off runs score 29 of 30 over all modules and 19 of 20 in control logic at the
   channel (so-ch-6) and 28 of 30 and 19 of 20 at the top (so-top-4); a draw with `--seed 7` scored
   29/30 and 19/20 at the channel and 27/30 and 17/20 at the top on release 1.1. All are above the
