@@ -40,15 +40,15 @@ blocks break too (10 to 12 rules, about 30,000 markers a draw, not judged).
 Top
 ---
 
-============================  =======  ===========  =========================================
-draw                          windows  new windows  result
-============================  =======  ===========  =========================================
-default (so-top-3, rel-top-3) 519      519          PASS, 0 markers beyond the stock rules
-seed 11                       519      301          PASS, 0
-seed 12                       519      247          PASS, 0
-seed 13                       519      211          PASS, 0
-seed 14                       519      178          PASS, 0
-============================  =======  ===========  =========================================
+=============================  =======  ===========  =========================================
+draw                           windows  new windows  result
+=============================  =======  ===========  =========================================
+default (so-top-3, rel-top-3)  519      519          PASS, 0 markers beyond the stock rules
+seed 11                        519      301          PASS, 0
+seed 12                        519      247          PASS, 0
+seed 13                        519      211          PASS, 0
+seed 14                        519      178          PASS, 0
+=============================  =======  ===========  =========================================
 
 The default draw ran in so-top-3 and again in both release runs (rel-top-2, rel-top-3) on the
 identical layout (861,353 markers in 15 stock rules, most of them the via arrays under the
