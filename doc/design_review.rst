@@ -4,10 +4,12 @@ Klondike-DWP design review
 The architecture plan was reviewed before any design work, against the requirements and the plan
 alone. Each row is a fault shown with a concrete failing case, and the plan was changed as the fix
 column says. Rows R1 to R12 come from the first review and rows S1 to S5 from a second review of
-the changed plan. Smaller points were taken into the plan as well: ``WAYS`` is limited to 2, 4 or
-8, planes need not be a multiple of 16 rows, every mode's clock periods are stated, AXI valid
-outputs fall at once with ``rst_n``, the cell area is estimated with scan flops at their real
-size, and the AXI pins use M4 and M6.
+the changed plan. Rows G1 to G9 come from the review of the stage-level clock gating plan of
+release 1.3, which changed the clocking after RTL freeze. G5 and G6 name cases that the
+specification already settles, so they have no severity. Smaller points were taken into the plan
+as well: ``WAYS`` is limited to 2, 4 or 8, planes need not be a multiple of 16 rows, every mode's
+clock periods are stated, AXI valid outputs fall at once with ``rst_n``, the cell area is
+estimated with scan flops at their real size, and the AXI pins use M4 and M6.
 
 The last column names what covers each row. A channel bench run or top bench run is a ``+test``
 run of ``channel_tb`` or ``top_tb``, as the design files list them for the sign-off bench check. A
@@ -194,3 +196,80 @@ sign-off".
      - channel bench runs ``workload``, ``findings`` and ``hits`` (a lookahead whose tiles are
        present finishes in its own compare); top bench run ``workload``; model cases
        ``tag_pipeline.lookahead_before_held`` and ``tag_pipeline.lookahead_full_queue``
+   * - G1
+     - Nothing checked that a closed gate changes no register, and a register that changes on an
+       edge its gate closes loses that change: a bit set by hardware in a rarely clocked domain,
+       a register whose reset value is not its idle value (it must change on the first edge
+       after reset), or a valid flag in the mesh FIFO storage that clears on a drain.
+     - high
+     - Each unit states its own ``work`` term. START, BUSY and the status bits stay on the free
+       gate, the FIFO storage holds data only (a beat and its last flag), and ``back_ready`` low
+       is a back-end term for the first edge after reset. Every bench run of both levels is
+       simulated once with the channel's gates held open and once as designed, and every
+       signal is compared at every time step.
+     - ``make gating-registers`` (10 channel and 11 top runs, all signals equal); its bad case
+       ``make gating-registers-bad`` (the ``back_ready`` term dropped, which the ports do not
+       show)
+   * - G2
+     - The SRAM gates' enables come from the collars beside the macros and are now timed at the
+       gate's clock pin, about a tree's depth ahead of the macro pin they were timed at.
+     - medium
+     - No change to the plan: each enable is a register output through the collar's mode
+       multiplexer. Its slack is read from the routed layout's timing.
+     - signoff slack at SS; run record "Worst paths" (gate enable paths)
+   * - G3
+     - A chain of copied buffer cells behind an SRAM gate drives single loads and runs faster
+       than the register path it copies, so the SRAM pin comes early, which costs skew and hold
+       at the SRAM inputs.
+     - medium
+     - Delay cells ahead of each chain bring the SRAM pin to within 8 ps of the registers' mean
+       arrival at SS, measured after the tree.
+     - clock tree log of the channel flow; ``make flat-timing`` (insertion and skew over every
+       flop and SRAM pin at SS, TT and FF); signoff clocks and slack
+   * - G4
+     - An SRAM gate enable ORed with ``bist_mode`` hides a stuck-at-0 fault on its functional
+       term: scan never excites it (``test_mode`` blocks the SRAM enables), BIST forces the gate
+       open, and in use the macro is never clocked.
+     - medium
+     - The SRAM gates take their collar's enable alone, which in BIST is the March operation, so
+       BIST clocks each macro through its gate and tests it.
+     - ``make bist-channel`` and ``make bist-top`` on the final netlists
+   * - G5
+     - The channel-level gate at the top: a register access to a disabled channel, the reset
+       release of a channel, and write responses after ``busy`` falls.
+     - none
+     - Already in the specification: a disabled channel's registers answer ERROR at the hub, the
+       channel gates stay open 15 cycles after every channel reset, and ``busy`` falls only with
+       the frame's last write response and no read outstanding.
+     - top bench runs ``registers``, ``reset_engine`` and ``bist_disabled``
+   * - G6
+     - A reset of one channel alone in mid-frame would leave responses to requests issued before
+       it.
+     - none
+     - No such reset exists: a channel is reset only with the engine or at the end of a BIST
+       run, which starts only with every channel idle and nothing outstanding (R5).
+     - top bench runs ``reset_engine`` and ``bist``
+   * - G7
+     - A mutant that opens a gate more often changes nothing at the ports or in any register, and
+       one that drops a term may show only in a register the ports never see, so such mutants
+       survive the sign-off mutant runs.
+     - medium
+     - The register comparison of G1 kills mutants that drop a term. Mutants that add open edges
+       cost power only; each gate's share of the workload's edges is measured, and survivors in
+       the enables are listed in the testbench notes.
+     - ``make gating-registers``; ``make gating-activity``
+   * - G8
+     - Registers that follow the configuration get a few open edges after a write; a multicycle
+       exception on those paths would let them hold an unsettled value.
+     - low
+     - The channel's constraints have no multicycle or false path, and the gates stay open for the
+       five edges after a write.
+     - signoff exceptions and slack
+   * - G9
+     - The SRAM power figures rest on a Liberty view that charges a full access to every clock
+       edge, enabled or not, so the saving from gating the SRAMs is a figure of that view, and
+       the stage gates save at most the idle share of their stage (about 8% in the workload).
+     - low
+     - The saving is stated per gate from the workload's edge counts and marked as an estimate,
+       and the static drop is also given on the requirements' basis.
+     - run record "Clock gating"; signoff power in so-ch-7

@@ -765,42 +765,113 @@ channel's ``busy``, ``bist_mode`` or "reset active", and it is held open while t
 reset. Because ``busy`` is part of it, clearing CHAN_EN while a channel runs takes effect when
 its frame ends: until then the hub keeps the channel's clock on and serves its requests, while
 its registers already answer ERROR. The RTL's gate is the wrapper's ``ICGx1``, and layout swaps
-each channel gate to an ``ICGx4`` so that the partition's clock pin gets a sharp edge. Inside a
-channel, ``dwp_channel`` instantiates every stage-level gate and hands each unit its gated clock:
+each channel gate to an ``ICGx4`` so that the partition's clock pin gets a sharp edge.
 
-.. list-table::
+Inside a channel, ``dwp_channel`` instantiates seventeen stage-level gates side by side behind
+the partition's root buffer, and every register and every SRAM clock pin sits behind exactly one
+of them, the always-enabled one included. Each gate opens on the edges on which its part of the
+channel has work and is closed otherwise. Release 1.2 gave the front, cache and back gates the
+channel's ``busy`` as their enable, the same term as the channel-level gate, so the stage level
+gated nothing while a channel ran. Release 1.3 changed the RTL after freeze for that reason and
+for the power it cost (see `Power`_).
+
+.. list-table:: Stage-level clock gates
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 22 36 42
 
    * - gate
-     - units
+     - clocks
      - functional enable
+   * - ``u_gate_regs``
+     - port registers, reset pipeline, register access, status and interrupt, read arbiter
+     - always
+   * - ``u_gate_config``
+     - configuration registers and coefficient table
+     - a register write in the access stage
    * - ``u_gate_front``
-     - block sequencer, mesh buffer, grid interpolator
-     - busy
+     - block sequencer, grid interpolator, mesh buffer control and collar
+     - a frame start, a mesh fetch or burst in flight, a mesh write report, a block or node read in
+       progress, a lookahead offered, a mesh beat, the mesh FIFO not empty, a block or pixel
+       valid in the grid interpolator
+   * - ``u_gate_mesh_fifo``
+     - the mesh buffer's FIFO (8 entries of a 128-bit beat and its last flag)
+     - a mesh beat arriving
+   * - ``u_gate_mesh_sram``
+     - the mesh SRAM's clock pin
+     - the SRAM's enable from its collar
    * - ``u_gate_cache``
-     - tag stage, miss queue, reorder buffer, bank array
-     - busy
+     - tag stage, miss queue, reorder buffer control and collar, bank array control and collars
+     - a pixel or lookahead offered or held, a lookup, skid, park or allocation, a miss entry
+       waiting for its address or request, a refill beat, an unlock, the reorder buffer not
+       empty or being written, a bank request pending or valid; the five edges after a register
+       write
+   * - ``u_gate_bank[0..7]``
+     - one bank's clock pin each
+     - that bank's enable from its collar (a window read or a refill write)
+   * - ``u_gate_rob_write``, ``u_gate_rob_read``
+     - the reorder buffer's write and read clock pins
+     - the register file's write or read enable from its collar
    * - ``u_gate_back``
      - crossbar, bicubic filter, output packer
-     - busy
-   * - ``u_gate_regs``
-     - registers, port registers, reset pipeline
-     - always
+     - a bank word, window or filter stage valid, a pixel issued, a pixel, row or write in the
+       packer (FIFO not empty, write pending or just sent, last write sent, frame writes done),
+       a frame start, a write response, ``back_ready`` low; the five edges after a register write
 
-Every enable is ORed with ``bist_mode``, so that a BIST run clocks every macro, and with "reset
-active", so that synchronous resets reach gated registers. The test enable of every gate is
-``scan_en``. Every register of a channel sits behind exactly one stage-level gate, the
-always-enabled one included, so gated and free branches of the tree have the same depth.
+Each unit states its own term as an output ``work``, built from its valids, counters and the
+inputs that change its registers, and ``dwp_channel`` ORs the terms of a stage. A gate is
+therefore closed only on an edge on which no register behind it would change, so gating saves
+edges and changes no register and no port. Two kinds of register need more than their unit's
+valids. The tag stage's clamp constants and the filter's tap stages follow the configuration on
+every edge, so a register write keeps the cache and back-end gates open for the five edges after
+it, the depth of the filter. The packer's ``back_ready`` is reset low and rises on the first
+edge after reset, so ``back_ready`` low is a back-end term. START, BUSY and the other control
+bits are kept on the free gate.
 
-Channel clock tree. The tree runs from the clock pin through a root buffer to the four stage
-gates, and behind each gate through a buffer and branch buffers to leaf buffers, five levels to
-every flop. The eleven SRAM clock pins are left out while the tree builder works and then get a
-leaf buffer each, of the same cell as the nearest register leaf buffer, driven from that
-buffer's branch net and placed next to the macro's clock pin, so they sit at register depth.
-Hanging them straight on a leaf net had put four banks on one leaf 55 um away and made them late
-against the registers. The SRAMs need 50 ps of hold on every input at every corner (estimate).
-Their clock pins are not scheduled early, and hold repair pads their inputs.
+Every register gate's enable is ORed with ``bist_mode`` and with "reset active"
+(``rst_gate_n`` low, which is loaded on the same edge as every unit's reset), and the test
+enable of every gate is ``scan_en``. The SRAM gates take their collar's enable alone. In BIST
+that enable is the March operation, so a run clocks each macro only through its gate and tests
+the gate with it. Forced open by ``bist_mode``, a gate with a stuck enable would pass both BIST
+and scan (the collars block every SRAM enable while ``test_mode`` is high) and leave its macro
+unclocked in use. The macros need no reset.
+
+.. list-table:: Stage-level gates in each mode and case
+   :header-rows: 1
+   :widths: 28 72
+
+   * - mode or case
+     - gates
+   * - BIST (``bist_mode`` high)
+     - register gates open; each SRAM gate opens for its collar's March operation
+   * - scan shift (``scan_en`` high)
+     - every gate open; no SRAM is enabled, since ``test_mode`` blocks the collars
+   * - scan capture
+     - register gates follow their enables from the shifted state; SRAM gates stay closed
+   * - a unit in reset
+     - register gates open on every edge that applies a reset; SRAM gates follow the collars,
+       whose enables are reset low
+   * - first cycle after a reset
+     - the back-end gate opens for ``back_ready``; a register access, a mesh beat or a refill
+       beat opens its own gate
+   * - channel disabled
+     - the channel-level gate stops the whole partition
+
+The enables come from registers through a few levels of logic. An enable is timed against its
+gate's own clock pin, which sits ahead of the leaves behind it by the depth of the tree behind
+the gate, about 180 ps at SS, and the SRAM gates' enables come from the collars beside the
+macros. The worst of these paths are listed in run record "Worst paths".
+
+Channel clock tree. The tree runs from the clock pin through a root buffer to the seventeen
+gates, and behind each register gate through a buffer and branch buffers to leaf buffers, five
+levels to every flop. The eleven SRAM clock pins, one behind each SRAM gate, are left out while
+the tree builder works. Each then gets a chain behind its gate of the same buffer cells as the
+register path to the nearest upright leaf buffer (first buffer, branch buffer, leaf buffer), the
+leaf buffer placed next to the macro's clock pin, so the pin sits at register depth. A chain of
+single loads is faster than the path it copies, so ``BUFx2`` cells ahead of it bring each SRAM
+pin to within 8 ps of the registers' mean arrival at SS. Hanging the pins straight on a leaf net
+had once put four banks on one leaf 55 um away and made them late against the registers. The
+SRAMs need 50 ps of hold on every input at every corner (estimate). Their clock pins are not
+scheduled early, and hold repair pads their inputs.
 
 Top clock tree. The engine clock enters at the middle of the top's north edge, over the channel
 between partitions 5 and 6, and runs down that channel on M7 to a root buffer (``BUFx16f``) at the
