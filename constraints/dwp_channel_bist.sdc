@@ -6,9 +6,10 @@ source constraints/dwp_channel_clock.sdc
 
 # BIST: test_mode is low so the collars can enable the SRAMs.
 set_case_analysis 0 [get_ports test_mode]
-# BIST: the flops take D and the stage gates follow their enables.
+# BIST: the flops take D.
 set_case_analysis 0 [get_ports scan_en]
-# BIST: the collars own the SRAM ports and every stage gate is forced open.
+# BIST: the collars own the SRAM ports, every register gate is forced open and each SRAM
+# gate follows its collar.
 set_case_analysis 1 [get_ports bist_mode]
 
 set channel_port_budget 500

@@ -5,6 +5,7 @@
 // over a window read in the same cycle. Read data leaves straight from the macro outputs.
 module dwp_bank_array (
   input  logic         clk,
+  input  logic [7:0]   bank_clk,
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         bist_mode,
@@ -26,7 +27,11 @@ module dwp_bank_array (
   output logic [1:0]   bank_y,
   output logic [3:0]   bank_fx,
   output logic [3:0]   bank_fy,
-  output logic [3:0]   bank_flags
+  output logic [3:0]   bank_flags,
+
+  // clock gates
+  output logic         work,
+  output logic [7:0]   bank_access
 );
 
   logic [5:0]  entry_x;
@@ -159,7 +164,7 @@ module dwp_bank_array (
     );
 
     dwp_sram_256x64 u_sram (
-      .clk   (clk),
+      .clk   (bank_clk[b]),
       .ce    (mem_read | mem_write),
       .we    (mem_write),
       .addr  (mem_write ? mem_waddr : mem_raddr),
@@ -168,6 +173,7 @@ module dwp_bank_array (
     );
 
     assign bank_words[64*b+:64] = mem_rdata;
+    assign bank_access[b]       = mem_read | mem_write;
   end
 
   // fields that travel with the read data
@@ -188,5 +194,7 @@ module dwp_bank_array (
       bank_flags <= issue_flags;
     end
   end
+
+  assign work = fill_valid | read_valid | write_pending | read_pending | bank_valid;
 
 endmodule

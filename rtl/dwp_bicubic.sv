@@ -15,7 +15,10 @@ module dwp_bicubic (
 
   output logic         px_valid,
   output logic [7:0]   px_data,
-  output logic [3:0]   px_flags
+  output logic [3:0]   px_flags,
+
+  // clock gate
+  output logic         work
 );
 
   logic [4:0]              valid_pipe;
@@ -131,5 +134,10 @@ module dwp_bicubic (
     else
       px_data <= rounded[7:0];
   end
+
+  // The data stages follow their inputs on every edge. A window's inputs are held after it, so
+  // they settle while its valid runs down the pipe; after a coefficient write the channel opens
+  // the gate for five edges.
+  assign work = win_valid | (valid_pipe != 5'd0);
 
 endmodule

@@ -43,7 +43,10 @@ module dwp_block_seq (
   output logic        la_valid,
   input  logic        la_ready,
   output logic [15:0] la_x,
-  output logic [15:0] la_y
+  output logic [15:0] la_y,
+
+  // clock gate
+  output logic        work
 );
 
   typedef enum logic [2:0] {
@@ -361,5 +364,11 @@ module dwp_block_seq (
       end
     end
   end
+
+  // Every register here changes only in a frame's fetch or block states, on a mesh write report,
+  // or while a node read or a lookahead is on its way.
+  assign work = frame_start | fetch_active | mesh_req_valid | (bursts_in_flight != 2'd0) |
+                burst_written | row_written | (block_state != BLOCK_IDLE) | node_read |
+                (return_valid != 2'd0) | (look_state != LOOK_IDLE) | la_valid;
 
 endmodule

@@ -1,7 +1,8 @@
 // Channel partition: one camera's dewarp pipeline with its port registers, clock gates and resets.
 // Pixels flow from the block sequencer and grid interpolator through the tag stage, reorder
-// buffer, bank array and crossbar to the bicubic filter and the output packer. Every register
-// sits behind one of four stage gates, which run while the channel is busy, in BIST and in reset.
+// buffer, bank array and crossbar to the bicubic filter and the output packer. Every register and
+// every SRAM clock pin sits behind exactly one of seventeen gates side by side. Each gate opens on
+// the edges on which its part has work, and always in BIST and while any unit is in reset.
 module dwp_channel #(
   parameter int WAYS = dwp_pkg::WAYS
 ) (
@@ -57,11 +58,39 @@ module dwp_channel #(
 );
 
   // gated clocks
-  logic clk_regs;
-  logic clk_front;
-  logic clk_cache;
-  logic clk_back;
-  logic stage_enable;
+  logic       clk_regs;
+  logic       clk_config;
+  logic       clk_front;
+  logic       clk_mesh_fifo;
+  logic       clk_mesh_sram;
+  logic       clk_cache;
+  logic [7:0] clk_bank;
+  logic       clk_rob_write;
+  logic       clk_rob_read;
+  logic       clk_back;
+
+  // gate enables
+  logic       gate_force;
+  logic [4:0] config_settle;
+  logic       config_write;
+  logic       front_enable;
+  logic       cache_enable;
+  logic       back_enable;
+  logic       block_seq_work;
+  logic       mesh_buffer_work;
+  logic       grid_interp_work;
+  logic       tag_stage_work;
+  logic       miss_queue_work;
+  logic       rob_work;
+  logic       bank_array_work;
+  logic       window_xbar_work;
+  logic       bicubic_work;
+  logic       out_pack_work;
+  logic       mesh_fifo_write;
+  logic       mesh_sram_access;
+  logic [7:0] bank_access;
+  logic       rob_sram_write;
+  logic       rob_sram_read;
 
   // reset pipeline
   logic rst_pin_q;
@@ -193,8 +222,20 @@ module dwp_channel #(
   logic         mesh_fail;
   logic         rob_fail;
 
-  // Stage gates run while busy, in BIST and while any unit is held in reset.
-  assign stage_enable = busy | bist_mode_q | ~rst_gate_n;
+  // Gate enables. Every register gate opens in BIST and while any unit is held in reset, since
+  // rst_gate_n is loaded with the unit resets. The tag stage's clamp constants and the filter's
+  // tap stages follow the configuration on every edge, so a register write keeps the cache and
+  // back-end gates open for the five edges after it. An SRAM gate takes its collar's enable
+  // alone, which in BIST is the March operation: forced open by bist_mode, a stuck enable would
+  // pass BIST and scan alike.
+  assign gate_force   = bist_mode_q | ~rst_gate_n;
+  assign front_enable = block_seq_work | mesh_buffer_work | grid_interp_work;
+  assign cache_enable = tag_stage_work | miss_queue_work | rob_work | bank_array_work | (config_settle != 5'd0);
+  assign back_enable  = window_xbar_work | bicubic_work | out_pack_work | (config_settle != 5'd0);
+
+  always_ff @(posedge clk_regs) begin
+    config_settle <= {config_settle[3:0], config_write};
+  end
 
   dwp_clock_gate u_gate_regs (
     .clk         (clk),
@@ -203,23 +244,67 @@ module dwp_channel #(
     .gated_clk   (clk_regs)
   );
 
+  dwp_clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (config_write | gate_force),
+    .test_enable (scan_en),
+    .gated_clk   (clk_config)
+  );
+
   dwp_clock_gate u_gate_front (
     .clk         (clk),
-    .enable      (stage_enable),
+    .enable      (front_enable | gate_force),
     .test_enable (scan_en),
     .gated_clk   (clk_front)
   );
 
+  dwp_clock_gate u_gate_mesh_fifo (
+    .clk         (clk),
+    .enable      (mesh_fifo_write | gate_force),
+    .test_enable (scan_en),
+    .gated_clk   (clk_mesh_fifo)
+  );
+
+  dwp_clock_gate u_gate_mesh_sram (
+    .clk         (clk),
+    .enable      (mesh_sram_access),
+    .test_enable (scan_en),
+    .gated_clk   (clk_mesh_sram)
+  );
+
   dwp_clock_gate u_gate_cache (
     .clk         (clk),
-    .enable      (stage_enable),
+    .enable      (cache_enable | gate_force),
     .test_enable (scan_en),
     .gated_clk   (clk_cache)
   );
 
+  for (genvar b = 0; b < 8; b++) begin : u_gate_bank
+    dwp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bank_access[b]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_bank[b])
+    );
+  end
+
+  dwp_clock_gate u_gate_rob_write (
+    .clk         (clk),
+    .enable      (rob_sram_write),
+    .test_enable (scan_en),
+    .gated_clk   (clk_rob_write)
+  );
+
+  dwp_clock_gate u_gate_rob_read (
+    .clk         (clk),
+    .enable      (rob_sram_read),
+    .test_enable (scan_en),
+    .gated_clk   (clk_rob_read)
+  );
+
   dwp_clock_gate u_gate_back (
     .clk         (clk),
-    .enable      (stage_enable),
+    .enable      (back_enable | gate_force),
     .test_enable (scan_en),
     .gated_clk   (clk_back)
   );
@@ -273,6 +358,7 @@ module dwp_channel #(
   // registers
   dwp_channel_regs u_regs (
     .clk                    (clk_regs),
+    .config_clk             (clk_config),
     .rst_n                  (rst_regs_n),
     .req                    (cfg_req_q),
     .we                     (cfg_we_q),
@@ -298,7 +384,8 @@ module dwp_channel #(
     .dst_height             (dst_height),
     .mesh_base              (mesh_base),
     .mesh_stride            (mesh_stride),
-    .coef_table             (coef_table)
+    .coef_table             (coef_table),
+    .config_write           (config_write)
   );
 
   // read requests
@@ -348,11 +435,14 @@ module dwp_channel #(
     .la_valid               (la_valid),
     .la_ready               (la_ready),
     .la_x                   (la_x),
-    .la_y                   (la_y)
+    .la_y                   (la_y),
+    .work                   (block_seq_work)
   );
 
   dwp_mesh_buffer u_mesh_buffer (
     .clk            (clk_front),
+    .fifo_clk       (clk_mesh_fifo),
+    .sram_clk       (clk_mesh_sram),
     .rst_n          (rst_mesh_buffer_n),
     .test_mode      (test_mode),
     .bist_mode      (bist_mode_q),
@@ -371,7 +461,10 @@ module dwp_channel #(
     .node_addr      (node_addr),
     .node_data      (node_data),
     .burst_written  (mesh_burst_written),
-    .row_written    (mesh_row_written)
+    .row_written    (mesh_row_written),
+    .work           (mesh_buffer_work),
+    .fifo_write     (mesh_fifo_write),
+    .sram_access    (mesh_sram_access)
   );
 
   dwp_grid_interp u_grid_interp (
@@ -390,7 +483,8 @@ module dwp_channel #(
     .pix_ready        (pix_ready),
     .pix_x            (pix_x),
     .pix_y            (pix_y),
-    .pix_flags        (pix_flags)
+    .pix_flags        (pix_flags),
+    .work             (grid_interp_work)
   );
 
   // cache
@@ -424,7 +518,8 @@ module dwp_channel #(
     .rob_full          (rob_full),
     .slot_pending      (slot_pending),
     .unlock_valid      (unlock_valid),
-    .unlock_slots      (unlock_slots)
+    .unlock_slots      (unlock_slots),
+    .work              (tag_stage_work)
   );
 
   dwp_miss_queue u_miss_queue (
@@ -453,11 +548,14 @@ module dwp_channel #(
     .fill_row            (fill_row),
     .fill_beat           (fill_beat),
     .fill_data           (fill_data),
-    .outstanding_reads   (miss_reads_outstanding)
+    .outstanding_reads   (miss_reads_outstanding),
+    .work                (miss_queue_work)
   );
 
   dwp_rob u_rob (
     .clk            (clk_cache),
+    .write_clk      (clk_rob_write),
+    .read_clk       (clk_rob_read),
     .rst_n          (rst_rob_n),
     .test_mode      (test_mode),
     .bist_mode      (bist_mode_q),
@@ -476,11 +574,15 @@ module dwp_channel #(
     .fill_valid     (fill_valid),
     .back_ready     (back_ready),
     .read_valid     (read_valid),
-    .read_entry     (read_entry)
+    .read_entry     (read_entry),
+    .work           (rob_work),
+    .sram_write     (rob_sram_write),
+    .sram_read      (rob_sram_read)
   );
 
   dwp_bank_array u_bank_array (
     .clk            (clk_cache),
+    .bank_clk       (clk_bank),
     .rst_n          (rst_bank_array_n),
     .test_mode      (test_mode),
     .bist_mode      (bist_mode_q),
@@ -502,7 +604,9 @@ module dwp_channel #(
     .bank_y         (bank_y),
     .bank_fx        (bank_fx),
     .bank_fy        (bank_fy),
-    .bank_flags     (bank_flags)
+    .bank_flags     (bank_flags),
+    .work           (bank_array_work),
+    .bank_access    (bank_access)
   );
 
   // back end
@@ -520,7 +624,8 @@ module dwp_channel #(
     .win_pixels (win_pixels),
     .win_fx     (win_fx),
     .win_fy     (win_fy),
-    .win_flags  (win_flags)
+    .win_flags  (win_flags),
+    .work       (window_xbar_work)
   );
 
   dwp_bicubic u_bicubic (
@@ -534,7 +639,8 @@ module dwp_channel #(
     .win_flags  (win_flags),
     .px_valid   (px_valid),
     .px_data    (px_data),
-    .px_flags   (px_flags)
+    .px_flags   (px_flags),
+    .work       (bicubic_work)
   );
 
   // A pixel counts as issued when its window read goes to the banks, which a refill beat delays.
@@ -554,7 +660,8 @@ module dwp_channel #(
     .wr_addr           (wr_addr),
     .wr_data           (wr_data),
     .wr_done           (wr_done_q),
-    .frame_writes_done (frame_writes_done)
+    .frame_writes_done (frame_writes_done),
+    .work              (out_pack_work)
   );
 
   // Hit latency: the pixel that completes a write must show its write at the port at most 16

@@ -4,6 +4,7 @@
 // reports the frame's last write response and no read burst of the channel is outstanding.
 module dwp_channel_regs (
   input  logic         clk,
+  input  logic         config_clk,
   input  logic         rst_n,
 
   // register access
@@ -37,7 +38,10 @@ module dwp_channel_regs (
   output logic [11:0]  dst_height,
   output logic [31:6]  mesh_base,
   output logic [15:6]  mesh_stride,
-  output logic [639:0] coef_table
+  output logic [639:0] coef_table,
+
+  // clock gate
+  output logic         config_write
 );
 
   // register indices
@@ -152,7 +156,7 @@ module dwp_channel_regs (
   end
 
   // configuration registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       src_base    <= '0;
       src_stride  <= '0;
@@ -199,7 +203,7 @@ module dwp_channel_regs (
   end
 
   // coefficient table
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       for (int i = 0; i < 64; i++)
         coef[i] <= KERNEL[i];
@@ -273,5 +277,7 @@ module dwp_channel_regs (
     rdata_stage <= read ? read_word : 32'd0;
     cfg_rdata   <= rdata_stage;
   end
+
+  assign config_write = write;
 
 endmodule

@@ -23,7 +23,10 @@ module dwp_grid_interp (
   input  logic        pix_ready,
   output logic [15:0] pix_x,
   output logic [15:0] pix_y,
-  output logic [3:0]  pix_flags
+  output logic [3:0]  pix_flags,
+
+  // clock gate
+  output logic        work
 );
 
   // stage
@@ -182,5 +185,8 @@ module dwp_grid_interp (
 
   assign pix_x = accum[0][23:8];
   assign pix_y = accum[1][23:8];
+
+  // next_step follows left and right, which change only while a pixel is valid.
+  assign work = blk_valid | stage_full | pix_valid;
 
 endmodule

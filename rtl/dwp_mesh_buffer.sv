@@ -5,6 +5,8 @@
 // registered here, two cycles after the request.
 module dwp_mesh_buffer (
   input  logic         clk,
+  input  logic         fifo_clk,
+  input  logic         sram_clk,
   input  logic         rst_n,
   input  logic         test_mode,
 
@@ -33,7 +35,12 @@ module dwp_mesh_buffer (
 
   // write progress
   output logic         burst_written,
-  output logic         row_written
+  output logic         row_written,
+
+  // clock gates
+  output logic         work,
+  output logic         fifo_write,
+  output logic         sram_access
 );
 
   localparam logic [3:0] MESH_TAG = 4'd8;
@@ -68,7 +75,7 @@ module dwp_mesh_buffer (
   assign write_word = ~fifo_empty & ~node_read;
   assign pop        = write_word & half;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fifo_clk) begin
     if (push) begin
       fifo_data[write_ptr[2:0]] <= beat_data;
       fifo_last[write_ptr[2:0]] <= beat_last;
@@ -175,7 +182,7 @@ module dwp_mesh_buffer (
   );
 
   dwp_sram_256x64 u_sram (
-    .clk   (clk),
+    .clk   (sram_clk),
     .ce    (mem_read | mem_write),
     .we    (mem_write),
     .addr  (mem_write ? mem_waddr : mem_raddr),
@@ -195,5 +202,9 @@ module dwp_mesh_buffer (
     if (read_pending)
       node_data <= mem_rdata;
   end
+
+  assign work        = push | ~fifo_empty | frame_start | node_read | read_pending | burst_written;
+  assign fifo_write  = push;
+  assign sram_access = mem_read | mem_write;
 
 endmodule

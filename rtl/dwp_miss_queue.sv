@@ -40,7 +40,10 @@ module dwp_miss_queue (
   output logic [1:0]   fill_beat,
   output logic [127:0] fill_data,
 
-  output logic         outstanding_reads
+  output logic         outstanding_reads,
+
+  // clock gate
+  output logic         work
 );
 
   localparam int ENTRIES = dwp_pkg::MQ_DEPTH;
@@ -255,5 +258,8 @@ module dwp_miss_queue (
       end
     end
   end
+
+  // Entries that only wait for their beats change nothing until a beat comes.
+  assign work = alloc_valid | ~order_empty | addr_busy | addr_done | mq_req_valid | beat_hit;
 
 endmodule

@@ -25,7 +25,10 @@ module dwp_out_pack (
   output logic [31:0]  wr_addr,
   output logic [127:0] wr_data,
   input  logic         wr_done,
-  output logic         frame_writes_done
+  output logic         frame_writes_done,
+
+  // clock gate
+  output logic         work
 );
 
   localparam int FIFO_DEPTH = 2;
@@ -188,5 +191,9 @@ module dwp_out_pack (
         last_sent <= 1'b0;
     end
   end
+
+  // back_ready is reset low and rises on the first edge after reset.
+  assign work = px_valid | issue_valid | frame_start | wr_valid | sent | ~fifo_empty | wr_done |
+                last_sent | frame_writes_done | ~back_ready;
 
 endmodule

@@ -5,6 +5,8 @@
 // the same cycle lowers the lock of every slot it touches.
 module dwp_rob (
   input  logic        clk,
+  input  logic        write_clk,
+  input  logic        read_clk,
   input  logic        rst_n,
 
   // BIST
@@ -29,7 +31,12 @@ module dwp_rob (
   input  logic        fill_valid,
   input  logic        back_ready,
   output logic        read_valid,
-  output logic [45:0] read_entry
+  output logic [45:0] read_entry,
+
+  // clock gates
+  output logic        work,
+  output logic        sram_write,
+  output logic        sram_read
 );
 
   localparam int DEPTH    = dwp_pkg::ROB_DEPTH;
@@ -164,7 +171,8 @@ module dwp_rob (
   );
 
   dwp_sram_32x46 u_sram (
-    .clk   (clk),
+    .write_clk (write_clk),
+    .read_clk  (read_clk),
     .write (mem_write),
     .waddr (mem_waddr),
     .wdata (mem_wdata),
@@ -217,5 +225,9 @@ module dwp_rob (
       unlock_slots[head_slot[k]] = 1'b1;
     end
   end
+
+  assign work       = park_valid | ~rob_empty | fetch_q | data_valid;
+  assign sram_write = mem_write;
+  assign sram_read  = mem_read;
 
 endmodule

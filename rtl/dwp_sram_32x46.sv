@@ -1,6 +1,7 @@
 // Two-port 32x46 register file wrapper
 module dwp_sram_32x46 (
-  input  logic        clk,
+  input  logic        write_clk,
+  input  logic        read_clk,
   input  logic        write,
   input  logic [4:0]  waddr,
   input  logic [45:0] wdata,
@@ -11,12 +12,12 @@ module dwp_sram_32x46 (
 
   // Whole-word writes only, so every mask bit is set.
   fakeregfile_32x46 u_macro (
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write),
     .waddr_in  (waddr),
     .wdata_in  (wdata),
     .wmask_in  ({46{1'b1}}),
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read),
     .raddr_in  (raddr),
     .rdata_out (rdata)

@@ -43,7 +43,10 @@ module dwp_tag_stage #(
   input  logic        rob_full,
   output logic [31:0] slot_pending,
   input  logic        unlock_valid,
-  input  logic [31:0] unlock_slots
+  input  logic [31:0] unlock_slots,
+
+  // clock gate
+  output logic        work
 );
 
   localparam int SLOTS    = dwp_pkg::SLOTS;
@@ -637,5 +640,10 @@ module dwp_tag_stage #(
       alloc_ty   <= pick_y_odd ? look.y_odd : look.y_even;
     end
   end
+
+  // The clamp constants follow the configuration on every edge: the channel opens the gate
+  // after a register write for them.
+  assign work = pix_valid | la_valid | la_held | look_valid | skid_valid | park_valid | alloc_valid |
+                refill_done_valid | unlock_valid | frame_start;
 
 endmodule

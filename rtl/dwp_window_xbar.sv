@@ -16,7 +16,10 @@ module dwp_window_xbar (
   output logic [127:0] win_pixels,
   output logic [3:0]   win_fx,
   output logic [3:0]   win_fy,
-  output logic [3:0]   win_flags
+  output logic [3:0]   win_flags,
+
+  // clock gate
+  output logic         work
 );
 
   logic [31:0] rotated [8];
@@ -94,5 +97,7 @@ module dwp_window_xbar (
       win_flags  <= rotated_flags;
     end
   end
+
+  assign work = bank_valid | rotated_valid | win_valid;
 
 endmodule
