@@ -36,3 +36,11 @@ CHECK_THREADS = 4
 simulate_rtl = $(SIMULATE) --threads $(CHECK_THREADS) $(2) --top $(1) $(3)
 simulate_netlist = $(SIMULATE) --threads $(CHECK_THREADS) -nospecify $(2) --top $(1) $(3)
 CHECK_LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads $(CHECK_THREADS)
+
+# $(call simulate_dump,TOP,FILES,ARGS,DUMP) runs RTL like simulate_rtl and dumps every signal,
+# memories included, to DUMP. $(call simulate_serial,...) runs it on one thread, for runs that
+# go side by side.
+simulate_dump = $(SIMULATE) --threads 2 $(2) --top $(1) -vcd $(4) +vcd_arrays $(3)
+SIMULATE_SERIAL = $(SIMULATE) --threads 1
+# the same from registers and memories at zero instead of unknown
+simulate_rtl_zero = $(SIMULATE) --threads $(CHECK_THREADS) --x-initial 0 $(2) --top $(1) $(3)
