@@ -14,6 +14,7 @@ include flow/flow.mk
 include flow/top.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include scripts/gating.mk
 include model/model.mk
 
 # checks that need only the sources
