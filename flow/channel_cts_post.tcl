@@ -37,11 +37,84 @@ proc ::net_driver {net} {
   return NULL
 }
 
-# Each SRAM clock pin gets a leaf buffer of its own, of the same cell as the register leaf
-# buffer nearest to the pin and driven from the same branch net, so that it stands at the
-# depth of the registers under its own gate. Hung straight on a leaf net, a bank's 25 fF pin
-# and its wire (up to 55 um from a leaf of the cache gate) made it 45 to 100 ps late.
+# Each SRAM clock pin has a gate of its own, which the tree builder saw without a sink. Behind
+# it the pin gets a chain of the same buffer cells as the register path to the nearest upright
+# leaf buffer (first buffer, branch buffer, leaf buffer), the leaf one 2 um out from the macro
+# edge that carries the pin, so that it stands at register depth. Delay cells ahead of the chain
+# then bring its arrival to the registers' mean at the slow corner, since single loads make the
+# chain faster than the register path it copies.
+proc ::net_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# buffer masters from the gate down to a leaf buffer
+proc ::register_chain {leaf_buffer} {
+  set chain [list [[$leaf_buffer getMaster] getName]]
+  set inst $leaf_buffer
+  while 1 {
+    set driver [::net_driver [::net_input $inst]]
+    if {$driver eq "NULL"} {
+      error "clock tree: no driver above [$inst getName]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $chain
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      error "clock tree: [$inst getName] ($master) between a gate and a leaf"
+    }
+    set chain [linsert $chain 0 $master]
+  }
+}
+
+# odb terminal of an instance/pin name
+proc ::db_iterm {name} {
+  regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+  [[ord::get_db_block] findInst $inst_name] findITerm $pin_name
+}
+
+# a buffer out again: its loads go back to its input net
+proc ::remove_clock_buffer {block name} {
+  set buffer [$block findInst $name]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach pin [$output getITerms] {
+    if {[$pin getInst] ne $buffer} {
+      $pin disconnect
+      $pin connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# mean of the early and late arrival of the rising clock at a pin, in ps
+proc ::pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock tree: no clk arrival at $pin"
+  }
+  expr {($early + $late) / 2.0}
+}
+
 set dbu [$block getDbUnitsPerMicron]
+set register_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend register_leaves {*}[::clock_leaf_nets $gated 0]
+    }
+  }
+}
+
+set sram_chains {}
 foreach record $::sram_clock_pins {
   lassign $record inst_name pin_name net_name
   set inst [$block findInst $inst_name]
@@ -49,42 +122,85 @@ foreach record $::sram_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
 
   set best ""
-  foreach leaf [::clock_leaf_nets [$block findNet $net_name] 0] {
+  foreach leaf $register_leaves {
     lassign $leaf net inverted
     if {$inverted} continue
     set driver [::net_driver $net]
     lassign [$driver getAvgXY] found x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $driver]
+      set best [list $distance [$driver getInst]]
     }
   }
   if {$best eq ""} {
-    error "clock tree: no upright leaf under $net_name for $inst_name/$pin_name"
+    error "clock tree: no upright register leaf for $inst_name/$pin_name"
   }
-  set leaf_buffer [[lindex $best 1] getInst]
-  set branch ""
-  foreach input [$leaf_buffer getITerms] {
-    if {[$input isInputSignal]} {
-      set branch [$input getNet]
-    }
-  }
-  $iterm connect $branch
+  set chain [::register_chain [lindex $best 1]]
 
-  # The new buffer stands 2 um out from the macro edge that carries the pin.
+  set gate_net [$block findNet $net_name]
+  set gate [[::net_driver $gate_net] getInst]
+  lassign [[::net_driver $gate_net] getAvgXY] found gate_x gate_y
+  $iterm connect $gate_net
+
+  # The leaf buffer stands 2 um out from the macro edge that carries the pin, the others
+  # evenly between it and the gate.
   set box [$inst getBBox]
   set gaps [list [expr {$pin_x - [$box xMin]}] {-1 0} [expr {[$box xMax] - $pin_x}] {1 0} \
                  [expr {$pin_y - [$box yMin]}] {0 -1} [expr {[$box yMax] - $pin_y}] {0 1}]
   lassign [lindex [lsort -integer -stride 2 -index 0 $gaps] 1] step_x step_y
-  set location [list [expr {$pin_x / double($dbu) + 2 * $step_x}] [expr {$pin_y / double($dbu) + 2 * $step_y}]]
-  foreach pin [get_pins -of_objects [get_cells $inst_name]] {
-    if {[get_property $pin lib_pin_name] eq $pin_name} {
-      insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins $pin \
-        -location $location -buffer_name sram_clock_buffer -net_name sram_clock
-    }
+  set leaf_x [expr {$pin_x / double($dbu) + 2 * $step_x}]
+  set leaf_y [expr {$pin_y / double($dbu) + 2 * $step_y}]
+  set levels [llength $chain]
+  set load $inst_name/$pin_name
+  for {set level [expr {$levels - 1}]} {$level >= 0} {incr level -1} {
+    set share [expr {double($level + 1) / $levels}]
+    set x [expr {$gate_x / double($dbu) + $share * ($leaf_x - $gate_x / double($dbu))}]
+    set y [expr {$gate_y / double($dbu) + $share * ($leaf_y - $gate_y / double($dbu))}]
+    insert_buffer -buffer_cell [lindex $chain $level] -load_pins [get_pins $load] -location [list $x $y] \
+      -buffer_name sram_clock_buffer -net_name sram_clock
+    set load [[[::net_driver [[::db_iterm $load] getNet]] getInst] getName]/A
   }
-  puts [format "clock tree: %s/%s from %s through a %s at %.1f %.1f" $inst_name $pin_name \
-    [$branch getName] [[$leaf_buffer getMaster] getName] {*}$location]
+  lappend sram_chains [list $inst_name $pin_name [$gate getName] $load]
+  puts [format "clock tree: %s/%s behind %s through %s" $inst_name $pin_name [$gate getName] [join $chain " "]]
+}
+
+# delay cells ahead of each chain until the pin crosses the registers' mean arrival; the last
+# one is taken out again if the crossing left a wider gap than before it
+set corner [lindex $::env(CORNERS) 0]
+set ::clock_tree_built 1
+read_sdc $::env(CHANNEL_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(CHANNEL_FLOW_DIR)/clock_report.tcl
+set target [mean_clock_arrival clk $corner]
+foreach record $sram_chains {
+  lassign $record inst_name pin_name gate_name first_input
+  set added {}
+  set previous ""
+  while 1 {
+    set gap [expr {$target - [::pin_arrival $inst_name/$pin_name $corner]}]
+    if {$previous ne "" && ($gap > 0) != ($previous > 0)} {
+      if {abs($gap) > abs($previous)} {
+        ::remove_clock_buffer $block [lindex $added end]
+        set added [lrange $added 0 end-1]
+        set gap $previous
+        estimate_parasitics -placement
+      }
+      break
+    }
+    if {$gap <= $::env(CLOCK_BALANCE_TOLERANCE) || [llength $added] >= 8} break
+    lassign [[$block findInst [lindex [split $first_input /] 0]] getLocation] x y
+    insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [get_pins $first_input] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name sram_clock_delay -net_name sram_clock_delay
+    set buffer [[::net_driver [[::db_iterm $first_input] getNet]] getInst]
+    lappend added [$buffer getName]
+    set first_input [$buffer getName]/A
+    set previous $gap
+    estimate_parasitics -placement
+  }
+  puts [format "clock tree: %s/%s %d delay cells, %.1f ps from the registers' mean arrival %.1f ps" \
+    $inst_name $pin_name [llength $added] [expr {-$gap}] $target]
 }
 
 # Port budgets count from the mean clock arrival of the built tree.

@@ -5,8 +5,8 @@
 set_wire_rc -clock -layer M5
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of
-# the registers. Their clock pins leave the gated nets here and go onto the register tree
-# once it stands (channel_cts_post.tcl).
+# the registers. Their clock pins leave their gates' nets here and get a chain at register
+# depth once the tree stands (channel_cts_post.tcl).
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue

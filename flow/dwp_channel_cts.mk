@@ -8,7 +8,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# One tree under the four stage gates, in LVT buffers, which keep the insertion well under
+# One tree under the seventeen gates, in LVT buffers, which keep the insertion well under
 # the 300 ps that the partition is given.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL = $(flow_dir)/channel_cts_pre.tcl
@@ -24,3 +24,8 @@ export CHANNEL_SDC_FILE = $(SDC_FILE)
 # extracted wires and the SRAM inputs' 50 ps hold keep their slack after routing.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# Each SRAM pin's chain is delayed to the registers' mean arrival at the slow corner with these
+# cells, to within the tolerance (ps).
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+export CLOCK_BALANCE_TOLERANCE = 8
