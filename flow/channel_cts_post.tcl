@@ -41,8 +41,10 @@ proc ::net_driver {net} {
 # it the pin gets a chain of the same buffer cells as the register path to the nearest upright
 # leaf buffer (first buffer, branch buffer, leaf buffer), the leaf one 2 um out from the macro
 # edge that carries the pin, so that it stands at register depth. Delay cells ahead of the chain
-# then bring its arrival to the registers' mean at the slow corner, since single loads make the
-# chain faster than the register path it copies.
+# then bring its arrival to CLOCK_SRAM_LEAD before the registers' mean at the slow corner.
+# Single loads make the chain faster than the register path it copies, and the lead gives back
+# the hold that the 5% derate takes on the two paths below the root, which are the only part
+# an SRAM pin's clock now shares with the registers that drive its inputs.
 proc ::net_input {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -104,6 +106,31 @@ proc ::pin_arrival {pin corner} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
+
+# Each SRAM gate's clock pin joins the net that clocks the nearest register gate.
+set register_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+    lappend register_gates $inst
+  }
+}
+foreach record $::sram_gate_clocks {
+  lassign $record gate_name root_net
+  set gate [$block findInst $gate_name]
+  lassign [$gate getLocation] gate_x gate_y
+  set best ""
+  foreach other $register_gates {
+    lassign [$other getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $other]
+    }
+  }
+  set source [[lindex $best 1] findITerm CLK]
+  [$gate findITerm CLK] connect [$source getNet]
+  puts [format "clock tree: %s clocked beside %s" $gate_name [[lindex $best 1] getName]]
+}
+
 set register_leaves {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -152,6 +179,7 @@ foreach record $::sram_clock_pins {
   set leaf_y [expr {$pin_y / double($dbu) + 2 * $step_y}]
   set levels [llength $chain]
   set load $inst_name/$pin_name
+  set buffers {}
   for {set level [expr {$levels - 1}]} {$level >= 0} {incr level -1} {
     set share [expr {double($level + 1) / $levels}]
     set x [expr {$gate_x / double($dbu) + $share * ($leaf_x - $gate_x / double($dbu))}]
@@ -159,8 +187,10 @@ foreach record $::sram_clock_pins {
     insert_buffer -buffer_cell [lindex $chain $level] -load_pins [get_pins $load] -location [list $x $y] \
       -buffer_name sram_clock_buffer -net_name sram_clock
     set load [[[::net_driver [[::db_iterm $load] getNet]] getInst] getName]/A
+    set buffers [linsert $buffers 0 [lindex [split $load /] 0]]
   }
-  lappend sram_chains [list $inst_name $pin_name [$gate getName] $load]
+  lappend sram_chains [list $inst_name $pin_name [$gate getName] $buffers]
+  puts [format "clock tree: %s/%s chain %s" $inst_name $pin_name [join $buffers " "]]
   puts [format "clock tree: %s/%s behind %s through %s" $inst_name $pin_name [$gate getName] [join $chain " "]]
 }
 
@@ -172,9 +202,37 @@ read_sdc $::env(CHANNEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(CHANNEL_FLOW_DIR)/clock_report.tcl
-set target [mean_clock_arrival clk $corner]
+set target [expr {[mean_clock_arrival clk $corner] - $::env(CLOCK_SRAM_LEAD)}]
 foreach record $sram_chains {
-  lassign $record inst_name pin_name gate_name first_input
+  lassign $record inst_name pin_name gate_name buffers
+
+  # A chain that comes late loses buffers from the gate end while that brings it nearer its aim.
+  # Where a long wire from the gate makes the shorter chain later still, the buffer goes back.
+  set gap [expr {$target - [::pin_arrival $inst_name/$pin_name $corner]}]
+  while {$gap < -$::env(CLOCK_BALANCE_TOLERANCE) && [llength $buffers] > 1} {
+    set first [$block findInst [lindex $buffers 0]]
+    set master [[$first getMaster] getName]
+    lassign [$first getLocation] x y
+    ::remove_clock_buffer $block [lindex $buffers 0]
+    estimate_parasitics -placement
+    set shorter [expr {$target - [::pin_arrival $inst_name/$pin_name $corner]}]
+    if {abs($shorter) >= abs($gap)} {
+      insert_buffer -buffer_cell $master -load_pins [get_pins [lindex $buffers 1]/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name sram_clock_buffer -net_name sram_clock
+      set restored [[::net_driver [[::db_iterm [lindex $buffers 1]/A] getNet]] getInst]
+      set buffers [lreplace $buffers 0 0 [$restored getName]]
+      estimate_parasitics -placement
+      set gap [expr {$target - [::pin_arrival $inst_name/$pin_name $corner]}]
+      break
+    }
+    puts [format "clock tree: %s/%s one chain buffer fewer, %.1f ps from its aim instead of %.1f" \
+      $inst_name $pin_name [expr {-$shorter}] [expr {-$gap}]]
+    set buffers [lrange $buffers 1 end]
+    set gap $shorter
+  }
+
+  set first_input [lindex $buffers 0]/A
   set added {}
   set previous ""
   while 1 {
@@ -199,7 +257,7 @@ foreach record $sram_chains {
     set previous $gap
     estimate_parasitics -placement
   }
-  puts [format "clock tree: %s/%s %d delay cells, %.1f ps from the registers' mean arrival %.1f ps" \
+  puts [format "clock tree: %s/%s %d delay cells, %.1f ps from its aim of %.1f ps" \
     $inst_name $pin_name [llength $added] [expr {-$gap}] $target]
 }
 

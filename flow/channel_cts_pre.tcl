@@ -19,3 +19,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off for the tree"
+
+# The SRAM gates are then left without a sink, and the builder would balance their clock pins
+# like registers' and put them at the registers' depth. Their clock pins leave the root net too,
+# and join the net of the nearest register gate once the tree stands, so that an SRAM gate sits
+# at the depth of the register gates.
+set ::sram_gate_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL" || [llength [$gated getITerms]] > 1} continue
+  set clock_pin [$inst findITerm CLK]
+  lappend ::sram_gate_clocks [list [$inst getName] [[$clock_pin getNet] getName]]
+  $clock_pin disconnect
+}
+puts "clock tree: [llength $::sram_gate_clocks] SRAM gates taken off for the tree"

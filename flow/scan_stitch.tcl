@@ -1,7 +1,10 @@
 # Scan stitch by location, after the first global placement
 #
 # The scan flops are cut into SCAN_CHAINS stripes of equal count from west to east, and each
-# stripe is walked in 5 um bands from north (the scan pins) to south, alternating direction.
+# stripe is walked in 5 um bands from north (the scan pins) to south, alternating direction,
+# one clock gate's flops after another. A chain that stays behind one gate stays in one tree,
+# where shift needs little hold repair; by place alone it changed trees at most steps once the
+# channel had seventeen gates (run so-ch-7).
 # SDFH has only QN, so every chain inverts at each flop; the pattern generator takes that
 # from the chain listing. A DLLx1 lockup latch goes wherever a chain passes from one clock
 # root to another; gated branches of one clock count as one root.
@@ -42,6 +45,31 @@ proc clock_root {net} {
   error "scan stitch: clock of [$net getName] too deep to trace"
 }
 
+# The clock gate, or failing that the net, that a register's clock comes from.
+proc clock_gate {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$net getName]
+    }
+  }
+  error "scan stitch: clock of [$net getName] too deep to trace"
+}
+
 proc port_net {block name} {
   set port [$block findBTerm $name]
   if {$port eq "NULL"} {
@@ -60,14 +88,15 @@ set flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SI] eq "NULL" || [[$inst getMaster] findMTerm SE] eq "NULL"} continue
   lassign [$inst getLocation] x y
-  lappend flops [list $inst [clock_root [[$inst findITerm CLK] getNet]] $x $y]
+  set clock_net [[$inst findITerm CLK] getNet]
+  lappend flops [list $inst [clock_root $clock_net] $x $y [clock_gate $clock_net]]
 }
 set total [llength $flops]
 if {$total < $chain_count} {
   error "scan stitch: only $total scan flops for $chain_count chains"
 }
 
-# stripes of equal count from west to east, each ordered by clock root, then band and x
+# stripes of equal count from west to east, each ordered by clock root and gate, then band and x
 set flops [lsort -integer -index 2 $flops]
 set chains {}
 for {set k 0} {$k < $chain_count} {incr k} {
@@ -75,13 +104,14 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set last [expr {($k + 1) * $total / $chain_count - 1}]
   set keyed {}
   foreach flop [lrange $flops $first $last] {
-    lassign $flop inst root x y
+    lassign $flop inst root x y gate
     set row [expr {-($y / $band)}]
     set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $root $row $along $inst]
+    lappend keyed [list $root $row $along $inst $gate]
   }
   set keyed [lsort -integer -index 2 $keyed]
   set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -index 4 $keyed]
   set keyed [lsort -index 0 $keyed]
   lappend chains [lmap item $keyed {list [lindex $item 3] [lindex $item 0]}]
 }
