@@ -282,7 +282,7 @@ BIST commands. Commands act only while ``bist_mode`` is high. Each collar applie
 cycle, in the order received. A macro with fewer words (the 32x46 reorder buffer) ignores a write
 or read at an address at or above its depth. ``bist_fail`` is valid at most 16 cycles after the
 last command. In the top, ``bist_mode`` rises 8 cycles before the first command, which is a CLEAR,
-so that every stage gate is open by then. The fail bits are taken 24 cycles after the last
+so that every register gate is open by then. The fail bits are taken 24 cycles after the last
 command, and ``bist_mode`` stays high through the channel reset that ends the run.
 
 .. list-table::
