@@ -158,11 +158,18 @@ if {$macros == 0 && [llength $::env(FLAT_TYPICAL_CELLS)]} {
 set earliest ""
 set latest ""
 set unclocked {}
+set stopped {}
 set arrivals [open $reports/${name}_clock_arrivals.txt w]
 dict for {pin_name pin} $sinks {
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    lappend unclocked $pin_name
+    # A clock pin that the mode's case analysis holds constant, as behind a gate whose enables
+    # are tied off in the mode, gets no clock on purpose.
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      lappend stopped $pin_name
+    } else {
+      lappend unclocked $pin_name
+    }
     continue
   }
   puts $arrivals "[format %.1f $arrival] $pin_name"
@@ -206,12 +213,15 @@ if {!$ideal && [info exists ::env(LATENCY_LIMIT_PS)] && $::env(LATENCY_LIMIT_PS)
 foreach fault $faults {
   puts "flat timing $run: $fault"
 }
+if {[llength $stopped]} {
+  puts "flat timing $run: [llength $stopped] clock pins held constant in this mode and not judged, such as [lindex $stopped 0]"
+}
 if {$ideal} {
   puts [format "flat timing %s: INCOMPLETE setup %.1f ps, hold %.1f ps with ideal clocks, insertion delay and skew not judged" \
     $run $setup $hold]
   exit 1
 }
-puts [format "flat timing %s: %s setup %.1f ps, hold %.1f ps, %s insertion %.1f to %.1f ps, skew %.1f ps over %d clock pins (%d SRAM)" \
+puts [format "flat timing %s: %s setup %.1f ps, hold %.1f ps, %s insertion %.1f to %.1f ps, skew %.1f ps over %d clock pins (%d SRAM, %d held constant)" \
   $run [expr {[llength $faults] ? "FAIL" : "PASS"}] $setup $hold $::env(FLAT_CLOCK) [lindex $earliest 0] \
-  [lindex $latest 0] $skew [dict size $sinks] $macros]
+  [lindex $latest 0] $skew [expr {[dict size $sinks] - [llength $stopped]}] $macros [llength $stopped]]
 exit [expr {[llength $faults] ? 1 : 0}]
