@@ -470,7 +470,7 @@ Scan
 
 The block has 32 full mux-D scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs
 through a segment of 68 or 69 of the top's own flops, a lockup latch at the partition edge and
-chain k mod 4 of channel floor(k / 4), which has 1,789 or 1,790 flops. A top segment runs its
+chain k mod 4 of channel floor(k / 4), which has 1,790 or 1,791 flops. A top segment runs its
 ``clk`` flops first, then its ``hclk`` flops, then its ``tck`` flops, with a lockup latch
 wherever the clock changes ahead of a rising-edge flop. The two falling-edge TAP flops at the end
 of chain 15's segment need none. Every chain begins on ``clk`` flops and ends in its partition's
@@ -510,14 +510,15 @@ low keeps the TAP in Test-Logic-Reset, so scan can never request a BIST run. Twe
 on the chains, because they keep their asynchronous resets: the two of the ``rst_n``
 synchronizer and the TAP's controller, Test-Logic-Reset flag, instruction register and BIST
 request flop. The spare flops (see `Spare cells`_) are not on the chains either, since their
-clock pins are tied low. A load or unload takes 1,859 shift cycles, 18.6 us at 100 MHz.
+clock pins are tied low. A load or unload takes 1,860 shift cycles, 18.6 us at 100 MHz.
 
-The table lists every chain as stitched in run top-final-2, from its listing and SCANDEF. In all
-there are 2,200 top flops and 46 lockup latches, and the chains are 1,857 to 1,859 bits long,
-0.11% apart. A random pattern shifted through every chain of the routed netlist came out after
-the listed lag and with the listed inversion (run checks-2).
+The table lists every chain as stitched in run top-final-5, written by ``scripts/chain_table.py``
+from the stitch listing and the expectations of the scan shift check. In all there are 2,200 top
+flops and 46 lockup latches, and the chains are 1,858 to 1,860 bits long, 0.11% apart. A random
+pattern shifted through every chain of the routed netlist came out after the listed lag and with
+the listed inversion (run checks-5).
 
-.. list-table:: Scan chains (run top-final-2)
+.. list-table:: Scan chains (run top-final-5)
    :header-rows: 1
    :widths: 6 12 12 16 7 9 9 13 8 8
 
@@ -536,8 +537,8 @@ the listed lag and with the listed inversion (run checks-2).
      - ``scan_out[0]``
      - ``u_channel_0`` chain 0
      - 68
-     - 1,789
-     - 1,857
+     - 1,790
+     - 1,858
      - clk
      - 1
      - no
@@ -546,38 +547,38 @@ the listed lag and with the listed inversion (run checks-2).
      - ``scan_out[1]``
      - ``u_channel_0`` chain 1
      - 69
-     - 1,790
-     - 1,859
+     - 1,791
+     - 1,860
      - clk
      - 1
-     - yes
+     - no
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``u_channel_0`` chain 2
      - 69
-     - 1,789
-     - 1,858
+     - 1,791
+     - 1,860
      - clk
      - 1
-     - yes
+     - no
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``u_channel_0`` chain 3
      - 69
-     - 1,790
-     - 1,859
+     - 1,791
+     - 1,860
      - clk
      - 1
-     - yes
+     - no
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``u_channel_1`` chain 0
      - 68
-     - 1,789
-     - 1,857
+     - 1,790
+     - 1,858
      - clk
      - 1
      - no
@@ -586,38 +587,38 @@ the listed lag and with the listed inversion (run checks-2).
      - ``scan_out[5]``
      - ``u_channel_1`` chain 1
      - 69
-     - 1,790
-     - 1,859
+     - 1,791
+     - 1,860
      - clk
      - 1
-     - yes
+     - no
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``u_channel_1`` chain 2
      - 69
-     - 1,789
-     - 1,858
+     - 1,791
+     - 1,860
      - clk
      - 1
-     - yes
+     - no
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``u_channel_1`` chain 3
      - 69
-     - 1,790
-     - 1,859
+     - 1,791
+     - 1,860
      - clk
      - 1
-     - yes
+     - no
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
      - ``u_channel_2`` chain 0
      - 68
-     - 1,789
-     - 1,857
+     - 1,790
+     - 1,858
      - clk
      - 1
      - no
@@ -626,38 +627,38 @@ the listed lag and with the listed inversion (run checks-2).
      - ``scan_out[9]``
      - ``u_channel_2`` chain 1
      - 69
-     - 1,790
-     - 1,859
+     - 1,791
+     - 1,860
      - clk
      - 1
-     - yes
+     - no
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
      - ``u_channel_2`` chain 2
      - 69
-     - 1,789
-     - 1,858
+     - 1,791
+     - 1,860
      - clk
      - 1
-     - yes
+     - no
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
      - ``u_channel_2`` chain 3
      - 69
-     - 1,790
-     - 1,859
+     - 1,791
+     - 1,860
      - clk, tck
      - 2
-     - yes
+     - no
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
      - ``u_channel_3`` chain 0
      - 68
-     - 1,789
-     - 1,857
+     - 1,790
+     - 1,858
      - clk, tck
      - 2
      - no
@@ -666,38 +667,38 @@ the listed lag and with the listed inversion (run checks-2).
      - ``scan_out[13]``
      - ``u_channel_3`` chain 1
      - 69
-     - 1,790
-     - 1,859
+     - 1,791
+     - 1,860
      - clk, tck
      - 2
-     - yes
+     - no
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
      - ``u_channel_3`` chain 2
      - 69
-     - 1,789
-     - 1,858
+     - 1,791
+     - 1,860
      - clk, hclk, tck
      - 3
-     - yes
+     - no
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
      - ``u_channel_3`` chain 3
      - 69
-     - 1,790
-     - 1,859
+     - 1,791
+     - 1,860
      - clk, hclk, tck
      - 3
-     - yes
+     - no
    * - 16
      - ``scan_in[16]``
      - ``scan_out[16]``
      - ``u_channel_4`` chain 0
      - 68
-     - 1,789
-     - 1,857
+     - 1,790
+     - 1,858
      - clk
      - 1
      - no
@@ -706,38 +707,38 @@ the listed lag and with the listed inversion (run checks-2).
      - ``scan_out[17]``
      - ``u_channel_4`` chain 1
      - 69
-     - 1,790
-     - 1,859
+     - 1,791
+     - 1,860
      - clk
      - 1
-     - yes
+     - no
    * - 18
      - ``scan_in[18]``
      - ``scan_out[18]``
      - ``u_channel_4`` chain 2
      - 69
-     - 1,789
-     - 1,858
+     - 1,791
+     - 1,860
      - clk
      - 1
-     - yes
+     - no
    * - 19
      - ``scan_in[19]``
      - ``scan_out[19]``
      - ``u_channel_4`` chain 3
      - 69
-     - 1,790
-     - 1,859
+     - 1,791
+     - 1,860
      - clk
      - 1
-     - yes
+     - no
    * - 20
      - ``scan_in[20]``
      - ``scan_out[20]``
      - ``u_channel_5`` chain 0
      - 68
-     - 1,789
-     - 1,857
+     - 1,790
+     - 1,858
      - clk
      - 1
      - no
@@ -746,38 +747,38 @@ the listed lag and with the listed inversion (run checks-2).
      - ``scan_out[21]``
      - ``u_channel_5`` chain 1
      - 69
-     - 1,790
-     - 1,859
+     - 1,791
+     - 1,860
      - clk
      - 1
-     - yes
+     - no
    * - 22
      - ``scan_in[22]``
      - ``scan_out[22]``
      - ``u_channel_5`` chain 2
      - 69
-     - 1,789
-     - 1,858
+     - 1,791
+     - 1,860
      - clk
      - 1
-     - yes
+     - no
    * - 23
      - ``scan_in[23]``
      - ``scan_out[23]``
      - ``u_channel_5`` chain 3
      - 69
-     - 1,790
-     - 1,859
+     - 1,791
+     - 1,860
      - clk
      - 1
-     - yes
+     - no
    * - 24
      - ``scan_in[24]``
      - ``scan_out[24]``
      - ``u_channel_6`` chain 0
      - 68
-     - 1,789
-     - 1,857
+     - 1,790
+     - 1,858
      - clk
      - 1
      - no
@@ -786,38 +787,38 @@ the listed lag and with the listed inversion (run checks-2).
      - ``scan_out[25]``
      - ``u_channel_6`` chain 1
      - 69
-     - 1,790
-     - 1,859
+     - 1,791
+     - 1,860
      - clk
      - 1
-     - yes
+     - no
    * - 26
      - ``scan_in[26]``
      - ``scan_out[26]``
      - ``u_channel_6`` chain 2
      - 69
-     - 1,789
-     - 1,858
+     - 1,791
+     - 1,860
      - clk
      - 1
-     - yes
+     - no
    * - 27
      - ``scan_in[27]``
      - ``scan_out[27]``
      - ``u_channel_6`` chain 3
      - 69
-     - 1,790
-     - 1,859
+     - 1,791
+     - 1,860
      - clk, tck
      - 2
-     - yes
+     - no
    * - 28
      - ``scan_in[28]``
      - ``scan_out[28]``
      - ``u_channel_7`` chain 0
      - 68
-     - 1,789
-     - 1,857
+     - 1,790
+     - 1,858
      - clk, tck
      - 2
      - no
@@ -826,31 +827,31 @@ the listed lag and with the listed inversion (run checks-2).
      - ``scan_out[29]``
      - ``u_channel_7`` chain 1
      - 69
-     - 1,790
-     - 1,859
+     - 1,791
+     - 1,860
      - clk, tck
      - 2
-     - yes
+     - no
    * - 30
      - ``scan_in[30]``
      - ``scan_out[30]``
      - ``u_channel_7`` chain 2
      - 69
-     - 1,789
-     - 1,858
+     - 1,791
+     - 1,860
      - clk, hclk, tck
      - 3
-     - yes
+     - no
    * - 31
      - ``scan_in[31]``
      - ``scan_out[31]``
      - ``u_channel_7`` chain 3
      - 69
-     - 1,790
-     - 1,859
+     - 1,791
+     - 1,860
      - clk, hclk, tck
      - 3
-     - yes
+     - no
 
 Spare cells
 -----------
