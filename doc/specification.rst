@@ -767,9 +767,9 @@ its frame ends: until then the hub keeps the channel's clock on and serves its r
 its registers already answer ERROR. The RTL's gate is the wrapper's ``ICGx1``, and layout swaps
 each channel gate to an ``ICGx4`` so that the partition's clock pin gets a sharp edge.
 
-Inside a channel, ``dwp_channel`` instantiates seventeen stage-level gates side by side behind
-the partition's root buffer, and every register and every SRAM clock pin sits behind exactly one
-of them, the always-enabled one included. Each gate opens on the edges on which its part of the
+Inside a channel, ``dwp_channel`` instantiates seventeen stage-level gates side by side, each
+fed from the partition's clock pin, and every register and every SRAM clock pin sits behind
+exactly one of them, the always-enabled one included. Each gate opens on the edges on which its part of the
 channel has work and is closed otherwise. Release 1.2 gave the front, cache and back gates the
 channel's ``busy`` as their enable, the same term as the channel-level gate, so the stage level
 gated nothing while a channel ran. Release 1.3 changed the RTL after freeze for that reason and
@@ -858,20 +858,25 @@ unclocked in use. The macros need no reset.
 
 The enables come from registers through a few levels of logic. An enable is timed against its
 gate's own clock pin, which sits ahead of the leaves behind it by the depth of the tree behind
-the gate, about 180 ps at SS, and the SRAM gates' enables come from the collars beside the
+the gate, about 170 ps at SS, and the SRAM gates' enables come from the collars beside the
 macros. The worst of these paths are listed in run record "Worst paths".
 
-Channel clock tree. The tree runs from the clock pin through a root buffer to the seventeen
-gates, and behind each register gate through a buffer and branch buffers to leaf buffers, five
-levels to every flop. The eleven SRAM clock pins, one behind each SRAM gate, are left out while
-the tree builder works. Each then gets a chain behind its gate of the same buffer cells as the
+Channel clock tree. The tree runs from the clock pin through a root buffer and its branches to
+the six register gates, and behind each register gate through a buffer and branch buffers to
+leaf buffers of up to 50 registers, five levels to every flop. The eleven SRAM clock pins and
+their gates are left out while the tree builder works, which would otherwise give the SRAMs a
+macro tree of their own, or balance their gates like registers and put the pins up to 80 ps
+late. Each SRAM gate then joins the clock net of the nearest register gate, so it stands at the
+depth of the register gates. Behind it the SRAM pin gets a chain of the same buffer cells as the
 register path to the nearest upright leaf buffer (first buffer, branch buffer, leaf buffer), the
-leaf buffer placed next to the macro's clock pin, so the pin sits at register depth. A chain of
-single loads is faster than the path it copies, so ``BUFx2`` cells ahead of it bring each SRAM
-pin to within 8 ps of the registers' mean arrival at SS. Hanging the pins straight on a leaf net
-had once put four banks on one leaf 55 um away and made them late against the registers. The
-SRAMs need 50 ps of hold on every input at every corner (estimate). Their clock pins are not
-scheduled early, and hold repair pads their inputs.
+leaf buffer placed next to the macro's clock pin. A chain of single loads runs faster than the
+path it copies, so ``BUFx2`` cells ahead of it bring the pin to its aim at SS, and a chain that
+comes late loses buffers from its gate end. The aim is 20 ps before the registers' mean arrival.
+An SRAM pin's clock shares only the root with the registers that drive its inputs, so the 5%
+derate costs those paths about 2 x 5% of the 190 ps below the root in hold, and the SRAMs need
+50 ps of hold on every input at every corner (estimate). Set at the mean, the pins had taken
+about 190 more hold buffers than in release 1.2 (run so-ch-7). The 20 ps come out of the setup
+of the SRAM inputs, which are registered.
 
 Top clock tree. The engine clock enters at the middle of the top's north edge, over the channel
 between partitions 5 and 6, and runs down that channel on M7 to a root buffer (``BUFx16f``) at the
@@ -1087,16 +1092,19 @@ Test
 
 Scan. The design has full mux-D scan. Flops are swapped for scan flops after the floorplan, and
 the chains are stitched by location after the first global placement. Each channel has four chains
-of 1,789 or 1,790 flops (7,158 in all), cut from the flops in four stripes of equal count from
-west to east and walked in 5 um bands from the spine edge. A channel chain needs no lockup latch,
-because every register of the channel hangs on one clock root. Each of the top's 32 chains, from
+of 1,790 or 1,791 flops (7,163 in all), cut from the flops in four stripes of equal count from
+west to east. A stripe is walked one clock gate's flops at a time, each in 5 um bands from the
+spine edge, so that a chain stays inside one gate's tree for long runs and shift needs little
+hold repair (105 buffers on scan inputs, against 380 when walked by place alone, run so-ch-7). A
+channel chain needs no lockup latch, because every register of the channel hangs on one clock
+root. Each of the top's 32 chains, from
 ``scan_in[k]`` to ``scan_out[k]``, is a segment of 68 or 69 of the top's own flops, a lockup latch
 (``DLLx1``) at the partition edge and chain k mod 4 of channel floor(k / 4). The top's flops are
 cut into four column stripes of equal count, each stripe into the halves of its south and north
 partition and each half into four segments. A segment runs its ``clk`` flops first, then its
 ``hclk`` flops, then its ``tck`` flops, and a lockup latch goes wherever the clock changes ahead
-of a rising-edge flop. In run top-final-2 the top's 2,200 flops give whole chains of 1,857 to
-1,859 bits with 46 lockup latches, 32 at the partition edges and 14 at clock changes in chains 11
+of a rising-edge flop. In run top-final-5 the top's 2,200 flops give whole chains of 1,858 to
+1,860 bits with 46 lockup latches, 32 at the partition edges and 14 at clock changes in chains 11
 to 15 and 27 to 31, and the document Klondike-DWP integration notes lists every chain. No latch
 goes ahead of the TAP's two falling-edge flops, which take their data half a shift cycle after the
 launching edge anyway. Every chain begins on ``clk`` flops, so the scan inputs, which are timed
@@ -1125,8 +1133,9 @@ settled in favour of the access, which is forwarded, and the request is refused.
 way to a channel is such an access, so no channel can start unseen. Requests from AHB and TAP in
 the same cycle start one run.
 
-During a run ``bist_mode`` is high, the collars own the macros, and every clock gate is forced
-on. The controller waits 8 cycles for the channel clocks, sends CLEAR, and then broadcasts one
+During a run ``bist_mode`` is high, the collars own the macros, every channel-level gate and
+every register gate is forced on, and each SRAM gate opens for its collar's operations. The
+controller waits 8 cycles for the channel clocks, sends CLEAR, and then broadcasts one
 operation a cycle through the hubs. Each collar applies it to its macro at speed, skips
 addresses its macro lacks (the 32-word reorder buffer takes addresses 0 to 31 only) and compares
 the read data with the expected word. Each channel returns a sticky fail bit per macro.
@@ -1187,9 +1196,10 @@ partition is on its spine edge, within the middle half of it (40.6 to 121.7 um),
 placement left free had put 283 ports within 40 um of the west corner (run record "Channel
 placement"). The clock pin is at the edge's middle.
 
-Partition utilization is standard cells, taps and macros over the core. It is 52.9% on the
-routed channel of run so-ch-6, spare cells included, against the limit of 53% (52.8% in so-ch-5,
-before the spares). Partitions route on M1 to M6.
+Partition utilization is standard cells, taps and macros over the core. It is 52.8% on the
+routed channel of run so-ch-8, spare cells and the seventeen clock gates included, against the
+limit of 53% (52.9% in so-ch-6 for release 1.2, and 53.15% in so-ch-7, the first build with the
+gates, before its tree, hold repair and scan order were mended). Partitions route on M1 to M6.
 
 Top. The top is a 2:1 outline with four partitions above an east-west spine and four below it.
 The north row is mirrored (MX), so every partition's ports face the spine. The outline follows
@@ -1348,8 +1358,8 @@ draws about 8 mA by its Liberty power (5.5 mW) through twelve pairs of thin M4 p
 own: M5 straps of the core's 0.12 um width on a 0.6 um pitch that meet each pin along its
 length, with a halo of 0.2 um so that the core straps still reach the rails beside it. Wider
 straps would take the kit's wide via rule, whose M4 plate breaks the M4 width rule on these
-pins. The partition's static drop is 0.35% (2.48 mV, estimate) in run so-ch-6 (0.28% in so-ch-5,
-before the rebuild with spare cells, see run record "Spare cells").
+pins. The partition's static drop is 0.24% (1.71 mV, estimate) in run so-ch-8, with the clock
+gating (0.35% in so-ch-6 for release 1.2, see run record "Clock gating").
 
 The top has the same rails and M5 and M6 straps on a 5.4 um pitch in the spine, M7 straps in the
 spine and, denser, over each partition, where they take up the partition's M6 supply pins, and an
@@ -1394,6 +1404,63 @@ widest M7 width. The top routes no signal over the partitions, so M7 there carri
 In the spine M7 keeps the 10.8 um pitch, so the spine's signal tracks are the same as in release
 1.0. The via arrays above M6 are spread to the deck's cut spacing (a cut pitch of 0.078 um for V6
 and V7 and 0.114 um for V8).
+
+Workload power. In release 1.2 a partition drew 46.99 mW in the workload (run pw-ch-r12, the
+power run of so-ch-6's layout, estimate): 30.77 mW in the SRAMs, 9.31 mW in registers, 3.84 mW in
+the clock network and 3.07 mW in combinational cells. The SRAMs' Liberty puts a macro's whole
+energy on its clock pin, enabled or not, so each 256x64 macro drew 2.81 mW and the register file
+5.49 mW whatever its work. The stage-level gates (see `Clocking`_) save what lies behind them in
+the cycles without work. The table takes the power of each part in release 1.2 and the share of
+the workload's cycles in which the part has work, measured in the channel bench's ``workload``
+run.
+
+.. list-table:: What each gate can save in the workload (estimates)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - gate and what it clocks
+     - power in release 1.2
+     - cycles with work
+     - saving
+   * - ``u_gate_config``: 798 configuration and coefficient flops
+     - 0.97 mW
+     - 0.1%
+     - 0.97 mW
+   * - ``u_gate_mesh_fifo``: 1,032 FIFO flops
+     - 1.18 mW
+     - 0.3%
+     - 1.17 mW
+   * - ``u_gate_mesh_sram``: the mesh SRAM
+     - 2.81 mW
+     - 2.1%
+     - 2.75 mW
+   * - ``u_gate_bank[0..7]``: the eight banks
+     - 22.48 mW
+     - 93.5%
+     - 1.46 mW
+   * - ``u_gate_rob_write``, ``u_gate_rob_read``: the register file
+     - 5.49 mW
+     - 92.0%
+     - 0.44 mW
+   * - ``u_gate_back``: crossbar, filter and packer registers
+     - 3.03 mW
+     - 92.0%
+     - 0.24 mW
+   * - ``u_gate_front``, ``u_gate_cache``: their registers
+     - 3.61 mW
+     - 98 to 99%
+     - 0.05 mW
+   * - clock tree leaves behind closed gates (a quarter of the sinks)
+     - 3.84 mW
+     - 
+     - 1.0 mW
+
+The estimate is 8.1 mW, or 17%. A per-bank gate saves 1.0 mW more than one gate for all eight,
+since a refill beat writes two banks and reads none. The target was set at 10% below release
+1.2, at most 42.3 mW, so that the gates pay for their area and the SRAM part, which rests on a
+typical-only view, need not carry it alone. The gated partition draws 39.47 mW (run so-ch-8,
+estimate, 16.0% less): 26.33 mW in the SRAMs, 7.03 mW in registers, 3.07 mW in the clock
+network and 3.04 mW in combinational cells (run record "Clock gating").
 
 IR budget. IR drop is judged at the typical corner (0.70 V) at 1.25 times the power of the
 sustained workload on all channels, taking 2.5 mW for each 256x64 macro and 0.8 mW for each

@@ -5,8 +5,8 @@ Groups: clock network (clock gates and tree buffers), registers (flops and latch
 combinational cells, SRAMs, and the leakage of all of them as a column of its own. Units are the
 first part of an instance's name. Synthesis flattens the logic, so only registers, gates and
 macros keep their unit's name: gates without one form "unnamed logic", the channel's own
-registers "channel registers", clock tree buffers "clock tree", and repair and port buffers
-"buffers".
+registers "channel registers", clock gates and tree buffers "clock tree", and repair and port
+buffers "buffers". Units that draw nothing in any run (the tied spare cells) are left out.
 With two runs the table gives both and the change.
 """
 
@@ -30,7 +30,7 @@ def group_of(instance, cell):
 
 
 def unit_of(instance):
-    if re.match(r"(clkbuf|clkload|sram_clock)", instance):
+    if re.match(r"(clkbuf|clkload|sram_clock|u_gate)", instance):
         return "clock tree"
     if re.match(r"(hold|rebuffer|split|wire|input|output|place|max_length|load_slew|"
                 r"gate_clone|clone)\d", instance):
@@ -82,7 +82,8 @@ def main():
             sys.exit(f"power breakdown: give LABEL=PATH, not {item}")
         runs.append((label, read(path)))
 
-    units = sorted({unit for _, table in runs for unit in table},
+    units = sorted({unit for _, table in runs for unit in table
+                    if any(abs(t[unit]["total"]) >= 0.005 for _, t in runs)},
                    key=lambda unit: -runs[0][1][unit]["total"])
     columns = GROUPS + ["leakage", "total"]
 
