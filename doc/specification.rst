@@ -1471,12 +1471,13 @@ as 0.4% inside a partition (2.8 mV) and 2.0% from the bumps to the partition pin
 hold the top to 80% of its share, 1.6% (11.2 mV), so that dynamic drop and the SRAMs'
 typical-only power figures have room.
 
-Current per bump. A partition draws 47.0 mW in the workload (run so-ch-5, estimate): 16.2 mW in its
-cells and 30.8 mW in its SRAMs, whose Liberty figures (2.81 mW for a 256x64 and 5.49 mW for the
-32x46) lie above the 2.5 and 0.8 mW stated for them. The top draws 385 mW in all (so-top-3), so at
-1.25 times the workload each net carries 688 mA, 14.0 mA for each of its 49 bumps on average, and a
-partition 58.7 mW or 83.9 mA. With the stated SRAM figures a partition draws 16.2 + 9 x 2.5 + 0.8 =
-39.5 mW.
+Current per bump. A partition draws 39.5 mW in the workload (run so-ch-8, estimate): 13.1 mW in its
+cells and 26.3 mW in its SRAMs. Gated, the banks draw 2.64 mW each and the register file 5.06 mW
+by their Liberty, above the 2.5 and 0.8 mW stated for them, and the mesh SRAM 0.18 mW, 2.32 mW
+below. The top draws 324 mW in all (so-top-5), so at 1.25 times the workload each net carries
+579 mA, 11.8 mA for each of its 49 bumps on average, and a partition 49.3 mW or 70.5 mA. On the
+requirements' basis, with the mesh SRAM at its stated 2.5 mW, a partition draws 41.8 mW and the
+top 343 mW (run ir-top-13-basis). In release 1.2 a partition drew 47.0 mW and the top 385 mW.
 
 Where the drop lies. The sign-off solve takes each partition as one load on its supply pins, and
 draws its current where the partition's vertical centre line crosses each M6 supply strap. The
@@ -1498,11 +1499,12 @@ partition's drop over the average bump current at the workload (9.2 mV over 11.2
 from a bump to the farthest partition pin, where the top's share at 1.25 times allows 17.5 mV
 over 14.0 mA, 1.25 ohm.
 
-The sign-off run of the top (so-top-3) gives 1.32% (9.2 mV on VDD, 8.2 mV on VSS) at the workload,
-an estimate. At 1.25 times the workload that is 1.65% (11.5 mV) of the top's 2.5% (17.5 mV), a
-margin of 6.0 mV. With the stated 2.5 and 0.8 mW per SRAM the same grid drops 1.10% (7.7 mV) in a
-trial solve. The two levels together come to 2.0% (14.0 mV) at 1.25 times the workload against the
-3% limit.
+The sign-off run of the top (so-top-5, release 1.3) gives 1.11% (7.75 mV) at the workload, an
+estimate (1.32% and 9.2 mV at release 1.2's 385 mW in so-top-3 and so-top-4). At 1.25 times the
+workload that is 1.38% (9.7 mV) of the top's 2.5% (17.5 mV). On the requirements' basis the top
+drops 1.17% (8.20 mV, run ir-top-13-basis) and the partition at most 0.24% (run ir-ch-13-basis,
+an upper bound). The two levels together come to 1.7% at 1.25 times the workload, and 1.8% on the
+requirements' basis, against the 3% limit.
 
 Protocol models
 ---------------
@@ -1602,10 +1604,13 @@ values are given in the sections above and in the run records, each with the run
      - 
    * - static IR drop at 1.25 times the workload, per rail
      - 3%
-     - 2.1%, both levels added (so-ch-6 and so-top-4), estimate
+     - 1.7%, both levels added (so-ch-8 and so-top-5), estimate
    * - static IR drop at the workload, partition and top
      - 0.4% and 2.0% (top held to 1.6%)
-     - 0.35% (so-ch-6) and 1.32% (so-top-4), estimates
+     - 0.24% (so-ch-8) and 1.11% (so-top-5), estimates
+   * - channel workload power
+     - at most 42.3 mW (10% below release 1.2's 47.0 mW)
+     - 39.5 mW (so-ch-8), estimate
    * - scan chain balance, within each level
      - 2%
      - chains cut from stripes of equal count

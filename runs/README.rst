@@ -58,6 +58,13 @@ rel-top-4     top          release, PASS         +101.8    0     +9.5       none
 handoff-3     both levels  hand-off views        n/a       n/a   n/a        n/a             n/a  31 files with the spares, clean clone at b026fea
 ci-3          both levels  CI on a clean clone   n/a       n/a   n/a        n/a             n/a  pass in 20 min 15 s at 1bae763, with the spares
 drc-ch-r12    channel      DRC, three draws      n/a       n/a   n/a        n/a             0    seeds 11 to 13 on so-ch-6; 114 of 255 windows with the default
+pw-ch-r12     channel      power and IR          n/a       n/a   n/a        n/a             n/a  release 1.2 rebuilt from b026fea: 46.99 mW, IR 0.35%
+so-ch-7       channel      whole sign-off, PASS  +25.5     0     +12.8      none            0    gated RTL, 53.15% (over the 53%); 39.75 mW
+so-ch-8       channel      whole sign-off, PASS  +24.8     0     +14.1      none            0    52.80%; 39.47 mW (-16.0%); IR 0.24%; record
+top-final-5   top          routed, merged GDS    -0.0 (1)  0     +10.1      none            0    on so-ch-8's views; GRT tightest 93%
+so-top-5      top          whole sign-off, PASS  +73.0     0     +10.1      none            0    324.2 mW; IR 1.11%; mutants 26/30, 18/20; record
+checks-5      both levels  own checks, PASS      0.0 (1)   0     +10.6      n/a             n/a  insertion 466.3-507.1 ps SS, skew 40.8 ps; gating checks
+ir-13-basis   both levels  power and IR          n/a       n/a   n/a        n/a             n/a  requirements' basis: channel 0.24% (bound), top 1.17%
 ============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
 
 (1) The TCK lockup latches of the top's scan chains borrow time and show 0.0 ps; no endpoint
@@ -67,7 +74,7 @@ Records: ``first_synthesis.rst``, ``channel_placement.rst``, ``top_placement.rst
 ``channel_back_end.rst``, ``channel_signoff.rst``, ``top_back_end.rst``, ``top_signoff.rst``,
 ``top_congestion.rst``, ``flat_timing.rst``, ``final_netlist_sims.rst``, ``handoff.rst``,
 ``release.rst``, ``top_power_grid.rst``, ``worst_paths.rst``, ``drc_samples.rst``,
-``spare_cells.rst``. Pictures: ``channel_placed.png``, ``top_placed.png``, ``channel_routed.png``
-(so-ch-6), ``top_routed.png`` and ``top_congestion.png`` (top-final-4), ``top_ir_before.png``,
-``top_ir_after.png``, ``channel_spares.png`` and ``top_spares.png`` (the spares of so-ch-6 and
-so-top-4).
+``spare_cells.rst``, ``clock_gating.rst``. Pictures: ``channel_placed.png``, ``top_placed.png``,
+``channel_routed.png`` (so-ch-8), ``top_routed.png`` and ``top_congestion.png`` (top-final-5),
+``top_ir_before.png``, ``top_ir_after.png``, ``channel_spares.png`` and ``top_spares.png`` (the
+spares of so-ch-8 and so-top-5).

@@ -126,9 +126,9 @@ IR rest on the SRAMs' typical-only Liberty and are estimates.
      - 1.11%
    * - static IR drop, requirements' basis
      - 0.35%
-     - @CH_IR_BASIS@
+     - 0.24% (upper bound)
      - 1.32%
-     - @TOP_IR_BASIS@
+     - 1.17%
    * - setup at SS (ps)
      - +30.9
      - +24.8
@@ -152,10 +152,13 @@ IR rest on the SRAMs' typical-only Liberty and are estimates.
 
 On the requirements' basis every SRAM draws at least its stated power (2.5 mW for a 256x64,
 0.8 mW for the 32x46). Gated, the banks draw 2.64 mW and the register file 5.06 mW, above those
-figures, and the mesh SRAM 0.18 mW, 2.32 mW short. The channel's run with 2.32 mW added to all
-nine 256x64 macros (the sign-off adds a figure to every instance of a macro, so this is an upper
-bound, 60.6 mW in all) is run ir-ch-13-basis, and the top's run with 2.32 mW added to each
-partition is ir-top-13-basis.
+figures, and the mesh SRAM 0.18 mW, 2.32 mW short. Run ir-ch-13-basis adds 2.32 mW to all nine
+256x64 macros, since the sign-off adds a macro's figure to every instance of it: 60.35 mW in all,
+an upper bound. Its drop is 0.24% (1.71 mV), the same as without the addition: in both solves the
+worst point is the reorder buffer's supply pin at (111.1, 101.2) um, on the register file's own
+strap grid, which the 256x64 macros' current does not cross. Run ir-top-13-basis
+counts each partition at 41.79 mW (39.47 mW and the mesh SRAM's 2.32 mW): 342.8 mW in all and a
+drop of 1.17% (8.20 mV).
 
 By unit and group, in mW (``scripts/power_breakdown.py`` on the two runs' per-instance tables).
 Synthesis flattens the logic, so gates keep no unit's name and stand in "unnamed logic":

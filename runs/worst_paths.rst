@@ -3,136 +3,101 @@ Worst paths of both levels
 
 The sign-off runs give slack figures by mode and corner. This record names the path behind each
 level's worst setup figure at SS and worst hold figure at FF, read from the runs' own path
-reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``): the channel from so-ch-6, the top
-from so-top-4, both with the spare cells of release 1.2. Setup binds in the functional, capture
-and BIST modes alike (shift runs at 100 MHz), and hold gives the same paths in every mode, so the
-functional mode stands for all four. Times are in ps; "clock" is the clock's arrival at the
-register.
+reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``), for release 1.3: the channel from
+so-ch-8 and the top from so-top-5. The clock gate enable paths come from a timing session of our
+own on the same netlist, parasitics and constraints (``report_checks -to`` every gate's ``ENA``).
+Setup binds in the functional, capture and BIST modes alike (shift runs at 100 MHz), and hold
+gives the same paths in every mode, so the functional mode stands for all four. Times are in ps;
+"clock" is the clock's arrival at the register.
 
-Channel, setup at SS: +30.9 ps
+Channel, setup at SS: +24.8 ps
 ------------------------------
 
-From ``u_bicubic.tap_x_s3[2][2]`` to ``u_bicubic.product_h_s4[2][27]``, both on ``clk``: one
-tap of the horizontal bicubic filter times its coefficient, the product's bit 27. In so-ch-5 the
-same start point led the report, into bit 22, with +28.5 ps.
+From ``u_bicubic.column_s3[3][3]`` to ``u_bicubic.product_h_s4[3][22]``, both under
+``u_gate_back``: one rounded column sum of the bicubic filter times its horizontal tap, bit 22 of
+the product. In so-ch-6 the worst path was the same product from the tap's side
+(``tap_x_s3[2][2]`` into bit 27, +30.9 ps).
 
 =============================================  ======  ======
 step                                           delay   time
 =============================================  ======  ======
-launch clock (gate ``u_gate_back``, 4 levels,           220.8
-leaf ``clkbuf_leaf_3``)
-clock to QN (SDFHx1)                             82.5   303.3
-coefficient select (INV, AO32, OR2 at fanout     93.8   397.1
-16)
-partial product (OA332)                          62.7   459.8
-carry-save adder tree, 14 cells (FAx1, MAJx2,   482.3   942.1
-INV, OR2)
-final carry and sum (AOI22, OA21, MAJx2 x3,     191.3  1133.4
-AND2)
-required (capture clock 1180.2 at                      1164.3
-``clkbuf_leaf_1``, uncertainty -30.0,
-pessimism removed +30.6, setup -16.5)
+launch clock (gate ``u_gate_back``, 5 levels)           246.3
+clock to QN (SDFHx1, fanout 12)                 137.7   384.0
+operand select (INV, OA222)                     110.0   494.0
+carry-save adder tree (FAx1, MAJx2, OR2,        497.4   991.4
+OAI21, INV; 14 cells)
+final carry and sum (AOI21, FAx1, AO21, AO32,   157.3  1148.7
+XOR2)
+required (capture clock 1202.7, uncertainty            1173.5
+-30.0, pessimism removed +34.5, setup -33.7)
 =============================================  ======  ======
 
-The path is still the adder tree of one tap's product, which the filter's pipeline gives one cycle:
-913 ps from clock to data, 830 ps of it logic behind the register. Its capture clock reads 40.6 ps
-earlier than its launch clock, as it did in so-ch-5 (41.6 ps), but most of that is not a real
-difference. Both registers hang on the same branch of the ``u_gate_back`` tree, down to
-``clkbuf_2_0__f__07781_``, and the timer takes that shared part late for the launch and early for
-the capture, which the pessimism removal gives back (30.6 ps). What is left, 10.0 ps, lies between
-the two leaf buffers under that branch: ``clkbuf_leaf_3`` drives 56 sinks and 30.9 fF, 43.3 ps
-late, and ``clkbuf_leaf_1`` drives 56 sinks and 23.7 fF, 33.6 ps early. The path therefore loses
-about 10 ps to the tree, not 42 ps as the so-ch-5 figures read before pessimism removal, and the 30
-ps uncertainty costs it more.
+As in release 1.2, the capture register's leaf reads 43.6 ps earlier than the launch register's,
+and pessimism removal gives back 34.5 ps of it, since both hang on one branch of the
+``u_gate_back`` tree: 9.1 ps are real. What changed is the launch: the column sum's flop drives
+12 loads in this placement and takes 137.7 ps to its output, against 82.5 ps for the tap flop
+that started the worst path before. The next paths in the report run into bits 22, 26 and 27 of
+the same products and through the vertical column sums, within 4.5 ps. None of them touches a
+clock gate or an SRAM.
 
-Two changes would recover most of the 10 ps, and neither is needed for a target: clustering the
-tap and product registers of one filter lane on one leaf, so that the whole tree is common to the
-path, or delaying the ``product_h_s4`` leaf by a buffer after the tree (useful skew) as far as the
-next stage's paths allow. A larger gain needs a shorter adder tree, which is an RTL change. Of the
-next four paths in the report, three run from the same tap into bits 26, 22 and 25 of the same
-product and one through the vertical filter's column sum, 1.5 to 2.6 ps behind.
-
-Channel, hold at FF: +12.2 ps
+Channel, hold at FF: +14.1 ps
 -----------------------------
 
-From input port ``rdrsp_err`` to ``beat_err``, the refill beat's error flag. The port's input
-delay is counted from the clock's arrival at the port registers (103.7 ps), as the
-specification's port budget takes it.
+From ``u_block_seq.look_diff[0][14]`` to the scan input of ``u_block_seq.corner[0][10]``, a
+neighbour in chain 0. The launch register's clock is at 113.4 ps and the capture register's at
+133.9 ps, both under ``u_gate_front`` but on different leaves; pessimism removal gives back 13.9
+ps, and the path's 38.5 ps from clock to scan input leave 14.1 ps over the hold time and the 10 ps
+uncertainty. The next seven paths are scan inputs too, within 0.3 ps. In so-ch-6 the worst hold
+path was the port input ``rdrsp_err`` (+12.2 ps).
+
+Channel, clock gate enables
+---------------------------
+
+The enables are timed against each gate's own clock pin, which sits about 170 ps ahead of the
+leaves behind it at SS. Their worst setup slack at SS is +129.8 ps, at ``u_gate_bank[4]`` (the
+bank's collar enable from the window read register, through the collar's mode multiplexer), then
++152.9 ps at ``u_gate_bank[5]`` and +159.3 ps at ``u_gate_cache``. Their worst hold slack at FF is
++126.0 ps, at ``u_gate_bank[6]``. No gate enable comes near the worst paths above.
+
+Top, setup at SS: 0.0 ps, and +73.0 ps on ``clk``
+--------------------------------------------------
+
+The top's worst setup figure, 0.0 ps, is again a TCK scan segment's lockup latch, which borrows
+and shows 0.0 ps. No register of any clock misses.
+
+On the engine clock the worst path runs inside hub 1, from ``u_hub_1.busy_q[0]`` to
+``u_hub_1.write_data_q[54]``, +73.0 ps (so-top-4: ``channel_enable_q[1]`` to
+``write_data_q[94]`` of the same hub, +101.8 ps).
 
 =============================================  ======  ======
 step                                           delay   time
 =============================================  ======  ======
-port budget, from the port registers' clock             113.5
-input buffer (BUFx2)                            18.2   131.7
-hold buffer (BUFx4)                             17.1   148.9
-required (capture clock 120.4, uncertainty             136.6
-+10.0, hold +6.3)
-=============================================  ======  ======
-
-The capture register's leaf under ``u_gate_regs`` arrives 17 ps after the port registers' leaf
-under ``u_gate_front``, and one hold buffer leaves 12.2 ps. In so-ch-5 the worst hold path was
-the refill data input ``rdrsp_data[112]`` with +9.2 ps. The next four paths in the report
-(``cfg_addr[6]``, a scan input and two register-to-register paths) lie within 1.0 ps of this one.
-
-Top, setup at SS: 0.0 ps, and +101.8 ps on ``clk``
----------------------------------------------------
-
-The top's worst setup figure, 0.0 ps, is again the TCK scan segment's lockup latch
-``scan_lockup_15_23`` (a negative-level latch on ``tck``) fed from ``u_tap.tdo_q``: the latch
-borrows 711 ps of a 9,942 ps window, and a borrowing latch shows 0.0 ps. No register of any
-clock misses.
-
-On the engine clock the worst path now runs inside hub 1, from ``u_hub_1.channel_enable_q[1]``
-to ``u_hub_1.write_data_q[94]``, +101.8 ps (so-top-3: the lockup latch ``scan_lockup_16_24`` into
-``u_channel_4/scan_in[0]``, +120.0 ps, now beyond the report's five paths a group):
-
-=============================================  ======  ======
-step                                           delay   time
-=============================================  ======  ======
-launch clock (east trunk, column tap 2, four            472.5
+launch clock (east trunk, column tap 2, five            506.1
 delay buffers, register tree)
-clock to QN (SDFHx1)                             95.1   567.6
-enable and burst decode (NAND2, AO33, AND5,     317.0   884.6
-AO331, NOR2, AND3, AO32; 11 cells)
-write select (NOR2, AND2, BUFx3 at fanout 39)    99.9   984.5
-data mux (AO32, AO221)                           97.7  1082.2
-two slew buffers on the wire (BUFx2)            125.9  1208.1
-data mux (AO32)                                  54.0  1262.1
-required (capture clock 1409.4 on the west             1363.9
+clock to QN (SDFHx1)                            112.2   618.3
+busy and burst decode (NAND2, AO33, OAI22,      330.5   948.8
+INV, AND5, AO331, NOR2, AND3, AO32; 12 cells)
+write select buffer (BUFx5 at fanout 64)         72.1  1020.9
+data mux (AO32, AO221)                          116.1  1137.0
+slew buffer on the wire (BUFx2, 21.7 fF)         78.4  1215.5
+data mux (AO32)                                  90.0  1305.5
+required (capture clock 1421.6 on the west             1378.5
 trunk, uncertainty -30.0, pessimism +12.6,
-setup -28.1)
+setup -25.8)
 =============================================  ======  ======
 
-Hub 1 serves channels 4 to 7 and lies across the spine's middle, so its registers hang on two
-column taps of the trunk. The launch register is on the east trunk's tap 2, the capture register
-on the west trunk's tap 1, and only the clock port and the trunk's root are common to both, which
-leaves 12.6 ps of pessimism to remove against 63.1 ps between the two arrivals. The data also
-crosses from one tap's area to the other's: the two slew buffers drive 7.6 and 15.4 fF of wire.
-The next four ``clk`` paths in the report run in hub 0 from ``busy_q[0]`` into its read address
-registers, 1.6 to 3.0 ps behind. The path moved with the placement and the new tree, not because
-of a spare: no spare cell lies on it.
+It is the kind of path that led in release 1.2: hub 1 lies across the spine's middle, so the
+launch register is on the east trunk's column tap 2 and the capture register on the west trunk's
+tap 1, with only the port and the trunk's root in common, and the data crosses from one tap's
+area to the other's. It lost 28.8 ps against so-top-4 in the new placement, mostly in the write
+select, whose buffer now drives 64 loads and 38.4 fF. The channel's new clock gating does not
+reach the top's registers.
 
-Top, hold at FF: +9.5 ps
-------------------------
+Top, hold at FF: +10.1 ps
+-------------------------
 
-From input port ``ahb_hwdata[31]`` to ``u_reg_bridge.held_wdata_q[31]``, on ``hclk``, in the
-shift, capture and BIST modes (+12.0 ps in the functional mode, where a scan path of the AXI
-master, ``w_data_q[111]`` into the SI pin of ``w_data_q[102]``, is the worst).
-
-=============================================  ======  ======
-step                                           delay   time
-=============================================  ======  ======
-port budget, from the port registers' clock             215.2
-(``u_ahb_slave.hrdata_q[21]``, 205.9)
-input buffer (HB2xp67)                           26.0   241.2
-write data capture mux (AO32)                    17.6   258.8
-required (capture clock 236.6, uncertainty              249.3
-+10.0, hold +2.7)
-=============================================  ======  ======
-
-The ``hclk`` tree starts with 14 delay buffers, as before, and the capture register's leaf
-arrives 31 ps after the leaf of the register that the port budget is counted from. Repair chose a
-delay cell (HB2xp67) as the input buffer and no hold buffer, the choice of so-top-2. The next four
-AHB inputs in the report (``ahb_hwdata[12]``, ``ahb_haddr[13]``, ``ahb_haddr[0]``,
-``ahb_hwdata[16]``) follow within 1.0 ps. In so-top-3 the worst hold path was ``ahb_hsize[2]``
-into ``u_ahb_slave.size_q[2]``, +9.0 ps.
+From input port ``ahb_haddr[12]`` to ``u_ahb_slave.address_q[12]``, on ``hclk``: the port's
+input delay counts from the ``hclk`` tree's mean arrival (207 ps, after the 14 delay buffers that
+put it at the engine registers' arrival), and the port's wire, one input buffer and the address
+mux (52.6 ps) leave 10.1 ps. The next paths are the other AHB address bits, within 0.5 ps. In so-top-4 the
+worst hold path was ``ahb_hwdata[31]`` (+9.5 ps) on the same kind of port input.
