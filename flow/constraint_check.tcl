@@ -24,12 +24,15 @@ read_sdc $::env(LAYOUT_SDC)
 # missing delays, unclocked registers, unconstrained endpoints, loops
 source [file join [file dirname [info script]] unclocked_check.tcl]
 with_output_to_variable gaps {check_setup -verbose -no_input_delay -no_output_delay -multiple_clock \
-  -unconstrained_endpoints -loops -generated_clocks}
+  -loops -generated_clocks}
 set unclocked [::unclocked_gaps]
-if {[string trim $gaps] ne "" || [llength $unclocked]} {
+set unconstrained [::unconstrained_gaps]
+if {[string trim $gaps] ne "" || [llength $unclocked] || [llength $unconstrained]} {
   puts $gaps
   puts [join $unclocked \n]
+  puts [join $unconstrained \n]
   error "constraint check: $::env(LAYOUT_SDC) leaves gaps"
 }
 puts "constraint check: $::tied_clock_pins register clock pins tied low (spare flops) left out"
+puts "constraint check: $::held_clock_pins clock pins and $::held_endpoints endpoints behind them held constant by the mode left out"
 puts "constraint check: $::env(LAYOUT_SDC) names only what exists and constrains every endpoint"
