@@ -83,3 +83,37 @@ seed 13                       51       12           PASS, 0 (29,817)
 The four draws checked 114 of the 255 windows, 44.7% of the channel. The top has had its default
 draw only, 519 of 2,592 windows (20.0%), because a further draw takes most of the machine for 45
 minutes or more. Both levels stay short of two thirds, as in release 1.1.
+
+Release 1.3
+-----------
+
+Release 1.3's layouts differ again at both levels, since the channel was rebuilt from its new
+RTL and the top on its views. The default draw passed in so-ch-8 and so-top-5. Further channel
+draws ran three at a time beside the other runs, 8 to 17 minutes each, on the layout of so-ch-8:
+
+============================  =======  ===========  =========================================
+draws                         windows  new windows  result
+============================  =======  ===========  =========================================
+default (so-ch-8)             51       51           PASS, 0 markers beyond the stock rules
+seeds 11 to 13                153      63           PASS, 0 (29,761 to 31,110 stock markers)
+seeds 14 to 16                153      25           PASS, 0 (29,685 to 31,837)
+seeds 17 to 19                153      12           PASS, 0 (30,175 to 31,157)
+seeds 20 to 22                153      8            PASS, 0 (30,785 to 31,429)
+seeds 23 to 25                153      5            PASS, 0 (30,770 to 31,664)
+seeds 26 to 28                153      4            PASS, 0 (30,307 to 32,247)
+seed 29                       51       2            PASS, 0 (31,021)
+============================  =======  ===========  =========================================
+
+Twenty draws (the default and seeds 11 to 29) checked 170 of the 255 windows, 66.7% of the
+channel, two thirds. As in release 1.1 the sampler returns to the same windows, and the last ten
+draws added 19 between them. No draw found a marker beyond the rules that the kit's own blocks
+break too (12 or 13 rules, about 31,000 markers a draw, not judged).
+
+At the top, the default draw (519 windows, 869,994 markers in 16 stock rules, none beyond them)
+and seed 11 (313 new windows, 839,083 markers in 17 stock rules, none beyond them, 51 minutes)
+passed: 832 of 2,592 windows, 32.1% of the top. With a CI run, further draws and the release run
+side by side the machine ran out of memory, which ended the release run's top sign-off (see run
+record "Release 1.3"), and seeds 12 and 13 were then stopped part way, uncounted, to give its
+second try the machine. The top therefore has two of the five draws that release 1.1 had, and
+stays short of two thirds.
+
