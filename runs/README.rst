@@ -65,6 +65,12 @@ top-final-5   top          routed, merged GDS    -0.0 (1)  0     +10.1      none
 so-top-5      top          whole sign-off, PASS  +73.0     0     +10.1      none            0    324.2 mW; IR 1.11%; mutants 26/30, 18/20; record
 checks-5      both levels  own checks, PASS      0.0 (1)   0     +10.6      n/a             n/a  insertion 466.3-507.1 ps SS, skew 40.8 ps; gating checks
 ir-13-basis   both levels  power and IR          n/a       n/a   n/a        n/a             n/a  requirements' basis: channel 0.24% (bound), top 1.17%
+rel-ch-5      channel      release, PASS         +24.8     0     +14.1      none            0    clean clone at ccf657f; mutants 30/30, 18/20
+rel-top-5     top          release, PASS         +73.0     0     +10.1      none            0    same clone, second run (the first killed for memory)
+handoff-4     both levels  hand-off views        n/a       n/a   n/a        n/a             n/a  31 files, 516.8 MB, clean clone at ccf657f
+ci-4          both levels  CI on a clean clone   n/a       n/a   n/a        n/a             n/a  pass in 21 min 56 s at f3bfd3d (fail at ccf657f: capture)
+drc-ch-r13    channel      DRC, 19 more draws    n/a       n/a   n/a        n/a             0    seeds 11 to 29 on so-ch-8; 170 of 255 windows with the default
+drc-top-r13   top          DRC, one more draw    n/a       n/a   n/a        n/a             0    seed 11 on so-top-5; 832 of 2,592 windows with the default
 ============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
 
 (1) The TCK lockup latches of the top's scan chains borrow time and show 0.0 ps; no endpoint

@@ -1,3 +1,54 @@
+Release 1.3 (rel-ch-5 and rel-top-5)
+====================================
+
+Release 1.3 changes the RTL after freeze: each stage-level clock gate of the channel follows its
+own part's work, and the configuration storage, the mesh FIFO and every SRAM clock pin have
+gates of their own (run record "Clock gating"). A clean clone of ``ccf657f`` ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 127 minutes. Its channel run passed and so did the own checks, but
+the top's run was killed by the kernel for want of memory 16 minutes in, while a CI run and
+further DRC draws of both levels ran beside it (the CI run's mutant proofs took 9 GB each), so the
+command ended with an error. The top's release run was then made again in the same clone with
+the same command line, beside lighter work, in 47 minutes. The clone's channel and top DEFs
+are identical, byte for byte, to the working build that so-ch-8 and so-top-5 judged. The release
+commit is ``f3bfd3d``: the commits after ``ccf657f`` change the CI's constraint check (which
+``make signoff`` does not run), a sign-off configuration for the drop on the requirements' basis,
+run records and documents, so every file that ``make signoff`` reads is the same.
+
+::
+
+    signoff run signoff/dwp_channel.toml --release      (clone at ccf657f)
+    PASS  mutants      2 of 2 items passed
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS dwp_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/dwp_top.toml --release          (clone at ccf657f, second run)
+    PASS  drc          3 of 3 items passed, 2824 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dwp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+========================  ============  ============  =========================================
+figure                    rel-ch-5      rel-top-5     note
+========================  ============  ============  =========================================
+bench                     13 of 13      16 of 16      0.921 and 0.864 pixel/cycle
+mutants, all              30 of 30      26 of 30      survivors as listed in ``tb/README.rst``
+mutants, control          18 of 20      18 of 20
+setup at SS               +24.8 ps      0.0 ps        the top's TCK lockup latch borrows
+hold at FF                +14.1 ps      +10.1 ps      equal to so-ch-8 and so-top-5
+power in the workload     39.47 mW      324.2 mW      estimates
+static IR drop            0.24%         1.11%         7.75 mV at the top (estimates)
+DRC beyond stock rules    0             0             the default draw of windows
+========================  ============  ============  =========================================
+
+The own checks that ``make signoff`` ran afterwards printed the same lines as checks-5: scan shift
+through all chains (0.06% and 0.11% apart), BIST from AHB and the TAP on the final netlists (5,200
+and 5,210 cycles), the four-state reset run, the layout targets, flat timing in four modes at SS,
+TT and FF (hold +10.6 ps at FF, insertion 466.3 to 507.1 ps at SS, skew 40.8 ps, the 88 SRAM clock
+pins of the capture mode held constant and set aside), and the gating checks: port traces equal
+to release 1.2's in 20 channel and 22 top runs, every signal equal with the gates held open in 10
+channel and 11 top runs, the gate activity, and March C- failing bank 3 behind a stuck gate.
+``make handoff`` in the same clone then wrote the 31 hand-off files (516.8 MB) in two minutes, and
+every view check passed; the SCANDEFs name no spare cell.
+
 Release 1.2 (rel-ch-4 and rel-top-4)
 ====================================
 

@@ -15,98 +15,114 @@ and protocol models). Runs and their records are in `runs/`.
 
 ## Status
 
-Release 1.2 is commit `b026fea`. It adds spare cells to both levels for metal-only fixes, without
-changing the RTL: 26 clusters of 12 cells in the channel and 36 clusters of 17 cells at the top,
-inserted after global placement so that every register lies within 20 um of a cluster, with
-their inputs tied low and their outputs open (`runs/spare_cells.rst`, the specification's section
-Spare cells, and the integration notes for names and places). Both levels were rebuilt from
-their netlists through GDS and signed off whole: so-ch-6 and so-top-4, SIGNOFF PASS, which wrote
-the record. Release 1.2 also fixes the channel bench's `scatter` frame, whose mesh now has a random
-stream of its own and whose refill bound is derived from the cache's sets and replacement
-(`tb/README.rst`).
+Release 1.3 is commit `f3bfd3d`. It changes the RTL after freeze, for a review finding and for
+power. In release 1.2 the channel's front, cache and back gates took the channel's `busy`, the
+same term as the channel-level gate at the top, so the stage level gated nothing while a channel
+ran, and every SRAM and the 640-flop coefficient table were clocked on every cycle. Now each unit
+states its own gate term, and seventeen gates, among them one for the configuration storage, one
+for the mesh FIFO and one for each SRAM clock pin, open only on edges on which their part has work
+(the specification's sections Clocking and Power, design review rows G1 to G9). Every bench run of
+both levels writes the same port traces and FIGURE lines as on release 1.2's RTL, and every
+signal of the design is the same with the gates held open (`make gating-ports`,
+`make gating-registers`). The channel draws 39.47 mW in the workload against 46.99 mW, 16.0% less,
+and the top 324.2 mW against 384.9 (`runs/clock_gating.rst`). Both levels were rebuilt from RTL
+through GDS and signed off whole with `--record`: so-ch-8 and so-top-5, SIGNOFF PASS.
 
-A clean clone of `b026fea` rebuilt both levels with `make signoff SIGNOFF_FLAGS=--release` in
-113 minutes (DEFs and netlists byte-identical to the working build): the channel's release run
-gives SIGNOFF PASS (29 checks, rel-ch-4) and the top's SIGNOFF PASS (30 checks, rel-top-4), each
-compared with the recorded figures, and the project's own checks pass (`runs/release.rst`).
-`make handoff` in that clone wrote the hand-off views with the spares in their netlists.
-`signoff/pending` is empty. Later commits change documents and run records only.
+A clean clone of `ccf657f` ran `make signoff SIGNOFF_FLAGS=--release` in 127 minutes: its DEFs
+are byte-identical to the working build, the channel's release run gives SIGNOFF PASS (29 checks,
+rel-ch-5) and the project's own checks pass, gating checks included. The top's release run in that
+command was ended by the machine's memory, with CI and further DRC draws running beside it, and
+was run again in the same clone: SIGNOFF PASS (30 checks, rel-top-5). `make handoff` in the
+clone wrote the 31 hand-off files (`runs/release.rst`). The release commit is `f3bfd3d`, which
+differs from `ccf657f` only in the CI's constraint check, a sign-off configuration for the drop on
+the requirements' basis, run records and documents, none of which `make signoff` reads. CI on a
+clean clone of `f3bfd3d` with an empty HOME passed in 21 min 56 s (ci-4). `signoff/pending` is
+empty. Later commits change documents and run records only.
 
-Release 1.1 (`18fbfd2`), release 1.0 (`cb13dce`) and `512dfa0` stay buildable from their commits.
-RTL freeze: commit `b2097cc`. No RTL change has been made since.
+Release 1.2 (`b026fea`), release 1.1 (`18fbfd2`), release 1.0 (`cb13dce`) and `512dfa0` stay
+buildable from their commits. RTL freeze: commit `b2097cc`; the one change since is release 1.3's
+clock gating.
 
 ## Targets and measured results
 
 | target (the specification's) | limit | measured | run (commit of the figure) |
 |---|---|---|---|
-| sustained throughput, lowest channel, all eight running | at least 0.6 pixel/cycle | 0.864 | so-top-4 bench, `test=workload` (`6c093f2`) |
-| sustained throughput, channel alone | at least 0.6 pixel/cycle | 0.921 | so-ch-6 bench, `test=workload` (`6c093f2`) |
-| BIST of all 80 macros | at most 10,000 cycles | 5,220 (RTL), 5,200 (routed netlist, from AHB), 5,210 (from the TAP) | so-top-4 `test=bist`; checks-4 |
-| hit latency | at most 16 cycles | 15, no assertion failure | channel bench `test=hits` |
-| setup at SS, channel | no negative slack | +30.9 ps | so-ch-6 (`6c093f2`) |
-| hold at FF, channel | no negative slack | +12.2 ps | so-ch-6 |
-| setup, top, all modes, SS/TT/FF | no negative slack | +101.8 ps SS on `clk` (lockup latches borrow, 0.0 ps) | so-top-4 (`6c093f2`) |
-| hold, top, all modes, SS/TT/FF | no negative slack | +9.5 ps FF | so-top-4 |
-| flat setup and hold over both levels | no negative slack | pass in 4 modes at SS, TT, FF; hold +10.3 ps FF | checks-4 (`6c093f2`) |
-| clock insertion delay, clk port to every flop and SRAM pin | at most 590 ps at SS | 449.0 to 487.3 ps | checks-4 |
-| clock skew over all levels | at most 100 ps | 38.2 ps SS, 32.7 ps TT, 34.5 ps FF | checks-4 |
-| partition outline | at most 24,100 um2 | 24,089 um2 (162.216 x 148.5 um) | so-ch-6 |
-| partition utilization | 53% | 52.9% (52.89%) | so-ch-6; layout-targets-channel |
-| spare cells, every register within 20 um of a cluster | about 20 um | 14.7 um channel (26 clusters, 312 cells), 16.0 um top (36 clusters, 612 cells) | checks-4, layout-targets |
-| top outline | at most 257,200 um2 | 252,505 um2 (710.64 x 355.32 um) | so-top-4 |
-| channels between partitions | at most 12 um | 9.480 to 9.528 um | checks-4, layout-targets-top |
-| spine global routing (design review R9) | no overflow | none, tightest gcell 90% | top-final-4 (`6c093f2`) |
-| SLVT share | at most 35% of cells | 5.4% channel, 8.0% top | checks-4 |
-| static IR drop, channel share | at most 0.4% | 0.35% (estimate) | so-ch-6 |
-| static IR drop, top share | at most 2.0% (held to 1.6%) | 1.32% at 385 mW (estimate) | so-top-4 |
-| static IR drop, both levels at 1.25 times the workload | at most 3% per rail | 2.1% (estimate) | so-ch-6 and so-top-4, scaled |
-| scan chains balanced | within 2% | 0.06% channel, 0.11% top | checks-4 |
-| cells, channel | about 27,000 | 34,282 at synthesis (38,625 placed, 312 of them spares) | so-ch-6 |
-| cells, top's own | about 15,000 | 7,713 at synthesis (16,077 placed, 612 of them spares) | so-top-4 |
+| sustained throughput, lowest channel, all eight running | at least 0.6 pixel/cycle | 0.864 | so-top-5 bench, `test=workload` (`ccf657f`) |
+| sustained throughput, channel alone | at least 0.6 pixel/cycle | 0.921 | so-ch-8 bench, `test=workload` (`ccf657f`) |
+| BIST of all 80 macros | at most 10,000 cycles | 5,220 (RTL), 5,200 (routed netlist, from AHB), 5,210 (from the TAP) | so-top-5 `test=bist`; checks-5 |
+| hit latency | at most 16 cycles | 15, no assertion failure; port traces equal to release 1.2's | channel bench `test=hits`; gating-ports |
+| channel workload power, 10% below release 1.2 | at most 42.3 mW | 39.47 mW (estimate) | so-ch-8 |
+| setup at SS, channel | no negative slack | +24.8 ps | so-ch-8 (`ccf657f`) |
+| hold at FF, channel | no negative slack | +14.1 ps | so-ch-8 |
+| setup, top, all modes, SS/TT/FF | no negative slack | +73.0 ps SS on `clk` (lockup latches borrow, 0.0 ps) | so-top-5 (`ccf657f`) |
+| hold, top, all modes, SS/TT/FF | no negative slack | +10.1 ps FF | so-top-5 |
+| flat setup and hold over both levels | no negative slack | pass in 4 modes at SS, TT, FF; hold +10.6 ps FF | checks-5 (`ccf657f`) |
+| clock insertion delay, clk port to every flop and SRAM pin | at most 590 ps at SS | 466.3 to 507.1 ps | checks-5 |
+| clock skew over all levels | at most 100 ps | 40.8 ps SS, 34.7 ps TT, 35.4 ps FF | checks-5 |
+| partition outline | at most 24,100 um2 | 24,089 um2 (162.216 x 148.5 um) | so-ch-8 |
+| partition utilization | 53% | 52.8% (52.80%) | so-ch-8; layout-targets-channel |
+| spare cells, every register within 20 um of a cluster | about 20 um | 15.3 um channel (26 clusters, 312 cells), 19.6 um top (37 clusters, 629 cells) | checks-5, layout-targets |
+| top outline | at most 257,200 um2 | 252,505 um2 (710.64 x 355.32 um) | so-top-5 |
+| channels between partitions | at most 12 um | 9.480 to 9.528 um | checks-5, layout-targets-top |
+| spine global routing (design review R9) | no overflow | none, tightest gcell 93% | top-final-5 (`ccf657f`) |
+| SLVT share | at most 35% of cells | 4.8% channel, 5.8% top | checks-5 |
+| static IR drop, channel share | at most 0.4% | 0.24% (estimate); 0.24% (upper bound) on the requirements' basis | so-ch-8; ir-ch-13-basis |
+| static IR drop, top share | at most 2.0% (held to 1.6%) | 1.11% at 324 mW (estimate); 1.17% at 343 mW on the requirements' basis | so-top-5; ir-top-13-basis |
+| static IR drop, both levels at 1.25 times the workload | at most 3% per rail | 1.7%, and 1.8% on the requirements' basis (estimate) | so-ch-8 and so-top-5, scaled |
+| scan chains balanced | within 2% | 0.06% channel, 0.11% top | checks-5 |
+| cells, channel | about 27,000 | 33,843 at synthesis (38,092 placed, 312 of them spares) | so-ch-8 |
+| cells, top's own | about 15,000 | 7,773 at synthesis (16,029 placed, 629 of them spares) | so-top-5 |
 
-The commit in brackets is the checkout of the run that gave the figure. The layouts of so-ch-6,
-so-top-4 and checks-4 are those of `6c093f2`; the later commits up to the release change the
-channel bench, the record and documents only. Both sign-off runs ran while the channel bench's
-`scatter` frame was being changed (the top bench shares only its package, in which the change
-touches a function the top does not call). The release runs rel-ch-4 and rel-top-4 gave the same figures. Figures that rest on the SRAMs'
-typical-only Liberty (power, IR drop, SRAM paths) are estimates. The top's IR drop counts each
-partition at the 47.0 mW of its own run, in which the SRAMs draw their Liberty figures (2.81 and
-5.49 mW, above the specification's 2.5 and 0.8 mW). The row for both levels at 1.25 times the
-workload scales the two sign-off figures, since static drop is linear in the current.
+The commit in brackets is the checkout of the run that gave the figure; the layouts of so-ch-8,
+so-top-5 and checks-5 are those of `aeb538a`, and the commits up to `ccf657f` change the checks'
+scripts, the record and documents. Figures that rest on the SRAMs' typical-only Liberty (power,
+IR drop, SRAM paths) are estimates. On the requirements' basis every SRAM draws at least its
+stated power (2.5 mW for a 256x64, 0.8 mW for the 32x46); gated, only the mesh SRAM falls short
+(0.18 mW), and the basis runs add the 2.32 mW (at the channel to all nine 256x64 macros, an upper
+bound). The row for both levels at 1.25 times the workload scales the two sign-off figures, since
+static drop is linear in the current.
 
 ## Closed and open
 
-Closed in release 1.2: spare cells at both levels, with their check in the layout targets
-(seen to fail on release 1.1's layouts, on open spare clock pins and on a register 32 um from
-the nearest cluster, `runs/spare_cells.rst`), the `scatter` frame's order dependence and measured
-bound, and the worst paths of both levels after the rebuild (`runs/worst_paths.rst`: the
-channel's early capture leaf costs its worst path about 10 ps after pessimism removal, not the 42
-ps that the clock arrivals read). Closed before: the top's IR drop margin, the LRU update after a
-lookahead hit and at an allocation, BIST through the TAP on the final netlist, the channel's DRC
-faults at its supply vias, the LVS shorts at its constant outputs, the 53% outline, the spine's
-congestion (R9), flat timing by partition, the simulations on the final netlists and the hand-off
-views (`make handoff`).
+Closed in release 1.3: stage-level clock gating that gates (the review finding), with its plan
+reviewed (G1 to G9), the port traces and FIGURE lines equal to release 1.2's in every bench run,
+every signal equal with the gates held open, March C- failing a bank whose gate enable is stuck
+at 0, and the channel's power 16.0% lower. The worst paths of both levels are updated
+(`runs/worst_paths.rst`). Closed before: spare cells at both levels, the `scatter` frame's order
+dependence, the top's IR drop margin, the LRU update after a lookahead hit and at an allocation,
+BIST through the TAP on the final netlist, the channel's DRC faults at its supply vias, the LVS
+shorts at its constant outputs, the 53% outline, the spine's congestion (R9), flat timing by
+partition, the simulations on the final netlists and the hand-off views (`make handoff`).
 
 Still open or weak:
 
-- The sign-off DRC samples windows. On release 1.2's layouts four draws of the channel checked
-  44.7% of it and the top's default draw 20.0% (on release 1.1's, ten channel draws 58.8% and five
-  top draws 56.2%), all short of two thirds (`runs/drc_samples.rst`). No draw found a marker
-  beyond the kit's stock rules.
-- Mutants: the sign-off runs score 29 of 30 over all modules and 19 of 20 in control logic at the
-  channel (so-ch-6) and 28 of 30 and 19 of 20 at the top (so-top-4); a draw with `--seed 7` scored
-  29/30 and 19/20 at the channel and 27/30 and 17/20 at the top on release 1.1. All are above the
-  bars of 26 and 14, and the faults left are listed in `tb/README.rst`. The grid interpolator's
-  early load of a block's first pixel shows at the ports in timing only, and no run judges
-  cycle-exact timing.
+- The sign-off DRC samples windows. On release 1.3's layouts twenty draws of the channel checked
+  170 of its 255 windows (two thirds), but the top had two draws, 32.1% of its windows: a third
+  and fourth were stopped part way after the machine ran out of memory (`runs/drc_samples.rst`).
+  No draw found a marker beyond the kit's stock rules.
+- Mutants: the sign-off runs score 30 of 30 over all modules and 18 of 20 in control logic at the
+  channel (so-ch-8) and 26 of 30 and 18 of 20 at the top (so-top-5), against the bars of 26 and
+  14; the top's 26 is at its bar. Four of the survivors are in the new gate terms: three open a
+  gate on more edges than needed, which costs power only and which no port or register can show,
+  and one (the grid interpolator's term without its block terms, top survivor 12) would stop a
+  frame whose last block arrives after the pixel stream has run dry, which no bench run arranges.
+  They are listed with the others in `tb/README.rst`.
+- The channel's setup slack fell from +30.9 to +24.8 ps and the top's on `clk` from +101.8 to
+  +73.0 ps. Each SRAM pin is clocked 20 ps before the registers' mean, which takes those 20 ps from
+  the setup of the SRAM inputs, to save hold repair.
+- The flat timing check now sets aside clock pins that a mode holds constant (the 88 SRAM pins in
+  the capture mode); its bad case shows skew, and no bad case shows that it still fails a pin
+  without a clock that is not constant.
+- The gating checks run the benches at RTL; the final netlists run the sign-off's workload, BIST
+  and reset simulations, not the register comparison. `make gating-ports` needs the repository's
+  history, since it takes release 1.2's RTL from `b026fea`.
 - The `scatter` frame's refill bound is derived, not measured, but it is about three times what
   the design needs (8,088 against 2,680 bursts at seed 1), so it catches only gross cache faults.
-- The channel's static drop rose from 0.28% to 0.35% with the rebuild's new clock-tree placement,
-  within its 0.4%.
 - The spare flops are not on the scan chains, and no metal-only fix has yet been routed with the
-  spares.
+  spares. The top's spare cover reached 19.6 um of its 20 um after the rebuild.
 - All power, IR and SRAM-path figures rest on the SRAMs' typical-only Liberty and are estimates,
-  and no dynamic drop was run.
+  and the SRAM gates' saving rests on its putting a macro's whole energy on the clock pin. No
+  dynamic drop was run.
 
 ## Building and testing
 
@@ -114,12 +130,13 @@ Still open or weak:
                        # with its checks and equivalence, the routed channel's views, the top placed, early sign-off
     make signoff       # every level from a clean checkout to GDS, the whole sign-off of each, the own checks
     make handoff       # GDS, LEF, Liberty, netlists, SPEF, SDC and SCANDEF of both levels, with a manifest
-    make checks        # the project's own checks on the final layouts
+    make checks        # the project's own checks on the final layouts, and the clock gating checks
     make checks-bad    # their bad cases, each of which must fail
+    make gating-ports  # every bench run on release 1.2's RTL and on this one, port traces compared
     make model         # the two Murphi models (needs the Debian package rumur)
 
 `make test` is what `.ci/run` calls. A run of `.ci/run` on a clean clone with an empty HOME
-passed in 20 min 15 s (run ci-3, commit `1bae763`), most of it the top's mutants beside the
+passed in 21 min 56 s (run ci-4, commit `f3bfd3d`), most of it the top's mutants beside the
 layout part.
 `make signoff SIGNOFF_FLAGS=--release` gives the release runs. The tools it needs are the
 installed sign-off command `signoff`, the synthesis, place-and-route, simulation and
