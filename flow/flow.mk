@@ -103,6 +103,9 @@ channel-checks-bad: $(CHANNEL_BUILD)/placed.def
 	  ! LAYOUT_IN=$(CHANNEL_PLACED) LAYOUT_SDC=$$sdc $(LAYOUT_RUN) flow/constraint_check.tcl > $$log 2>&1 \
 	  && grep 'constraint check: ' $$log || { echo "$$sdc was not refused by the check"; exit 1; }; \
 	done
+	# The cut gate's registers must be the gaps, and the SRAM pins that the mode holds must not.
+	grep -q '^  u_out_pack\..*/CLK$$' $(CHANNEL_BUILD)/bad_capture_gate_cut.log
+	! grep -q 'u_macro/clk' $(CHANNEL_BUILD)/bad_capture_gate_cut.log
 	for script in tests/cases/layout_bad/*.tcl; do \
 	  log=$(CHANNEL_BUILD)/bad_$$(basename $$script .tcl).log; \
 	  ! LAYOUT_IN=$(CHANNEL_RESULTS)/2_4_floorplan_pdn.odb $(LAYOUT_RUN) $$script > $$log 2>&1 \

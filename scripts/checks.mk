@@ -51,7 +51,7 @@ corner_liberty = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7)/lib/NLDM/asap7sc
   bist-channel-fault bist-top-fault bist-top-tap bist-top-tap-fault bist-channel-bad bist-top-bad \
   bist-channel-fault-bad bist-top-fault-bad bist-top-tap-bad bist-top-tap-start-bad reset-x-rtl reset-x-netlist \
   reset-x-bad layout-targets-channel layout-targets-top layout-targets-bad flat-timing flat-timing-placed \
-  flat-timing-bad
+  flat-timing-bad flat-timing-held-bad
 
 checks: scan-shift-channel scan-shift-top bist-channel bist-top bist-channel-fault bist-top-fault bist-top-tap \
   bist-top-tap-fault reset-x-rtl reset-x-netlist layout-targets-channel layout-targets-top flat-timing
@@ -318,3 +318,33 @@ flat-timing-bad:
 	! ( $(flat_timing_all) )
 	grep -q '^flat timing case SS: skew .* over $(SKEW_LIMIT_PS) ps' $(FLAT_CASE)/case_SS.log
 	! grep -q 'misses\|no parasitics\|no clock' $(FLAT_CASE)/case_SS.log
+
+# The routed top in three bad modes must fail on the clock pins behind a cut clock path: one SRAM
+# pin in the capture mode (while the SRAM pins the mode holds and the tied spare flops are set
+# aside), the registers behind channel 3's back-end gate in the capture mode, and those behind one
+# of its leaf buffers in the functional mode. The case sets every variable of the run, since it
+# would otherwise take the small case's from flat-timing-bad.
+FLAT_HELD_CASE = $(CHECKS_BUILD)/flat_timing_held_bad
+
+flat-timing-bad: flat-timing-held-bad
+
+flat-timing-held-bad: FLAT_TOP = dwp_top
+flat-timing-held-bad: FLAT_NETLISTS = $(CHANNEL_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
+flat-timing-held-bad: FLAT_SDC = tests/cases/flat_timing/$(1).sdc
+flat-timing-held-bad: FLAT_TOP_SPEF = $(TOP_FINAL_SPEF)
+flat-timing-held-bad: FLAT_BLOCKS = $(TOP_CHANNELS)
+flat-timing-held-bad: FLAT_BLOCK_SPEF = $(CHANNEL_FINAL_SPEF)
+flat-timing-held-bad: FLAT_SRAM_CELLS = $(SRAM_CELLS)
+flat-timing-held-bad: FLAT_REPORTS = $(FLAT_HELD_CASE)
+flat-timing-held-bad: FLAT_MODES = capture_gate_cut capture_back_gate_cut func_leaf_buffer_cut
+flat-timing-held-bad: FLAT_CORNERS = SS
+flat-timing-held-bad:
+	! ( $(flat_timing_all) )
+	grep -q '^flat timing capture_gate_cut SS: 1 clock pins get no clock, such as u_channel_3/u_mesh_buffer.u_sram.u_macro/clk$$' \
+	  $(FLAT_HELD_CASE)/capture_gate_cut_SS.log
+	grep -q '^flat timing capture_gate_cut SS: 369 clock pins held constant in this mode' \
+	  $(FLAT_HELD_CASE)/capture_gate_cut_SS.log
+	grep -q '^flat timing capture_back_gate_cut SS: 1958 clock pins get no clock, such as u_channel_3/' \
+	  $(FLAT_HELD_CASE)/capture_back_gate_cut_SS.log
+	grep -q '^flat timing func_leaf_buffer_cut SS: 42 clock pins get no clock, such as u_channel_3/' \
+	  $(FLAT_HELD_CASE)/func_leaf_buffer_cut_SS.log

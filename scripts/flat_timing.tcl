@@ -134,12 +134,14 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digit
 # Insertion delay of the clock's rising edge, late derate included, at every register clock
 # pin and every SRAM clock pin. A register file's write clock has no check of its own in the
 # SRAM's view, so the SRAM pins are added by their cells. Skew is the spread of those arrivals.
+# The registers are taken from the cells, not from the clock's reach, so that a register behind
+# a cut clock path is still judged.
 set clock [get_clocks -quiet $::env(FLAT_CLOCK)]
 if {[llength $clock] == 0} {
   fail_to_run "no clock $::env(FLAT_CLOCK) in $::env(FLAT_SDC)"
 }
 set sinks {}
-foreach pin [all_registers -clock $clock -clock_pins] {
+foreach pin [all_registers -clock_pins] {
   dict set sinks [get_full_name $pin] $pin
 }
 set macros 0
@@ -159,10 +161,12 @@ set earliest ""
 set latest ""
 set unclocked {}
 set stopped {}
+set other_clocks {}
 set arrivals [open $reports/${name}_clock_arrivals.txt w]
 dict for {pin_name pin} $sinks {
   set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+  set pin_clocks [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6 || [llength $pin_clocks] == 0} {
     # A clock pin that the mode's case analysis holds constant, as behind a gate whose enables
     # are tied off in the mode, gets no clock on purpose.
     if {[sta::pin_sim_logic_value $pin] in {0 1}} {
@@ -170,6 +174,11 @@ dict for {pin_name pin} $sinks {
     } else {
       lappend unclocked $pin_name
     }
+    continue
+  }
+  # The TAP and bus registers run on their own clocks and are outside this clock's figures.
+  if {[get_name $clock] ni $pin_clocks} {
+    dict incr other_clocks [join [lsort $pin_clocks] +]
     continue
   }
   puts $arrivals "[format %.1f $arrival] $pin_name"
@@ -216,6 +225,11 @@ foreach fault $faults {
 if {[llength $stopped]} {
   puts "flat timing $run: [llength $stopped] clock pins held constant in this mode and not judged, such as [lindex $stopped 0]"
 }
+set others [tcl::mathop::+ 0 {*}[dict values $other_clocks]]
+if {$others} {
+  set counts [lmap {pin_clocks count} $other_clocks {string cat "$count on $pin_clocks"}]
+  puts "flat timing $run: $others clock pins of other clocks not judged ([join $counts {, }])"
+}
 if {$ideal} {
   puts [format "flat timing %s: INCOMPLETE setup %.1f ps, hold %.1f ps with ideal clocks, insertion delay and skew not judged" \
     $run $setup $hold]
@@ -223,5 +237,6 @@ if {$ideal} {
 }
 puts [format "flat timing %s: %s setup %.1f ps, hold %.1f ps, %s insertion %.1f to %.1f ps, skew %.1f ps over %d clock pins (%d SRAM, %d held constant)" \
   $run [expr {[llength $faults] ? "FAIL" : "PASS"}] $setup $hold $::env(FLAT_CLOCK) [lindex $earliest 0] \
-  [lindex $latest 0] $skew [expr {[dict size $sinks] - [llength $stopped]}] $macros [llength $stopped]]
+  [lindex $latest 0] $skew [expr {[dict size $sinks] - [llength $stopped] - $others}] $macros \
+  [llength $stopped]]
 exit [expr {[llength $faults] ? 1 : 0}]
