@@ -44,3 +44,12 @@ simulate_dump = $(SIMULATE) --threads 2 $(2) --top $(1) -vcd $(4) +vcd_arrays $(
 SIMULATE_SERIAL = $(SIMULATE) --threads 1
 # the same from registers and memories at zero instead of unknown
 simulate_rtl_zero = $(SIMULATE) --threads $(CHECK_THREADS) --x-initial 0 $(2) --top $(1) $(3)
+
+# $(call netlist_equiv,GOLDEN,CANDIDATE,FOLDER,TOP,LIBERTY) compares two gate netlists register by
+# register, scan held off, and leaves report.json, eqcheck.log and the exit status in FOLDER. The
+# checker refuses linked paths and inputs in its working folder, hence the real path and in/.
+netlist_equiv = mkdir -p $(3) && job=$$(cd $(3) && pwd -P) && rm -rf $$job/in && mkdir -p $$job/in && \
+  cp $(1) $$job/in/golden.v && cp $(2) $$job/in/candidate.v && \
+  (cd $$job && eqcheck in/golden.v in/candidate.v --top $(4) $(addprefix --lib ,$(5)) --paired --clock clk \
+    --const scan_en=0 --report report.json --log eqcheck.log --threads 8 --wall 1800 > run.log 2>&1; \
+   echo $$? > status); tail -3 $$job/run.log | grep -E 'EQUIVALENT|NOT-EQUIVALENT|refused|could not' || true
