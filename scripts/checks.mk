@@ -228,7 +228,8 @@ layout_targets = mkdir -p $(CHECKS_BUILD) && \
     [ $$status = 0 ]; }
 
 # Spare cells: the kinds every cluster holds, and the farthest a register may lie from a cluster
-SPARE_SETTINGS = SPARE_PREFIX=spare SPARE_DISTANCE_UM=20 \
+SPARE_USED ?=
+SPARE_SETTINGS = SPARE_PREFIX=spare SPARE_DISTANCE_UM=20 SPARE_USED="$(SPARE_USED)" \
   SPARE_KINDS="TIELOx1 INVx2 BUFx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AO22x1 DFFHQNx1"
 
 layout-targets-channel:

@@ -137,7 +137,8 @@ if {[info exists ::env(PARTITION_MASTER)] && $::env(PARTITION_MASTER) ne ""} {
 }
 
 # Spare cells: each cluster holds every kind named, its inputs on its own tie-low net and
-# its outputs open, and every register lies within the distance of a cluster's middle.
+# its outputs open, and every register lies within the distance of a cluster's middle. The spares
+# that an ECO took are listed in SPARE_USED and must be joined instead.
 if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
   foreach name {SPARE_KINDS SPARE_DISTANCE_UM} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -145,6 +146,8 @@ if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
     }
   }
   set prefix $::env(SPARE_PREFIX)
+  set spare_used [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : {}}]
+  set spares_taken {}
   set clusters {}
   set kinds {}
   set registers {}
@@ -157,6 +160,18 @@ if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
       set kind [regsub {_ASAP7_75t_.*$} [$master getName] {}]
       dict lappend clusters $cluster [list $kind $centre]
       dict incr kinds $kind
+
+      # A spare that an ECO took (SPARE_USED) must be joined: no input left on a tie net.
+      if {$name in $spare_used} {
+        lappend spares_taken $name
+        foreach pin [$inst getITerms] {
+          if {[$pin isInputSignal] && ([$pin getNet] eq "NULL" || [string match *TIELO* \
+              [join [lmap driver [[$pin getNet] getITerms] {[[$driver getInst] getMaster] getName}]]])} {
+            lappend faults "$name is listed as taken by an ECO, but its pin [[$pin getMTerm] getName] is still tied or open"
+          }
+        }
+        continue
+      }
       foreach pin [$inst getITerms] {
         if {[$pin isInputSignal]} {
           set net [$pin getNet]
@@ -179,6 +194,11 @@ if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
       }
     } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [$master getName]]} {
       lappend registers [list $name $centre]
+    }
+  }
+  foreach name $spare_used {
+    if {$name ni $spares_taken} {
+      lappend faults "$name is listed as taken by an ECO, but there is no such spare"
     }
   }
   if {[dict size $clusters] == 0} {
@@ -221,6 +241,9 @@ if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
     set counts [join [lmap kind [lsort [dict keys $kinds]] {format "%s %d" $kind [dict get $kinds $kind]}] ", "]
     lappend figures [format "%d spare clusters (%s), %d registers within %.1f um of one" \
       [dict size $clusters] $counts [llength $registers] $farthest]
+    if {[llength $spares_taken]} {
+      lappend figures "[llength $spares_taken] taken by ECOs ([join [lsort $spares_taken] {, }])"
+    }
     if {$farthest > $::env(SPARE_DISTANCE_UM)} {
       lappend faults [format "register %s is %.1f um from the nearest spare cluster, over %s um" \
         $farthest_name $farthest $::env(SPARE_DISTANCE_UM)]
