@@ -12,6 +12,7 @@ SIGNOFF_FLAGS ?=
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/eco.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/gating.mk
@@ -20,7 +21,7 @@ include model/model.mk
 # checks that need only the sources
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test layout-ci function function-channel function-top early
+.PHONY: test layout-ci function function-channel function-top early bench-eco1
 
 function: function-channel function-top
 
@@ -38,18 +39,26 @@ early: channel-early early-top
 layout-ci:
 	$(MAKE) -j1 channel-ci channel-early top-ci
 
+# the bench of each ECO configuration on its patched copy of the sources
+bench-eco1: eco1-source
+	$(SIGNOFF) run signoff/dwp_channel_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/dwp_channel_eco1.bench
+	$(SIGNOFF) run signoff/dwp_top_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/dwp_top_eco1.bench
+
 # the README's test command: the function checks run beside the layout part
 test:
-	$(MAKE) -j3 --output-sync=recurse function-channel function-top layout-ci
+	$(MAKE) -j4 --output-sync=recurse function-channel function-top layout-ci bench-eco1
 
-# Every level from a clean checkout to GDS, the whole sign-off of each level in turn, then the
-# project's own checks. Each step runs even when an earlier sign-off fails; the target fails
-# at the end if any did.
+# Every level from a clean checkout to GDS, release 1.3's and ECO 1's, the whole sign-off of
+# each configuration in turn, then the project's own checks. Each step runs even when an earlier
+# sign-off fails; the target fails at the end if any did.
 .PHONY: signoff
 signoff:
-	$(MAKE) -j1 channel-backend channel-views top-final top-scan-view top-spare-picture
+	$(MAKE) -j1 channel-backend channel-views top-final top-scan-view top-spare-picture eco1-backend
 	status=0; \
 	$(SIGNOFF) run signoff/dwp_channel.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/dwp_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/dwp_channel_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/dwp_top_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -j1 checks || status=1; \
+	$(MAKE) -j1 eco1-checks || status=1; \
 	exit $$status

@@ -20,6 +20,15 @@ HANDOFF_TOP_PINS = --pins 'clk,rst_n=N:M7' --pins 'axi_*=W:M4,M6' --pins '*=E:M4
 
 HANDOFF_TOP_DB = $(TOP_RESULTS)/6_final.odb
 
+# Release 1.4 hands off the channel of ECO 1 (flow/eco.mk) and release 1.3's top merged with it.
+# The channel's LEF is release 1.3's, as the ECO changes no pin or obstruction.
+HANDOFF_CHANNEL_DB = $(ECO1_DB)
+HANDOFF_CHANNEL_DEF = $(ECO1_BUILD)/final.def
+HANDOFF_CHANNEL_GDS = $(ECO1_BUILD)/final.gds
+HANDOFF_CHANNEL_NETLIST = $(ECO1_BUILD)/final.v
+HANDOFF_CHANNEL_VIEWS = $(ECO1_VIEWS)
+HANDOFF_TOP_GDS = $(ECO1_TOP)/final.gds
+
 handoff_files = $(addprefix $(1)/$(2),.gds .lef .v .scandef _scan_chains.txt $(HANDOFF_CORNERS:%=_%.lib) \
   $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
 HANDOFF_CHANNEL_FILES = $(call handoff_files,$(HANDOFF_CHANNEL),dwp_channel)
@@ -28,8 +37,8 @@ HANDOFF_CHECKS = $(HANDOFF_WORK)/dwp_channel_lib.txt $(HANDOFF_WORK)/dwp_top_lib
 
 .PHONY: handoff handoff-channel handoff-top handoff-checks-bad
 
-# both levels from a clean checkout, then their hand-off
-handoff: channel-backend channel-views top-final top-scan-view $(HANDOFF)/MANIFEST.txt
+# both levels and the ECO from a clean checkout, then their hand-off
+handoff: channel-backend channel-views top-final top-scan-view eco1-backend $(HANDOFF)/MANIFEST.txt
 
 handoff-channel: $(HANDOFF_CHANNEL_FILES) $(HANDOFF_WORK)/dwp_channel_lib.txt
 
@@ -66,17 +75,18 @@ handoff_lib_check = python3 scripts/handoff_lib_check.py --slow $(1)_ss.lib --ty
   --fast $(1)_ff.lib > $@.new; status=$$?; cat $@.new; [ $$status = 0 ] && mv $@.new $@
 
 # channel: layout, netlist and views from its own flow, the rest from its final database
-$(HANDOFF_CHANNEL)/dwp_channel.gds: $(CHANNEL_BUILD)/final.gds
+$(HANDOFF_CHANNEL)/dwp_channel.gds: $(HANDOFF_CHANNEL_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_CHANNEL)/dwp_channel.lef: $(CHANNEL_VIEWS)/dwp_channel.lef $(CHANNEL_BUILD)/final.def \
-  scripts/handoff_lef_check.py
+$(HANDOFF_CHANNEL)/dwp_channel.lef: $(HANDOFF_CHANNEL_VIEWS)/dwp_channel.lef $(HANDOFF_CHANNEL_DEF) \
+  $(CHANNEL_VIEWS)/dwp_channel.lef scripts/handoff_lef_check.py
 	mkdir -p $(@D)
-	python3 scripts/handoff_lef_check.py --lef $< --def $(CHANNEL_BUILD)/final.def $(HANDOFF_CHANNEL_PINS)
+	python3 scripts/handoff_lef_check.py --lef $< --def $(HANDOFF_CHANNEL_DEF) $(HANDOFF_CHANNEL_PINS)
+	cmp $< $(CHANNEL_VIEWS)/dwp_channel.lef && echo "handoff: the channel's LEF is release 1.3's"
 	cp $< $@
 
-$(HANDOFF_CHANNEL)/dwp_channel_%.lib: $(CHANNEL_VIEWS)/dwp_channel_%.lib
+$(HANDOFF_CHANNEL)/dwp_channel_%.lib: $(HANDOFF_CHANNEL_VIEWS)/dwp_channel_%.lib
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -85,23 +95,23 @@ $(HANDOFF_WORK)/dwp_channel_lib.txt: $(HANDOFF_CORNERS:%=$(HANDOFF_CHANNEL)/dwp_
 	mkdir -p $(@D)
 	$(call handoff_lib_check,$(HANDOFF_CHANNEL)/dwp_channel)
 
-$(HANDOFF_CHANNEL)/dwp_channel.v: $(CHANNEL_BUILD)/final.def
+$(HANDOFF_CHANNEL)/dwp_channel.v: $(HANDOFF_CHANNEL_DEF)
 	mkdir -p $(@D)
-	cp $(CHANNEL_RESULTS)/6_final.v $@
+	cp $(HANDOFF_CHANNEL_NETLIST) $@
 
-$(HANDOFF_CHANNEL)/dwp_channel_%.spef: $(CHANNEL_BUILD)/final.def flow/handoff_spef.tcl
-	$(call handoff_spef,$(CHANNEL_FINAL))
+$(HANDOFF_CHANNEL)/dwp_channel_%.spef: $(HANDOFF_CHANNEL_DEF) flow/handoff_spef.tcl
+	$(call handoff_spef,$(HANDOFF_CHANNEL_DB))
 
 $(HANDOFF_CHANNEL)/dwp_channel_%.sdc: constraints/dwp_channel_%.sdc $(CHANNEL_SDC_PARTS) \
-  $(CHANNEL_BUILD)/final.def $(HANDOFF_CORNERS:%=$(HANDOFF_CHANNEL)/dwp_channel_%.spef) flow/handoff_sdc.tcl \
+  $(HANDOFF_CHANNEL_DEF) $(HANDOFF_CORNERS:%=$(HANDOFF_CHANNEL)/dwp_channel_%.spef) flow/handoff_sdc.tcl \
   flow/load_corner.tcl
-	$(call handoff_sdc,$(CHANNEL_FINAL),$<,$(HANDOFF_CHANNEL)/dwp_channel_%s.spef)
+	$(call handoff_sdc,$(HANDOFF_CHANNEL_DB),$<,$(HANDOFF_CHANNEL)/dwp_channel_%s.spef)
 
 # chains traced on the final database against the stitch's listing
 $(HANDOFF_CHANNEL)/dwp_channel.scandef $(HANDOFF_CHANNEL)/dwp_channel_scan_chains.txt &: \
-  $(CHANNEL_BUILD)/final.def flow/handoff_scan_view.tcl
+  $(HANDOFF_CHANNEL_DEF) flow/handoff_scan_view.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
-	LAYOUT_IN=$(CHANNEL_FINAL) SCAN_CHAIN_LIST=$(CHANNEL_RESULTS)/scan_chains.txt \
+	LAYOUT_IN=$(HANDOFF_CHANNEL_DB) SCAN_CHAIN_LIST=$(CHANNEL_RESULTS)/scan_chains.txt \
 	  SCAN_DEF=$(HANDOFF_CHANNEL)/dwp_channel.scandef \
 	  SCAN_LIST=$(HANDOFF_CHANNEL)/dwp_channel_scan_chains.txt \
 	  $(LAYOUT_RUN) flow/handoff_scan_view.tcl > $(HANDOFF_WORK)/dwp_channel_scan.log 2>&1 \
@@ -109,7 +119,7 @@ $(HANDOFF_CHANNEL)/dwp_channel.scandef $(HANDOFF_CHANNEL)/dwp_channel_scan_chain
 	tail -1 $(HANDOFF_WORK)/dwp_channel_scan.log
 
 # top: layout, netlist and chains from its flow, the rest written from its final database
-$(HANDOFF_TOP)/dwp_top.gds: $(TOP_BUILD)/final.gds
+$(HANDOFF_TOP)/dwp_top.gds: $(HANDOFF_TOP_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -170,7 +180,7 @@ handoff-checks-bad: $(HANDOFF)/MANIFEST.txt
 	awk '$$1 == "PIN" && $$2 == "clk" {pin = 1} pin && $$1 == "LAYER" {$$2 = "M1"; pin = 0} 1' \
 	  $(HANDOFF_CHANNEL)/dwp_channel.lef > $(HANDOFF_BAD)/clock_layer.lef
 	! python3 scripts/handoff_lef_check.py --lef $(HANDOFF_BAD)/clock_layer.lef \
-	  --def $(CHANNEL_BUILD)/final.def $(HANDOFF_CHANNEL_PINS) > $(HANDOFF_BAD)/lef.log
+	  --def $(HANDOFF_CHANNEL_DEF) $(HANDOFF_CHANNEL_PINS) > $(HANDOFF_BAD)/lef.log
 	grep 'lef check: FAIL pin clk on M1' $(HANDOFF_BAD)/lef.log
 
 	# the slow model as the fast one
@@ -181,7 +191,7 @@ handoff-checks-bad: $(HANDOFF)/MANIFEST.txt
 	# two flops of a chain swapped in the listing
 	awk '/^  / && !swapped {if (held) {print; print held; swapped = 1; next} held = $$0; next} 1' \
 	  $(CHANNEL_RESULTS)/scan_chains.txt > $(HANDOFF_BAD)/scan_chains.txt
-	! LAYOUT_IN=$(CHANNEL_FINAL) SCAN_CHAIN_LIST=$(HANDOFF_BAD)/scan_chains.txt \
+	! LAYOUT_IN=$(HANDOFF_CHANNEL_DB) SCAN_CHAIN_LIST=$(HANDOFF_BAD)/scan_chains.txt \
 	  SCAN_DEF=$(HANDOFF_BAD)/dwp_channel.scandef SCAN_LIST=$(HANDOFF_BAD)/dwp_channel_scan_chains.txt \
 	  $(LAYOUT_RUN) flow/handoff_scan_view.tcl > $(HANDOFF_BAD)/scan.log 2>&1
 	grep 'scan view: chain' $(HANDOFF_BAD)/scan.log
@@ -196,7 +206,7 @@ handoff-checks-bad: $(HANDOFF)/MANIFEST.txt
 	# one input budget changed in the written constraints
 	sed '0,/^set_input_delay \([0-9.]*\) \(.*-max\)/s//set_input_delay 1\1 \2/' \
 	  $(HANDOFF_CHANNEL)/dwp_channel_func.sdc > $(HANDOFF_BAD)/dwp_channel_func.sdc
-	LAYOUT_IN=$(CHANNEL_FINAL) LAYOUT_SDC=$(HANDOFF_BAD)/dwp_channel_func.sdc \
+	LAYOUT_IN=$(HANDOFF_CHANNEL_DB) LAYOUT_SDC=$(HANDOFF_BAD)/dwp_channel_func.sdc \
 	  HANDOFF_SUMMARY=$(HANDOFF_BAD)/sdc.txt HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
 	  HANDOFF_SPEF=$(HANDOFF_CHANNEL)/dwp_channel_%s.spef \
 	  $(LAYOUT_RUN) flow/handoff_sdc.tcl > $(HANDOFF_BAD)/sdc.log 2>&1
