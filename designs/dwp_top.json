@@ -87,7 +87,8 @@
       "+test=tap_boot",
       "+test=registers",
       "+test=stalls",
-      "+test=lookahead"
+      "+test=lookahead",
+      "+test=last_block"
     ]
   },
   "spec": "doc/specification.rst",

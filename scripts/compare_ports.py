@@ -5,7 +5,8 @@ FIGURE lines cycle for cycle.
 Each run is simulated once on the reference RTL and once on the RTL under test, with a port
 trace bound to the design. The traces must be equal line for line, both runs must end with
 BENCH PASS, and their FIGURE lines must be equal. Any run that could not be simulated, or that
-left no trace or no verdict, fails the comparison.
+left no trace or no verdict, fails the comparison. A run that the reference's bench does not have
+is simulated with the candidate's bench on both RTLs.
 """
 
 import argparse
@@ -20,9 +21,9 @@ import sys
 MODELS = ["tb/models/fakeram_256x64.sv", "tb/models/fakeregfile_32x46.sv", "tb/models/icg_cell.sv"]
 
 
-def simulate(command, root, design, trace, test, seed, out):
+def simulate(command, root, bench_root, design, trace, test, seed, out):
     files = [os.path.join(root, name) for name in design["files"]]
-    bench = [os.path.join(root, name) for name in design["bench"]["files"] + MODELS]
+    bench = [os.path.join(bench_root, name) for name in design["bench"]["files"] + MODELS]
     trace_file = out + ".trace"
     args = shlex.split(command) + files + bench + [trace, "--top", design["bench"]["top"],
                                                    test, f"+seed={seed}", f"+port_trace={trace_file}"]
@@ -61,15 +62,28 @@ def count_lines(name):
         return sum(1 for _ in trace)
 
 
+# A bench names each run as a case label of its test string.
+def bench_has_run(root, design, run):
+    label = re.compile(r'"' + re.escape(run) + r'"\s*:')
+    for name in design["bench"]["files"]:
+        with open(os.path.join(root, name), errors="replace") as source:
+            if label.search(source.read()):
+                return True
+    return False
+
+
 def compare(job):
     command, reference, candidate, design, trace, test, seed, out = job
-    name = f"{test.split('=')[-1]} seed {seed}"
-    base = os.path.join(out, f"{test.split('=')[-1]}_{seed}")
+    run = test.split('=')[-1]
+    name = f"{run} seed {seed}"
+    base = os.path.join(out, f"{run}_{seed}")
+    reference_bench = reference if bench_has_run(reference, design, run) else candidate
     results = {}
-    for label, root in (("reference", reference), ("candidate", candidate)):
+    for label, root, bench_root in (("reference", reference, reference_bench),
+                                    ("candidate", candidate, candidate)):
         try:
-            status, trace_file, log_name = simulate(command, root, design, trace, test, seed,
-                                                    f"{base}.{label}")
+            status, trace_file, log_name = simulate(command, root, bench_root, design, trace, test,
+                                                    seed, f"{base}.{label}")
         except subprocess.TimeoutExpired:
             return False, f"FAIL {name}: the {label} run timed out"
         if status != 0:
@@ -91,7 +105,8 @@ def compare(job):
                        f"against {results['candidate'][1]}")
     lines = count_lines(results["candidate"][0])
     figures = "; ".join(results["candidate"][1]) or "no FIGURE line"
-    return True, f"same {name}: {lines} trace lines, {figures}"
+    bench = "" if reference_bench == reference else ", the candidate's bench on both RTLs"
+    return True, f"same {name}: {lines} trace lines, {figures}{bench}"
 
 
 def main():

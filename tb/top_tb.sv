@@ -216,6 +216,7 @@ module top_tb;
   longint last_response_due;
   int slow_mesh_row;
   int slow_mesh_cycles;
+  longint slow_mesh_due [CHANNELS];
 
   // AXI slave back-pressure, for the stalls run
   random_stream stall_random;
@@ -422,8 +423,10 @@ module top_tb;
       bench_error($sformatf("channel %0d refill read of 0x%08x outside its source plane", channel, axi_araddr));
     delay = 0;
     if (tag == 8 && frames[channel] != null && slow_mesh_row >= 0 &&
-        axi_araddr == frames[channel].mesh_base + slow_mesh_row * frames[channel].mesh_stride)
+        axi_araddr == frames[channel].mesh_base + slow_mesh_row * frames[channel].mesh_stride) begin
       delay = slow_mesh_cycles;
+      slow_mesh_due[channel] = cycle + 1 + delay;
+    end
     reads.push(axi_araddr, axi_arid, cycle + 1 + delay);
     reads_accepted++;
     if (tag < 8)
@@ -1697,6 +1700,42 @@ module top_tb;
     run_cache_frames(8'b1010_0000, "lookahead");
   endtask
 
+  // One block a strip, so no lookahead keeps the front end's clock running for a frame's last block. In the first
+  // frames the last mesh row comes 5,000 cycles late, so the last block is staged only after the block before it
+  // has been written and the pixel stream has run dry. In the single block frames no pixel comes before it.
+  task automatic test_last_block();
+    logic [31:0] done_bits [CHANNELS];
+    ahb_write(ADDR_CHAN_EN, 32'hFF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      done_bits[c] = STATUS_DONE;
+      write_cycles[c].delete();
+      slow_mesh_due[c] = -1;
+    end
+    slow_mesh_row = 3;
+    slow_mesh_cycles = 5000;
+    start_frames(8'hFF, "late_row", 48, 72, 16, 40);
+    wait_channels(8'hFF, 20000);
+    check_frames(8'hFF, done_bits);
+    slow_mesh_row = -1;
+
+    // strip 1 must be written before the held mesh row is sent
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (slow_mesh_due[c] < 0 || write_cycles[c].size() != 40) begin
+        bench_error($sformatf("%s: mesh row 3 not held back, or %0d writes timed, expected 40", frames[c].name,
+                              write_cycles[c].size()));
+        continue;
+      end
+      $display("%s: strip 1 written by cycle %0d, mesh row 3 sent from cycle %0d, last strip written from %0d",
+               frames[c].name, write_cycles[c][31], slow_mesh_due[c], write_cycles[c][32]);
+      if (write_cycles[c][31] >= slow_mesh_due[c])
+        bench_error($sformatf("%s: strip 1 still written when the last mesh row arrived", frames[c].name));
+    end
+
+    start_frames(8'hFF, "single_block", 48, 40, 16, 16);
+    wait_channels(8'hFF, 20000);
+    check_frames(8'hFF, done_bits);
+  endtask
+
   // watchdog
   initial begin
     #(3_000_000.0);
@@ -1803,6 +1842,7 @@ module top_tb;
       "registers":     test_registers();
       "stalls":        test_stalls();
       "lookahead":     test_lookahead();
+      "last_block":    test_last_block();
       default:         bench_error($sformatf("unknown test %s", test));
     endcase
 
