@@ -5,7 +5,7 @@
 
 ECO1_BUILD = build/eco1
 ECO1_SOURCE = $(ECO1_BUILD)/source
-ECO1_PATCHES = eco/eco1_rtl.patch $(wildcard eco/eco1_bench.patch)
+ECO1_PATCHES = eco/eco1_rtl.patch eco/eco1_bench.patch
 ECO1_LAYOUT = $(ECO1_BUILD)/layout
 ECO1_DB = $(ECO1_LAYOUT)/final.odb
 ECO1_SPEF = $(ECO1_LAYOUT)/final.spef
@@ -205,3 +205,5 @@ eco1-layout-targets-bad: $(ECO1_BUILD)/final.def
 	  $(ECO1_BUILD)/layout_targets_bad.log
 
 eco1-checks-bad: eco1-equiv-bad eco1-bench-on-release-1-3 eco1-layout-targets-bad
+
+checks-bad: eco1-checks-bad
