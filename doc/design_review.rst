@@ -6,7 +6,10 @@ alone. Each row is a fault shown with a concrete failing case, and the plan was 
 column says. Rows R1 to R12 come from the first review and rows S1 to S5 from a second review of
 the changed plan. Rows G1 to G9 come from the review of the stage-level clock gating plan of
 release 1.3, which changed the clocking after RTL freeze. G5 and G6 name cases that the
-specification already settles, so they have no severity. Smaller points were taken into the plan
+specification already settles, so they have no severity. Rows E1 to E6 come from the review of
+release 1.4's ECO plan (the specification, section Engineering change orders) against the
+requirements and the interface's new rule for CFG_IGNORED; E6 collects the cases that the plan
+already handled. Smaller points were taken into the plan
 as well: ``WAYS`` is limited to 2, 4 or 8, planes need not be a multiple of 16 rows, every mode's
 clock periods are stated, AXI valid outputs fall at once with ``rst_n``, the cell area is
 estimated with scan flops at their real size, and the AXI pins use M4 and M6.
@@ -273,3 +276,63 @@ sign-off".
      - The saving is stated per gate from the workload's edge counts and marked as an estimate,
        and the static drop is also given on the requirements' basis.
      - run record "Clock gating"; signoff power in so-ch-7
+   * - E1
+     - The interface said CFG_IGNORED is set exactly when a START was written and not accepted,
+       and that only its write-1 clear clears it. A configuration write ignored near a frame's end,
+       then an accepted START, leaves CFG_IGNORED set, and a driver following the text starts the
+       frame again. A START that the top answers with ERROR (CHAN_EN 0, BIST) or that arrives in
+       the channel's reset does not set it, and every channel reset clears it.
+     - medium
+     - The interface states the rule for STARTs that reach the channel, lists every way the bit is
+       set and cleared, and says what a driver must avoid between its clear and its START for the
+       bit to tell a dropped START. The RTL patch already did this.
+     - patched channel bench run ``registers`` (frames ``restart`` and ``last_cycle_start``: refused
+       STARTs, an accepted START and the clears of bits 1 to 3 keeping the bit, its own clear);
+       patched top bench run ``registers`` (CFG_IGNORED read over AHB); top bench runs
+       ``registers`` and ``bist`` (ERROR for CHAN_EN 0 and during BIST). No run reads CFG_IGNORED
+       after a START that the top answered with ERROR; this is listed in the testbench notes.
+   * - E2
+     - "A START written in the cycle in which the frame ends" named no cycle at the ports; read as
+       the ``cfg_req`` cycle, it predicts the opposite outcome.
+     - low
+     - The interface states that a START whose ``cfg_req`` is high in cycle t is refused if
+       ``busy`` is high in cycle t+1.
+     - patched channel bench run ``registers`` (frame ``last_cycle_start``: the START is timed from
+       the last write response and BUSY must fall one cycle after its request; one cycle earlier or
+       later fails the bench)
+   * - E3
+     - The plan said cluster ``spare_00`` keeps two inverters (it keeps one), and the spare cells
+       section still gave the top 36 clusters and 612 cells (the routed top has 37 and 629).
+     - low
+     - Both corrected in the specification.
+     - ``make eco1-checks`` (layout targets with the three spares listed as taken)
+   * - E4
+     - The plan gave the new path's hold as resting on three gates from BUSY (the fewest-gate path
+       is from the ``wdata[0]`` register through one spare gate, +73.9 ps at FF; BUSY is worst by
+       its 20.5 ps earlier clock), its length as 460 ps (513 ps), and misnamed the OR3 input taken.
+     - low
+     - The three sentences corrected; the stage finds the input by elimination, so the layout was
+       right.
+     - ``make eco1-path``; run record "ECO 1"
+   * - E5
+     - The effect on the paths that already ran on the three source nets was not recorded, and the
+       register's own hold path was called unchanged (it moves 1.9 ps at FF; BUSY's worst setup
+       path loses 22.3 ps at SS).
+     - low
+     - The channel's final timing is run on the ECO's database and the changes are recorded; every
+       slack stays positive and the worst paths do not move.
+     - ``make eco1-timing``; signoff slack in the ECO's channel run; run record "ECO 1"
+   * - E6
+     - Worked through and found handled: a START in the frame's last cycle (refused, DONE and
+       CFG_IGNORED set); in the first cycle after ``rst_n`` (dropped in the reset pipeline, and
+       answered ERROR at the top); followed by a STATUS clear (the protocol spaces them, and a
+       forced one wins, as in the RTL); to a disabled channel or during BIST (never reaches the
+       channel); a configuration write and a START back to back while busy (both set the bit); the
+       clock gate of the register and of its sources (``u_gate_regs``, always open); scan (no
+       scan input, enable or clock changes); hold at FF (+71.8 ps); the gates against the RTL
+       patch over all 1,280 input combinations; exactly eight nets rerouted.
+     - none
+     - None needed.
+     - ``make eco1-equiv``, ``make eco1-scandef``, ``make eco1-checks``; signoff frozen and goals
+       in the ECO's channel run
+

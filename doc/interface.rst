@@ -345,7 +345,8 @@ no field names read 0. Fields reset to 0 unless stated.
      - R, W1C
      - bit 0 BUSY (R); bit 1 DONE, the last frame finished; bit 2 RD_ERR, a read beat had an
        error; bit 3 WR_ERR, a write response was an error; bit 4 CFG_IGNORED, a configuration or
-       coefficient write arrived while busy and was ignored. Writing 1 clears bits 1 to 4
+       coefficient write or a START arrived while busy and was ignored. Writing 1 clears bits 1
+       to 4
    * - 0x002
      - SRC_BASE
      - RW
@@ -391,7 +392,22 @@ no field names read 0. Fields reset to 0 unless stated.
      - read 0, writes ignored
 
 A START clears DONE and leaves RD_ERR, WR_ERR and CFG_IGNORED as they are. Writes to indices
-0x002 to 0x009 and to COEF while BUSY is high are ignored and set CFG_IGNORED. Software keeps the
+0x002 to 0x009 and to COEF while BUSY is high are ignored and set CFG_IGNORED. A START written
+while BUSY is high is ignored too, writes IRQ_EN and, from release 1.4, sets CFG_IGNORED; release
+1.3 and earlier left CFG_IGNORED unchanged. Of the STARTs that reach the channel, exactly those
+that find BUSY high set CFG_IGNORED. A START is judged in its access cycle: one whose ``cfg_req``
+is high in cycle t is refused if ``busy`` is high in cycle t+1 and accepted otherwise. A START
+whose access cycle is the one in which the frame ends therefore still finds BUSY high, is refused
+and sets CFG_IGNORED, while the frame's end sets DONE.
+
+CFG_IGNORED is set by a refused START and by an ignored configuration or COEF write. It is
+cleared by writing 1 to bit 4 of STATUS and by every reset of the channel (``rst_n``, and the
+channel reset at the end of a BIST run); an accepted START leaves it as it is. A START that the top
+answers with ERROR (CHAN_EN 0, a BIST run, or the channels' reset not yet ended) never reaches the
+channel and leaves CFG_IGNORED unchanged. A driver that writes START near the end of a frame and
+later reads BUSY low and DONE high can tell from CFG_IGNORED whether its START ran (clear) or was
+dropped (set), provided it cleared CFG_IGNORED before the START and wrote no configuration or COEF
+register while BUSY was high in between. Software keeps the
 fields within the ranges above, and the output is not specified outside them. The source plane
 and the mesh must not overlap the output plane, because the engine does not order its reads after
 its writes.
@@ -993,8 +1009,8 @@ Where requests meet
      - performed (BIST_STATUS shows RUNNING)
    * - a configuration or COEF write to a busy channel
      - ignored, CFG_IGNORED set
-   * - a START while busy
-     - ignored, IRQ_EN written, CFG_IGNORED unchanged
+   * - a START while busy, the cycle in which the frame ends included
+     - ignored, IRQ_EN written, CFG_IGNORED set (release 1.3 and earlier: unchanged)
    * - a STATUS write that clears a bit in the cycle its event sets it
      - the event wins and the bit stays set
    * - an access to a channel whose CHAN_EN bit is 0

@@ -1330,8 +1330,8 @@ and 32.2 um2, or 0.14 points of utilization. That leaves about 19 um2 for the fl
 variation from one placement to the next. The channel has no logic over its bank block, so the
 clusters gather in the column west of the banks, in the strip along the spine and in the bank
 channels. The top has no utilization limit in its spine, and its cover of 2,266 registers
-(flops, latches and clock gates) needs 36 clusters, 612 cells and 66.7 um2, eight of the
-clusters in placement regions.
+(flops, latches and clock gates) needed 36 clusters when it was planned. The routed top of release
+1.3 has 37 clusters of 17 cells (629 cells), eight of them in placement regions.
 
 From a cluster, a metal-only fix reaches any register within about 20 um. A 20 um wire adds about 3
 fF at the channel's mean of 0.16 fF per um of routed wire (run so-ch-5), the input load of three
@@ -1343,6 +1343,134 @@ bank, needs base layers.
 The spare gates and ties are marked do-not-touch, so repair and sizing leave them alone. The
 spare flops are not marked, because the clock tree builder stops on a marked flop, and they take
 no clock tree since their clock pins are tied. They are not on a scan chain (see `Test`_).
+
+Release 1.4's ECO took three cells of the channel's cluster ``spare_00`` (see `Engineering change
+orders`_). That cluster keeps one inverter, its ``BUFx2``, both ``NAND2x1``, the ``AOI21x1``,
+``OAI21x1``, ``AO22x1`` and its flop, and the other 25 clusters are untouched, so 309 of the
+channel's 312 spare cells (ties counted) are free. The top's 629 spares are all free.
+
+Engineering change orders
+-------------------------
+
+A change after the masks is made on the routed database of the release it changes, with spare
+cells and on the metal and via layers alone. That release's RTL and layout scripts stay as they
+are, so that make still rebuilds its databases. The RTL and bench changes of an ECO are patches in
+``eco/`` that make applies to a copy of the sources (``build/eco1/source`` for the first), and the
+layout change is one stage on the routed database. Each changed level has a sign-off configuration
+of its own, with the same limits, a frozen start and the ECO's own targets.
+
+ECO 1: a START refused by BUSY sets CFG_IGNORED
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 ignores a START written while BUSY is high and leaves CFG_IGNORED as it is, so a driver
+that wrote START near the end of a frame cannot tell from STATUS whether its frame ran. Release 1.4
+sets CFG_IGNORED for such a START, as for an ignored configuration write (see the interface, section
+Where requests meet). The new set term is the START decode of ``start_request`` with BUSY taken
+high instead of low:
+
+``start_ignored = write & (addr == CTRL) & wdata[0] & busy``
+
+``busy`` is the register that ``start_request`` reads, so a START in the cycle in which the frame
+ends is refused and sets CFG_IGNORED, while DONE is set by the frame's end in the same cycle. The
+STATUS clear cannot meet the new term, because both need a write and they decode different
+addresses. ``u_regs.cfg_ignored`` and every register the term reads are clocked by ``u_gate_regs``,
+which is always open, so no gate enable changes.
+
+In the routed channel of release 1.3, CFG_IGNORED's next state is one ``OA331x1`` gate,
+``(set | hold | hold) & (set | ~clear) & run``, where ``set`` is the configuration and coefficient
+term, each ``hold`` input is the register's inverted ``QN``, ``clear`` is the STATUS write of bit 4
+and ``run`` is the channel's synchronous reset, high out of reset. The ECO builds the new term from
+nets that are already there and feeds it to the first hold input, which is redundant with the
+second:
+
+``(set | start_ignored | hold) & (set | ~clear) & run``
+
+With ``start_ignored`` high the address is CTRL, so ``~clear`` is high and the second group holds,
+and ``run`` still wins. The nets come from the frame start register's next state,
+``NOR2(~run, OR3(~start_write, busy, ~wdata[0]))``, where the OR3 input that is neither BUSY nor
+``wdata[0]`` is the START decode without BUSY, and from the ``QN`` pins of BUSY and of the port register of ``wdata[0]``.
+
+.. list-table:: Gates of ECO 1
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - spare cell
+     - inputs
+     - output
+   * - ``spare_00_nor2x1_0``
+     - ``~start_write`` (``_33748_``), ``~busy`` (``net288``, BUSY's ``QN``)
+     - ``eco1_start_busy``, START written while busy
+   * - ``spare_00_invx2_0``
+     - ``eco1_start_busy``
+     - ``eco1_start_busy_n``
+   * - ``spare_00_nor2x1_1``
+     - ``eco1_start_busy_n``, ``~wdata[0]`` (``_00211_``, the port register's ``QN``)
+     - ``eco1_start_ignored``, to pin A2 of CFG_IGNORED's ``OA331x1`` (``_61132_``)
+
+The stage finds the registers by name (``u_regs.cfg_ignored``, ``u_regs.busy``,
+``u_regs.frame_start``, ``cfg_wdata_q[0]``), walks to the gates above from them and stops if the
+structure is not the one described here. It takes the nearest cluster with two free ``NOR2x1`` and a
+free inverter. The cluster's middle is 3.3 um from the middle of the cells it joins, and the wires
+are short:
+
+.. list-table:: Distances from the spare cells (release 1.3's placement)
+   :header-rows: 1
+   :widths: 46 28 26
+
+   * - joined cell
+     - spare cell
+     - distance
+   * - BUSY's register, at (65.0, 112.2) um
+     - ``spare_00_nor2x1_0``
+     - 2.5 um
+   * - the START decode's inverter ``_60410_``
+     - ``spare_00_nor2x1_0``
+     - 6.0 um
+   * - the port register of ``wdata[0]``
+     - ``spare_00_nor2x1_1``
+     - 12.2 um
+   * - CFG_IGNORED's ``OA331x1``, beside its register
+     - ``spare_00_nor2x1_1``
+     - 7.8 um
+
+Eight nets change their pins and are routed again, and no other: the three new nets, the three
+source nets that gain a load, CFG_IGNORED's hold net ``_34475_`` that loses pin A2, and the
+cluster's tie net ``spare_00_low``, whose five inputs are cut from it. The stage lifts the
+do-not-touch mark from the three spares and the tie net for the edit and sets it again, destroys
+the wires of the eight nets, routes them incrementally (global, then detailed, on M2 to M6 as the
+flow does), reconnects the supplies and extracts the wires. No cell is added, moved, removed or
+resized, and the fill is untouched.
+
+The new path runs from the port registers through the START decode to CFG_IGNORED, 513 ps of logic
+and wire at SS from ``cfg_addr_q[4]`` in a 1 ns period, so it has margin at both corners. The path
+with the fewest gates starts at the ``wdata[0]`` port register and passes one spare gate and the
+``OA331x1`` (+73.9 ps of hold at FF). The worst hold starts at BUSY, through three spare gates,
+because BUSY's leaf of ``u_gate_regs`` clocks it 20.5 ps before CFG_IGNORED's. The paths that
+already ran on the three source nets take their new load, about 20 ps of setup at SS each (BUSY's
+worst setup path 22.3 ps), and the register's own hold path moves 1.9 ps at FF. The channel's worst
+paths lie elsewhere and do not move (run record "ECO 1").
+
+.. list-table:: Slack of the new path on the ECO's extracted wires (run eco1-path, functional mode)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - corner
+     - setup
+     - hold
+     - worst start points
+   * - SS
+     - +331.7 ps
+     - +166.1 ps
+     - ``cfg_addr_q[4]`` (setup), BUSY (hold)
+   * - FF
+     - +663.8 ps
+     - +71.8 ps
+     - ``cfg_addr_q[4]`` (setup), BUSY (hold)
+
+In scan, the three spare gates sit in CFG_IGNORED's capture cone like any other gate, and the
+chains do not change, since the register's scan input and enable are untouched. Had the nearest
+cluster lacked the cells, the next, ``spare_12``, lies 17.7 um from CFG_IGNORED's gate, still
+within a ``BUFx2``'s reach.
 
 Power
 -----
