@@ -48,17 +48,27 @@ bench-eco1: eco1-source
 test:
 	$(MAKE) -j4 --output-sync=recurse function-channel function-top layout-ci bench-eco1
 
-# Every level from a clean checkout to GDS, release 1.3's and ECO 1's, the whole sign-off of
-# each configuration in turn, then the project's own checks. Each step runs even when an earlier
-# sign-off fails; the target fails at the end if any did.
-.PHONY: signoff
+# Every level from a clean checkout to GDS, release 1.3's and ECO 1's, then the whole sign-off
+# of each configuration and the project's own checks. The channels' sign-offs and the own checks
+# run side by side; each top's sign-off runs alone after them, since a top run needs most of the
+# machine's memory. Each step runs even when an earlier one fails; the target fails at the end if
+# any did.
+SIGNOFF_SIDE_BY_SIDE = signoff-dwp_channel signoff-dwp_channel_eco1 signoff-checks signoff-eco1-checks
+
+.PHONY: signoff $(SIGNOFF_SIDE_BY_SIDE)
 signoff:
 	$(MAKE) -j1 channel-backend channel-views top-final top-scan-view top-spare-picture eco1-backend
 	status=0; \
-	$(SIGNOFF) run signoff/dwp_channel.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k -j4 --output-sync=target $(SIGNOFF_SIDE_BY_SIDE) || status=1; \
 	$(SIGNOFF) run signoff/dwp_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/dwp_channel_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/dwp_top_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -j1 checks || status=1; \
-	$(MAKE) -j1 eco1-checks || status=1; \
 	exit $$status
+
+signoff-dwp_channel signoff-dwp_channel_eco1: signoff-%:
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS)
+
+signoff-checks:
+	$(MAKE) -j1 checks
+
+signoff-eco1-checks:
+	$(MAKE) -j1 eco1-checks
