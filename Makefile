@@ -49,17 +49,16 @@ test:
 	$(MAKE) -j4 --output-sync=recurse function-channel function-top layout-ci bench-eco1
 
 # Every level from a clean checkout to GDS, release 1.3's and ECO 1's, then the whole sign-off
-# of each configuration and the project's own checks. The channels' sign-offs and the own checks
-# run side by side; each top's sign-off runs alone after them, since a top run needs most of the
-# machine's memory. Each step runs even when an earlier one fails; the target fails at the end if
-# any did.
-SIGNOFF_SIDE_BY_SIDE = signoff-dwp_channel signoff-dwp_channel_eco1 signoff-checks signoff-eco1-checks
-
-.PHONY: signoff $(SIGNOFF_SIDE_BY_SIDE)
+# of each configuration and the project's own checks. Each channel's sign-off runs beside one set
+# of own checks; each top's sign-off runs alone after them, since a top run needs most of the
+# machine's memory and two channel runs side by side came within a few GB of it. Each step runs
+# even when an earlier one fails; the target fails at the end if any did.
+.PHONY: signoff signoff-dwp_channel signoff-dwp_channel_eco1 signoff-checks signoff-eco1-checks
 signoff:
 	$(MAKE) -j1 channel-backend channel-views top-final top-scan-view top-spare-picture eco1-backend
 	status=0; \
-	$(MAKE) -k -j4 --output-sync=target $(SIGNOFF_SIDE_BY_SIDE) || status=1; \
+	$(MAKE) -k -j2 --output-sync=target signoff-dwp_channel signoff-checks || status=1; \
+	$(MAKE) -k -j2 --output-sync=target signoff-dwp_channel_eco1 signoff-eco1-checks || status=1; \
 	$(SIGNOFF) run signoff/dwp_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/dwp_top_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
