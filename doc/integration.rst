@@ -396,6 +396,12 @@ STATUS (DONE, and RD_ERR, WR_ERR and CFG_IGNORED for trouble) and writes 0x0000_
 clear them, which lowers ``irq``. A channel's configuration stays in place, so the next frame needs
 only new base addresses and a START.
 
+From release 1.4 a START that finds the channel busy also sets CFG_IGNORED. A driver that queues a
+frame by writing START as soon as it expects the last one to end clears CFG_IGNORED first, writes
+no configuration register while the channel is busy, and after the interrupt reads STATUS: DONE
+with CFG_IGNORED clear means its START ran, and CFG_IGNORED set means it was dropped and must be
+written again. Release 1.3 and earlier left the bit unchanged, so there the two cases look alike.
+
 BIST
 ----
 
