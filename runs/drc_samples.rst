@@ -117,3 +117,29 @@ record "Release 1.3"), and seeds 12 and 13 were then stopped part way, uncounted
 second try the machine. The top therefore has two of the five draws that release 1.1 had, and
 stays short of two thirds.
 
+
+Release 1.4
+-----------
+
+ECO 1 changes the channel's wires in one corner and nothing at the top but the channels' GDS
+under it. The sample of windows depends on the seed alone, so a draw of the ECO's channel takes
+the same windows as the draw of release 1.3's channel with that seed. Four draws of the ECO's
+channel, the default in so-ch-eco1-1 and seeds 24, 13 and 17 (drc-ch-eco1), were chosen from
+release 1.3's draws because they reach the four windows that the eight rerouted nets cross:
+
+============================  =======  ===========  =========================================
+draws                         windows  new windows  result
+============================  =======  ===========  =========================================
+default (so-ch-eco1-1)        51       51           PASS, 0 markers beyond the stock rules
+seeds 24, 13 and 17           153      65           PASS, 0
+============================  =======  ===========  =========================================
+
+They checked 116 of the 255 windows (45.5%), every window that a rerouted wire crosses among
+them (``scripts/eco_drc_windows.py``; run record "ECO 1"), with four stock-rule markers fewer than
+release 1.3's draws of the same seeds in the same windows and none more. The release runs
+rel-ch-eco1-1 and so-ch-eco1-3 repeated the default draw (30,907 stock markers, 0 beyond).
+
+At the top, the ECO changes only the channels' GDS under the same database. The default draw
+passed in so-top-eco1-2 and again in rel-top-eco1-1 (519 windows, 869,990 markers in 16 stock
+rules, 4 fewer than release 1.3's 869,994 in the same windows, none beyond them): 519 of the
+2,592 windows, 20.0%.

@@ -1,3 +1,101 @@
+Release 1.4 (rel-ch-6, rel-ch-eco1-1, rel-top-6 and rel-top-eco1-1)
+====================================================================
+
+Release 1.4 is ECO 1 on release 1.3's routed channel (run record "ECO 1"): release 1.3's RTL and
+layout scripts are unchanged, and ``make signoff`` now builds release 1.3's levels, then the ECO's
+stage on the routed channel database and the ECO's views and merged top GDS, and signs off all
+four configurations. A clean clone of ``4fa8393`` on a machine with empty build caches ran ``make
+signoff SIGNOFF_FLAGS=--release`` from 21:51 to 23:42 (111 minutes) without an error: the
+build of every level took 6 minutes, release 1.3's channel run and its own checks ran side by
+side, then the ECO channel's run and the ECO's own checks, then each top's run alone, with
+nothing else on the machine beside them. Every figure of the two channel runs equals those of the
+working runs so-ch-8 and so-ch-eco1-3 (routed wire 252,899.6 and 252,927.6 um, 399,042 and 399,070
+vias), and so do those of the two top runs and so-top-5 (642,881.9 um of wire, 168,291 vias, 324.2 mW,
+1.11% drop); the ECO's top draws 4 stock-rule markers fewer in its default draw, 869,990
+against 869,994, as so-top-eco1-2 did.
+
+::
+
+    signoff run signoff/dwp_channel.toml --release        (clone at 4fa8393)
+    PASS  mutants      2 of 2 items passed, 751 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS dwp_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/dwp_channel_eco1.toml --release   (clone at 4fa8393)
+    PASS  frozen       7 of 7 items passed, 109 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS dwp_channel_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    signoff run signoff/dwp_top.toml --release            (clone at 4fa8393)
+    PASS  mutants      2 of 2 items passed, 983 s
+    PASS  drc          3 of 3 items passed, 1750 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dwp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    signoff run signoff/dwp_top_eco1.toml --release       (clone at 4fa8393)
+    PASS  frozen       25 of 25 items passed, 87 s
+    PASS  mutants      2 of 2 items passed, 1098 s
+    PASS  drc          3 of 3 items passed, 1694 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dwp_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+========================  ==========  =============  ==========  ==============  ===========================
+figure                    rel-ch-6    rel-ch-eco1-1  rel-top-6   rel-top-eco1-1  note
+========================  ==========  =============  ==========  ==============  ===========================
+bench                     13 of 13    13 of 13       17 of 17    17 of 17        0.921 and 0.864 pixel/cycle
+mutants, all              30 of 30    30 of 30       28 of 30    27 of 30        survivors in ``tb/README.rst``
+mutants, control          18 of 20    18 of 20       18 of 20    18 of 20
+setup at SS               +24.8 ps    +24.8 ps       0.0 ps      0.0 ps          top: lockup latch; +73.0 on clk
+hold at FF                +14.1 ps    +14.1 ps       +10.1 ps    +10.1 ps
+power in the workload     39.47 mW    39.47 mW       324.2 mW    324.2 mW        estimates
+static IR drop            0.24%       0.24%          1.11%       1.11%           estimates
+cells added, removed,     n/a         0, 0, 0, 0     n/a         0, 0, 0, 0      the ECO's goals
+moved, resized
+nets rerouted             n/a         8 (at most 8)  n/a         0 (at most 0)
+DRC beyond stock rules    0           0              0           0               the default draw of windows
+========================  ==========  =============  ==========  ==============  ===========================
+
+The top bench has 17 runs since release 1.4 (``last_block`` was added), against 16 in release 1.3.
+The two top runs draw their mutants from different sources, release 1.3's RTL and the ECO's patched
+copy, and the draws differ: both have survivors 0 and 21 (all) and 92 and 93 (control), and the
+ECO's draw has survivor 16 (all) as well, the mesh FIFO's last flag read from the other half of the
+FIFO, which cannot show because every mesh burst has four beats (``tb/README.rst``, Not checked).
+In the ECO's working run so-top-eco1-2 the draw scored 28 of 30. Both are above the bar of 26.
+
+The own checks of release 1.3 (``make checks``) printed the same lines as in release 1.3's
+release: scan shift through all chains (0.06% and 0.11% apart), BIST from AHB and the TAP on the
+final netlists (5,200 and 5,210 cycles, clean and with macro 53 failing), the four-state reset
+run, the layout targets, flat timing in four modes at SS, TT and FF (hold +10.6 ps at FF,
+insertion 466.3 to 507.1 ps at SS, skew 40.8 ps), and the gating checks: port traces equal to
+release 1.2's in 20 channel and 24 top runs (the top bench's new ``last_block`` run included), and
+every signal equal with the gates held open in 10 channel and 12 top runs. The ECO's own checks
+(``make eco1-checks``) printed:
+
+.. code-block:: text
+
+   eco equivalence: the whole netlists differ at u_regs.cfg_ignored$_SDFFE_PP0P_:data alone (of 29783 points)
+   eco equivalence: with u_regs.cfg_ignored's data cut in both, equal: 247 outputs, 7206 registers, 781 macro inputs
+   eco equivalence: PASS
+   eco: the SCANDEFs of release 1.3's channel and the ECO's are equal (4 chains)
+   scan shift dwp_channel: PASS 4 of 4 chains shift ([1790, 1791, 1791, 1791] flops, spread 0.06%)
+   scan shift dwp_top: PASS 32 of 32 chains shift
+   bist run dwp_top: PASS no failing macro through AHB and TAP alike, 5200 cycles from the AHB BIST_CTRL write to DONE (limit 10000)
+   bist run dwp_top: PASS macro 53 (channel 5, macro 3) failing alone through AHB and TAP alike, 5210 cycles from the TAP BIST_CTRL update to DONE (limit 10000)
+   reset x dwp_top netlist: PASS 0 unknown or BIST samples over 400 cycles, BIST_STATUS[3:0] 0000
+   layout targets dwp_channel: PASS ... 7163 registers within 15.3 um of one, 3 taken by ECOs
+   flat timing func FF: PASS setup -0.0 ps, hold 10.6 ps, clk insertion 268.7 to 304.1 ps, skew 35.4 ps over 59298 clock pins (88 SRAM, 282 held constant)
+   flat timing: PASS in 4 modes at SS TT FF
+
+``make handoff`` in the same clone then wrote the 31 hand-off files (516.8 MB) in 55 seconds, and
+every view check passed. They are release 1.4's: the channel's GDS is the ECO's (the same SHA-256
+as ``build/eco1/final.gds``), its netlist and SPEF hold the ECO's nets, its Liberty views were
+written from the ECO's database, the top's GDS is the merge with the ECO's channel, and the make
+step printed "handoff: the channel's LEF is release 1.3's", after comparing the two LEFs byte for
+byte.
+
 Release 1.3 (rel-ch-5 and rel-top-5)
 ====================================
 
