@@ -45,8 +45,9 @@ SIGNOFF_FLAGS=--release` in 111 minutes without an error: it built every level o
 and gave SIGNOFF PASS in all four release runs, release 1.3's channel (rel-ch-6, 29 checks) and
 top (rel-top-6, 30), and the ECO's channel (rel-ch-eco1-1, 30) and top (rel-top-eco1-1, 31), and
 the own checks of both releases passed. The tops ran alone. Every figure of those runs equals the
-working runs' (so-ch-8, so-top-5, so-ch-eco1-3, so-top-eco1-2) but the ECO top's mutant draw, 27 of
-30 against 28 (`runs/release.rst`). `make handoff` in the clone wrote release 1.4's 31 files, and
+working runs' (so-ch-8, so-top-5, so-ch-eco1-3, so-top-eco1-2) but the tops' mutant scores:
+release 1.3's top scores 28 of 30 with the new `last_block` run (so-top-5: 26), and the ECO top's
+draw 27 of 30 (so-top-eco1-2: 28; `runs/release.rst`). `make handoff` in the clone wrote release 1.4's 31 files, and
 the channel's LEF is release 1.3's. CI on a clean clone of `4fa8393` with an empty HOME passed in
 17 min 58 s (ci-5), the ECO configurations' benches on their patched copy included. The release
 commit is `4fa8393`; `signoff/pending` is empty, and later commits change documents and run
