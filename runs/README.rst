@@ -85,6 +85,7 @@ rel-top-6       top          release, PASS         0.0 (1)   0     +10.1      no
 rel-top-eco1-1  top          release, PASS         0.0 (1)   0     +10.1      none            0    frozen 25/25; mutants 27/30, 18/20; 111 min in all
 handoff-5       both levels  hand-off views        n/a       n/a   n/a        n/a             n/a  31 files, 516.8 MB, ECO views; channel LEF is 1.3's
 ci-5            both levels  CI on a clean clone   n/a       n/a   n/a        n/a             n/a  pass in 17 min 58 s at 4fa8393, with bench-eco1
+drc-top-eco1    top          DRC, six more draws   n/a       n/a   n/a        n/a             0    seeds 11 to 16; 1,759 of 2,592 windows with the default
 ==============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
 
 (1) The TCK lockup latches of the top's scan chains borrow time and show 0.0 ps; no endpoint

@@ -140,6 +140,32 @@ release 1.3's draws of the same seeds in the same windows and none more. The rel
 rel-ch-eco1-1 and so-ch-eco1-3 repeated the default draw (30,907 stock markers, 0 beyond).
 
 At the top, the ECO changes only the channels' GDS under the same database. The default draw
-passed in so-top-eco1-2 and again in rel-top-eco1-1 (519 windows, 869,990 markers in 16 stock
-rules, 4 fewer than release 1.3's 869,994 in the same windows, none beyond them): 519 of the
-2,592 windows, 20.0%.
+passed in so-top-eco1-2 and again in rel-top-eco1-1 (869,990 markers in 16 stock rules, 4 fewer
+than release 1.3's 869,994 in the same windows, none beyond them). After the release command
+ended, six more draws ran in its clone on the same layout, three at a time with five cores each
+(``signoff run signoff/dwp_top_eco1.toml --only drc --seed N -j 5``, runs drc-top-eco1-11 to
+-16), with nothing else on the machine; each took 54 to 60 minutes, seed 14 95 minutes at a lower
+priority beside the others:
+
+============================  =======  ===========  =========================================
+draw                          windows  new windows  result
+============================  =======  ===========  =========================================
+default (rel-top-eco1-1)      519      519          PASS, 0 markers beyond the stock rules
+seed 11                       519      313          PASS, 0 (839,075 stock markers, 17 rules)
+seed 12                       519      256          PASS, 0 (841,325, 17 rules)
+seed 13                       519      208          PASS, 0 (852,069, 16 rules)
+seed 14                       519      177          PASS, 0 (866,709, 17 rules)
+seed 15                       519      161          PASS, 0 (891,690, 16 rules)
+seed 16                       519      125          PASS, 0 (852,754, 17 rules)
+============================  =======  ===========  =========================================
+
+``scripts/drc_windows.py --total 2592`` on the seven runs' folders printed:
+
+.. code-block:: text
+
+   drc windows: 1759 of 2592 distinct windows checked, 67.9% of the die
+
+Seven draws checked 1,759 of the top's 2,592 windows, 67.9%, two thirds, with no marker beyond
+the rules that the kit's own blocks break too. Seed 11 took the same windows as release 1.3's
+drc-top-r13 and found 8 stock markers fewer (839,075 against 839,083). The 833 windows left are
+checked by no deck.

@@ -226,5 +226,5 @@ What was not checked
 - No bench run reads CFG_IGNORED after a START that the top answered with ERROR (design review
   E1); the ERROR response itself is checked.
 - The DRC of the ECO's channel covered every window that a rerouted wire crosses, but 139 of the
-  channel's 255 windows were not drawn on the ECO's layout. The top with the ECO's channels has
-  its default draw only (``drc_samples.rst``).
+  channel's 255 windows were not drawn on the ECO's layout. Seven draws of the top with the ECO's
+  channels checked 1,759 of its 2,592 windows (67.9%, ``drc_samples.rst``).

@@ -111,7 +111,8 @@ and target of release 1.3 kept (run record "ECO 1"). The bench's gap at a frame'
 top bench's `last_block` run lets the pixel stream run dry before the last block is staged, and
 catches top survivor 12 (mut-top-14). The set-aside clock pins: the flat timing check and the
 constraint check each have a bad case in which a register behind a cut clock gate, held constant
-by no mode, must fail, and each fails (flat-held). Closed before: stage-level clock gating that
+by no mode, must fail, and each fails (flat-held). The top's DRC: seven draws with the ECO's
+channels checked two thirds of its windows (67.9%), where release 1.3's top had two. Closed before: stage-level clock gating that
 gates, spare cells at both levels, the `scatter` frame's order dependence, the top's IR drop
 margin, the LRU update after a lookahead hit and at an allocation, BIST through the TAP on the
 final netlist, the channel's DRC faults at its supply vias, the LVS shorts at its constant
@@ -122,8 +123,9 @@ Still open or weak:
 
 - The sign-off DRC samples windows. Every window of the ECO's channel that a rerouted wire crosses
   was checked, in four draws that together cover 116 of its 255 windows (45.5%); release 1.3's
-  channel had twenty draws, 170 windows. The top with the ECO's channels has its default draw
-  (rel-top-eco1-1, 519 of 2,592 windows, 20.0%) against the five draws asked for
+  channel had twenty draws, 170 windows, and the ECO's other 139 windows were not drawn on its
+  layout. The top with the ECO's channels was drawn seven times (rel-top-eco1-1 and
+  drc-top-eco1-11 to -16), 1,759 of its 2,592 windows (67.9%); 833 were checked by no deck
   (`runs/drc_samples.rst`). No draw found a marker beyond the kit's stock rules.
 - Mutants: the ECO's release runs score 30 of 30 and 18 of 20 at the channel (rel-ch-eco1-1) and
   27 of 30 and 18 of 20 at the top (rel-top-eco1-1), against the bars of 26 and 14; release 1.3's
