@@ -69,7 +69,7 @@ Timing
 
 The new path has a wide margin, and the paths that already ran on the three source nets lose
 about 20 ps of setup each, none of them near the channel's worst. ``make eco1-path`` reports the
-path through ``eco1_start_ignored`` one corner a session (functional mode, on the ECO's extracted
+path through ``eco1_start_ignored`` one corner a run (functional mode, on the ECO's extracted
 wires):
 
 .. code-block:: text
