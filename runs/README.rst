@@ -86,6 +86,7 @@ rel-top-eco1-1  top          release, PASS         0.0 (1)   0     +10.1      no
 handoff-5       both levels  hand-off views        n/a       n/a   n/a        n/a             n/a  31 files, 516.8 MB, ECO views; channel LEF is 1.3's
 ci-5            both levels  CI on a clean clone   n/a       n/a   n/a        n/a             n/a  pass in 17 min 58 s at 4fa8393, with bench-eco1
 drc-top-eco1    top          DRC, six more draws   n/a       n/a   n/a        n/a             0    seeds 11 to 16; 1,759 of 2,592 windows with the default
+ci-6            both levels  CI on a clean clone   n/a       n/a   n/a        n/a             n/a  pass in 12 min 26 s at 88b7693 (warm build caches)
 ==============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
 
 (1) The TCK lockup latches of the top's scan chains borrow time and show 0.0 ps; no endpoint
