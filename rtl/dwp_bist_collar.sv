@@ -2,6 +2,8 @@
 // In functional mode the macro ports follow the func_* inputs, blocked while test_mode is high.
 // In bist_mode each broadcast command is registered and applied to the macro in the next cycle,
 // and a read is compared with its expected background one cycle later, when the macro's data is out.
+// A CLEAR is applied at that compare stage too, one cycle after it arrives and ahead of a compare in
+// the same cycle, so that it follows the compare of a READ received in the cycle before it.
 module dwp_bist_collar #(
   parameter int ADDR_BITS = 8,
   parameter int DATA_BITS = 64,
@@ -52,6 +54,7 @@ module dwp_bist_collar #(
   logic                 check_invert;
   logic [DATA_BITS-1:0] check_expect;
   logic                 mismatch;
+  logic                 clear_pending;
 
   // command decode
   assign command  = bist_mode & cmd_valid;
@@ -118,11 +121,20 @@ module dwp_bist_collar #(
 
   assign mismatch = |(mem_rdata ^ check_expect);
 
+  // A CLEAR waits one cycle, so that it comes after the compare of a READ received just before it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b0;
+    end else begin
+      clear_pending <= op_clear;
+    end
+  end
+
   // sticky fail bit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fail <= 1'b0;
-    end else if (op_clear) begin
+    end else if (clear_pending) begin
       fail <= 1'b0;
     end else if (check_valid & mismatch) begin
       fail <= 1'b1;

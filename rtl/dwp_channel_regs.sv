@@ -91,6 +91,7 @@ module dwp_channel_regs (
   logic coef_access;
   logic config_access;
   logic start_request;
+  logic start_ignored;
   logic frame_end;
   logic [31:0] read_word;
 
@@ -100,6 +101,7 @@ module dwp_channel_regs (
   assign coef_access   = addr[9:6] == 4'b0100;
   assign config_access = (addr >= ADDR_SRC_BASE) & (addr <= ADDR_MESH_STRIDE);
   assign start_request = write & (addr == ADDR_CTRL) & wdata[0] & ~busy;
+  assign start_ignored = write & (addr == ADDR_CTRL) & wdata[0] & busy;
   assign frame_end     = busy & writes_finished & ~miss_reads_outstanding & ~mesh_reads_outstanding;
 
   // control and status
@@ -146,7 +148,8 @@ module dwp_channel_regs (
       else if (write & (addr == ADDR_STATUS) & wdata[3])
         write_error_seen <= 1'b0;
 
-      if (write & busy & (config_access | coef_access))
+      // A START that BUSY refuses counts as an ignored write.
+      if ((write & busy & (config_access | coef_access)) | start_ignored)
         cfg_ignored <= 1'b1;
       else if (write & (addr == ADDR_STATUS) & wdata[4])
         cfg_ignored <= 1'b0;

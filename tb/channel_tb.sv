@@ -130,6 +130,7 @@ module channel_tb;
   bit read_taken;
   bit write_taken;
   longint irq_due;
+  longint busy_fall_cycle;
   bit irq_expected;
   logic [31:0] read_held_address;
   logic [3:0] read_held_tag;
@@ -368,6 +369,7 @@ module channel_tb;
         if (irq !== 1'b0)
           bench_error("irq high in the cycle BUSY falls");
         irq_due = cycle + 1;
+        busy_fall_cycle = cycle;
       end
       if (cycle == irq_due && irq !== irq_expected)
         bench_error($sformatf("irq is %b one cycle after BUSY fell, IRQ_EN %b", irq, irq_expected));
@@ -587,6 +589,33 @@ module channel_tb;
     end
     return bound;
   endfunction
+
+  // The last write response lowers BUSY at the fifth edge after the bench drives it (pin register, write count,
+  // packer, status), and a register write acts at the second edge after its request. A START requested three
+  // cycles after that response therefore acts at the edge at which BUSY falls, the last one at which BUSY is
+  // still high, so the START must be refused.
+  task automatic start_at_frame_end(input frame_setup setup, input longint start_cycle);
+    logic [31:0] unused;
+    longint request_cycle;
+    longint last_response;
+    while (setup.checked_writes < setup.write_order.size() && cycle - start_cycle < 200000)
+      @(negedge clk);
+    @(negedge clk);
+    if (response_due.size() == 0 || busy !== 1'b1) begin
+      bench_error($sformatf("%s: no write response pending at the last write", setup.name));
+      return;
+    end
+    last_response = response_due[response_due.size() - 1];
+    while (cycle < last_response + 2)
+      @(negedge clk);
+    register_access(1'b1, REG_CTRL, 32'h3, unused, request_cycle);
+    if (busy_fall_cycle != request_cycle + 1)
+      bench_error($sformatf("%s: START acted at cycle %0d, BUSY fell at %0d, not in the frame's last cycle", setup.name,
+                            request_cycle + 1, busy_fall_cycle));
+    repeat (8) @(negedge clk);
+    if (busy !== 1'b0)
+      bench_error("START in the frame's last cycle was accepted");
+  endtask
 
   task automatic check_done(input logic [31:0] expected_status, input bit irq_enable);
     expect_register(REG_STATUS, 32'h1F, expected_status, "status after the frame");
@@ -1092,10 +1121,33 @@ module channel_tb;
     expect_register(REG_STATUS, 32'h1F, STATUS_BUSY, "DONE cleared by START");
     register_write(REG_CTRL, 32'h3);
     expect_register(REG_CTRL, 32'h3, 32'h2, "IRQ_EN written by a START while busy");
-    expect_register(REG_STATUS, 32'h1F, STATUS_BUSY, "START while busy leaves CFG_IGNORED clear");
+    expect_register(REG_STATUS, 32'h1F, STATUS_BUSY | STATUS_CFG_IGNORED, "START while busy sets CFG_IGNORED");
     irq_expected = 1'b1;
     wait_frame(setup, start_cycle, 200000, cycles);
-    check_done(STATUS_DONE, 1'b1);
+    check_done(STATUS_DONE | STATUS_CFG_IGNORED, 1'b1);
+
+    // an accepted START keeps CFG_IGNORED, and only its own STATUS bit clears it
+    setup = new_frame("last_cycle_start", 64, 40, 64, 32);
+    barrel_mesh(setup.model, 0.04);
+    setup.place(32'h0001_0000, 32'h0000_8000, 32'h0004_0000);
+    setup.store(random);
+    start_frame(setup, 1'b0, start_cycle);
+    expect_register(REG_STATUS, 32'h1F, STATUS_BUSY | STATUS_CFG_IGNORED, "CFG_IGNORED kept by an accepted START");
+    register_write(REG_STATUS, STATUS_DONE | STATUS_RD_ERR | STATUS_WR_ERR);
+    expect_register(REG_STATUS, 32'h1F, STATUS_BUSY | STATUS_CFG_IGNORED, "CFG_IGNORED kept by other clears");
+    register_write(REG_STATUS, STATUS_CFG_IGNORED);
+    expect_register(REG_STATUS, 32'h1F, STATUS_BUSY, "CFG_IGNORED cleared while busy");
+
+    // a START in the frame's last cycle is refused, sets CFG_IGNORED and writes IRQ_EN
+    irq_expected = 1'b1;
+    start_at_frame_end(setup, start_cycle);
+    wait_frame(setup, start_cycle, 200000, cycles);
+    expect_register(REG_CTRL, 32'h3, 32'h2, "IRQ_EN written by a START in the frame's last cycle");
+    check_done(STATUS_DONE | STATUS_CFG_IGNORED, 1'b1);
+    register_write(REG_STATUS, STATUS_CFG_IGNORED);
+    expect_register(REG_STATUS, 32'h1F, STATUS_DONE, "after clearing CFG_IGNORED");
+    register_write(REG_CTRL, 32'h0);
+    register_write(REG_STATUS, STATUS_DONE);
   endtask
 
   task automatic test_bist();
@@ -1158,6 +1210,26 @@ module channel_tb;
     bist_pause(16);
     if (bist_fail !== 10'b0)
       bench_error($sformatf("fail bits 0x%03x after CLEAR", bist_fail));
+
+    // A CLEAR one, two or three cycles after a failing READ comes after it, so it clears the READ's fail
+    // bit too. The READ fails in every macro: it expects the inverted solid background of a word just written
+    // with the solid one, as the case without a CLEAR shows.
+    bist_command(OP_WRITE, 1, 1'b0);
+    bist_command(OP_READ_INVERTED, 1, 1'b0);
+    bist_pause(16);
+    if (bist_fail !== 10'h3FF)
+      bench_error($sformatf("READ of an inverted background shows fail bits 0x%03x, expected 0x3ff", bist_fail));
+    for (int gap = 1; gap <= 3; gap++) begin
+      bist_command(OP_CLEAR, 0, 1'b0);
+      bist_command(OP_WRITE, 1, 1'b0);
+      bist_command(OP_READ_INVERTED, 1, 1'b0);
+      if (gap > 1)
+        bist_pause(gap - 1);
+      bist_command(OP_CLEAR, random.range(0, 255), random.range(0, 1) != 0);
+      bist_pause(16);
+      if (bist_fail !== 10'b0)
+        bench_error($sformatf("CLEAR %0d cycle(s) after a failing READ leaves fail bits 0x%03x", gap, bist_fail));
+    end
 
     // the run ends with a reset, as at the top, and the channel works again
     bist_mode = 1'b0;
@@ -1386,6 +1458,7 @@ module channel_tb;
     release_cycles = 0;
     powered_up = 1'b0;
     irq_due = -1;
+    busy_fall_cycle = -1;
     irq_expected = 1'b0;
     read_taken = 1'b0;
     write_taken = 1'b0;

@@ -1484,9 +1484,13 @@ module top_tb;
           ahb_expect(channel_address(c, index), 32'hFFFF_FFFF, (32'hA5C3_9E70 ^ (32'h0101_0110 * index) ^
                      (32'h1000_2040 * c)) & field_mask(index), $sformatf("channel %0d register pattern", c));
 
-    // a busy channel ignores configuration and START
+    // a busy channel ignores configuration and START, and a START alone sets CFG_IGNORED
     start_frames(8'b0001_0000, "busy_writes", 96, 40, 96, 40);
     ahb_expect(ADDR_BUSY_STATUS, 32'hFF, 32'h10, "BUSY_STATUS");
+    ahb_write(channel_address(4, REG_CTRL), 32'h1);
+    ahb_expect(channel_address(4, REG_STATUS), 32'h1F, STATUS_BUSY | STATUS_CFG_IGNORED, "status after a START while busy");
+    ahb_write(channel_address(4, REG_STATUS), STATUS_CFG_IGNORED);
+    ahb_expect(channel_address(4, REG_STATUS), 32'h1F, STATUS_BUSY, "status after clearing CFG_IGNORED");
     ahb_write(channel_address(4, 2), 32'h0007_0000);
     ahb_write(channel_address(4, REG_COEF + 9), 32'h0000_0100);
     ahb_write(channel_address(4, REG_CTRL), 32'h3);
