@@ -9,6 +9,8 @@ LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT_THREADS ?= 8
 LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
 CHANNEL_GDS_SCRIPT = tools/channel_gds.tcl
+# the layout steps that only this tool performs, called by the flow through flow/tool_steps.tcl
+export LAYOUT_TOOL_HOOKS = $(abspath tools/layout_hooks.tcl)
 
 # equivalence: eqcheck, on a job file made from tools/eqcheck_channel.yaml
 EQUIV_JOB_TEMPLATE = tools/eqcheck_channel.yaml
