@@ -19,7 +19,9 @@ source constraints/dwp_top_ports.sdc
 set top_hold_across_clocks 1
 source constraints/dwp_top_crossings.sdc
 
-# test_mode and scan_en are held constant in every at-speed mode and change only between
-# tester cycles of the 10 ns shift mode, which signoff times on its own. Setup from them is
-# therefore left out here so that repair spends nothing on it; hold stays, for the shift paths.
+# test_mode and scan_en are held constant in every at-speed mode. scan_en changes only in the
+# 10 ns shift mode, whose constraints time its setup against the test budget of that mode;
+# test_mode is set before a test and held through it, and no mode times it. Setup from them is
+# therefore left out here so that repair spends nothing on it at the engine period; hold stays,
+# for the shift paths.
 set_false_path -setup -from [get_ports {test_mode scan_en}]

@@ -9,8 +9,10 @@ source constraints/dwp_top_clocks.sdc
 
 # Scan shift: test_mode blocks every SRAM enable and bypasses the reset synchronizer.
 set_case_analysis 1 [get_ports test_mode]
-# Scan shift: every flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free: it is high while the chains shift and falls ahead of the capture edge, so
+# its path across the spine to every scan enable, the partitions' scan_en pins among them, is
+# timed here, to the next edge of this mode's clocks, against the test budget below. The
+# functional paths that it then opens are timed at this mode's period too.
 
 set top_axi_budget 3000
 set top_ahb_budget 3000

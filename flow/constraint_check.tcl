@@ -33,6 +33,7 @@ if {[string trim $gaps] ne "" || [llength $unclocked] || [llength $unconstrained
   puts [join $unconstrained \n]
   error "constraint check: $::env(LAYOUT_SDC) leaves gaps"
 }
+source [file join [file dirname [info script]] timed_input_check.tcl]
 puts "constraint check: $::tied_clock_pins register clock pins tied low (spare flops) left out"
 puts "constraint check: $::held_clock_pins clock pins and $::held_endpoints endpoints behind them held constant by the mode left out"
 puts "constraint check: $::env(LAYOUT_SDC) names only what exists and constrains every endpoint"

@@ -87,12 +87,16 @@ channel-timing: $(CHANNEL_BUILD)/placed.def
 	  $(LAYOUT_RUN) flow/timing_report.tcl > $(CHANNEL_BUILD)/timing.log 2>&1
 	cat $(CHANNEL_BUILD)/timing/summary.txt
 
-# every mode's constraints on the placed channel: no name that matches nothing, no gap
+# every mode's constraints on the placed channel: no name that matches nothing, no gap, and the
+# test inputs that change within a test timed in the shift mode, to the scan enables
+TIMED_TEST_INPUTS = scan_en
 channel-constraints: $(CHANNEL_BUILD)/placed.def
 	for mode in layout $(CHANNEL_MODES); do \
 	  LAYOUT_IN=$(CHANNEL_PLACED) LAYOUT_SDC=constraints/dwp_channel_$$mode.sdc \
+	  CONSTRAINT_TIMED_INPUTS="$$([ $$mode = shift ] && echo $(TIMED_TEST_INPUTS))" \
 	  $(LAYOUT_RUN) flow/constraint_check.tcl > $(CHANNEL_BUILD)/constraints_$$mode.log 2>&1 \
 	  || { tail -20 $(CHANNEL_BUILD)/constraints_$$mode.log; exit 1; }; \
+	  grep -h 'constraint check: .* timed to' $(CHANNEL_BUILD)/constraints_$$mode.log || true; \
 	  tail -1 $(CHANNEL_BUILD)/constraints_$$mode.log; \
 	done
 
@@ -106,6 +110,10 @@ channel-checks-bad: $(CHANNEL_BUILD)/placed.def
 	# The cut gate's registers must be the gaps, and the SRAM pins that the mode holds must not.
 	grep -q '^  u_out_pack\..*/CLK$$' $(CHANNEL_BUILD)/bad_capture_gate_cut.log
 	! grep -q 'u_macro/clk' $(CHANNEL_BUILD)/bad_capture_gate_cut.log
+	# the shift mode with scan_en held at its shift value must fail the timed-input check
+	! LAYOUT_IN=$(CHANNEL_PLACED) LAYOUT_SDC=tests/cases/timed_inputs_bad/channel_shift_scan_en_held.sdc \
+	  CONSTRAINT_TIMED_INPUTS=scan_en $(LAYOUT_RUN) flow/constraint_check.tcl > $(CHANNEL_BUILD)/bad_scan_en_held.log 2>&1
+	grep 'constraint check: scan_en starts no setup-timed path' $(CHANNEL_BUILD)/bad_scan_en_held.log
 	for script in tests/cases/layout_bad/*.tcl; do \
 	  log=$(CHANNEL_BUILD)/bad_$$(basename $$script .tcl).log; \
 	  ! LAYOUT_IN=$(CHANNEL_RESULTS)/2_4_floorplan_pdn.odb $(LAYOUT_RUN) $$script > $$log 2>&1 \
@@ -132,7 +140,30 @@ channel-equiv-placed: $(CHANNEL_BUILD)/placed.def
 channel-early: $(CHANNEL_BUILD)/placed.def
 	signoff run signoff/dwp_channel.toml --early $<
 
-channel-ci: channel-place channel-constraints channel-floorplan-check channel-floorplan-check-bad \
+# The layout scripts and constraints keep to OpenROAD's commands: a command that only the
+# place-and-route tool has may stand in tools/ alone. The bad case reads the tools' own hook file
+# as if it stood outside tools/, and must fail.
+LAYOUT_COMMAND_FILES = $(wildcard flow/*.tcl scripts/*.tcl constraints/*.sdc tests/cases/*/*.tcl \
+  tests/cases/*/*.sdc tools/*.tcl)
+LAYOUT_COMMAND_LISTS = build/layout_commands
+
+.PHONY: layout-commands layout-commands-bad
+layout-commands: $(LAYOUT_COMMAND_FILES) scripts/layout_commands.py flow/command_list.tcl
+	mkdir -p $(LAYOUT_COMMAND_LISTS)
+	COMMAND_LIST=$(LAYOUT_COMMAND_LISTS)/openroad.txt openroad -no_init -no_splash -exit flow/command_list.tcl \
+	  > $(LAYOUT_COMMAND_LISTS)/openroad.log 2>&1
+	COMMAND_LIST=$(LAYOUT_COMMAND_LISTS)/tool.txt $(LAYOUT_RUN) flow/command_list.tcl \
+	  > $(LAYOUT_COMMAND_LISTS)/tool.log 2>&1
+	python3 scripts/layout_commands.py --openroad $(LAYOUT_COMMAND_LISTS)/openroad.txt \
+	  --tool $(LAYOUT_COMMAND_LISTS)/tool.txt $(LAYOUT_COMMAND_FILES)
+
+layout-commands-bad: layout-commands
+	! python3 scripts/layout_commands.py --openroad $(LAYOUT_COMMAND_LISTS)/openroad.txt \
+	  --tool $(LAYOUT_COMMAND_LISTS)/tool.txt --allowed-folder none $(LAYOUT_TOOL_HOOKS) \
+	  > $(LAYOUT_COMMAND_LISTS)/bad.log
+	grep 'layout commands: FAIL' $(LAYOUT_COMMAND_LISTS)/bad.log
+
+channel-ci: layout-commands layout-commands-bad channel-place channel-constraints channel-floorplan-check channel-floorplan-check-bad \
   channel-checks-bad channel-equiv-placed
 
 # Clock tree to GDS. Each stage starts from the database of the one before and leaves a DEF,

@@ -20,14 +20,12 @@ HANDOFF_TOP_PINS = --pins 'clk,rst_n=N:M7' --pins 'axi_*=W:M4,M6' --pins '*=E:M4
 
 HANDOFF_TOP_DB = $(TOP_RESULTS)/6_final.odb
 
-# Release 1.4 hands off the channel of ECO 1 (flow/eco.mk) and release 1.3's top merged with it.
-# The channel's LEF is release 1.3's, as the ECO changes no pin or obstruction.
-HANDOFF_CHANNEL_DB = $(ECO1_DB)
-HANDOFF_CHANNEL_DEF = $(ECO1_BUILD)/final.def
-HANDOFF_CHANNEL_GDS = $(ECO1_BUILD)/final.gds
-HANDOFF_CHANNEL_NETLIST = $(ECO1_BUILD)/final.v
-HANDOFF_CHANNEL_VIEWS = $(ECO1_VIEWS)
-HANDOFF_TOP_GDS = $(ECO1_TOP)/final.gds
+HANDOFF_CHANNEL_DB = $(CHANNEL_FINAL)
+HANDOFF_CHANNEL_DEF = $(CHANNEL_BUILD)/final.def
+HANDOFF_CHANNEL_GDS = $(CHANNEL_BUILD)/final.gds
+HANDOFF_CHANNEL_NETLIST = $(CHANNEL_RESULTS)/6_final.v
+HANDOFF_CHANNEL_VIEWS = $(CHANNEL_VIEWS)
+HANDOFF_TOP_GDS = $(TOP_BUILD)/final.gds
 
 handoff_files = $(addprefix $(1)/$(2),.gds .lef .v .scandef _scan_chains.txt $(HANDOFF_CORNERS:%=_%.lib) \
   $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
@@ -37,8 +35,8 @@ HANDOFF_CHECKS = $(HANDOFF_WORK)/dwp_channel_lib.txt $(HANDOFF_WORK)/dwp_top_lib
 
 .PHONY: handoff handoff-channel handoff-top handoff-checks-bad
 
-# both levels and the ECO from a clean checkout, then their hand-off
-handoff: channel-backend channel-views top-final top-scan-view eco1-backend $(HANDOFF)/MANIFEST.txt
+# both levels from a clean checkout, then their hand-off
+handoff: channel-backend channel-views top-final top-scan-view $(HANDOFF)/MANIFEST.txt
 
 handoff-channel: $(HANDOFF_CHANNEL_FILES) $(HANDOFF_WORK)/dwp_channel_lib.txt
 
@@ -80,10 +78,9 @@ $(HANDOFF_CHANNEL)/dwp_channel.gds: $(HANDOFF_CHANNEL_GDS)
 	cp $< $@
 
 $(HANDOFF_CHANNEL)/dwp_channel.lef: $(HANDOFF_CHANNEL_VIEWS)/dwp_channel.lef $(HANDOFF_CHANNEL_DEF) \
-  $(CHANNEL_VIEWS)/dwp_channel.lef scripts/handoff_lef_check.py
+  scripts/handoff_lef_check.py
 	mkdir -p $(@D)
 	python3 scripts/handoff_lef_check.py --lef $< --def $(HANDOFF_CHANNEL_DEF) $(HANDOFF_CHANNEL_PINS)
-	cmp $< $(CHANNEL_VIEWS)/dwp_channel.lef && echo "handoff: the channel's LEF is release 1.3's"
 	cp $< $@
 
 $(HANDOFF_CHANNEL)/dwp_channel_%.lib: $(HANDOFF_CHANNEL_VIEWS)/dwp_channel_%.lib

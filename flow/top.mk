@@ -39,7 +39,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
-.PHONY: top-views top-synth top-place top-picture top-timing top-constraints \
+.PHONY: top-views top-synth top-place top-picture top-timing top-constraints top-constraints-bad \
   top-floorplan-check top-floorplan-check-bad top-cts top-grt top-route top-final top-ir early-top top-ci \
   top-congestion-picture top-routed-picture top-spare-picture top-scan-view top-clock-report top-ir-routed top-ir-map
 
@@ -77,8 +77,11 @@ top-place: $(TOP_BUILD)/placed.def
 
 TOP_HOOKS = $(addprefix flow/top_,scan_swap.tcl scan_stitch.tcl partitions.tcl regions.tcl tapcell.tcl pdn.tcl \
   pins.tcl place_repair.tcl) flow/supply_check.tcl flow/spare_cells.tcl
+# the tool's own layout steps, behind flow/tool_steps.tcl
+TOP_TOOL_STEPS = flow/tool_steps.tcl $(LAYOUT_TOOL_HOOKS)
 
-$(TOP_BUILD)/placed.def: $(TOP_NETLIST) flow/dwp_top.mk $(TOP_HOOKS) flow/write_def.tcl $(TOP_SDC) $(TOP_SDC_PARTS)
+$(TOP_BUILD)/placed.def: $(TOP_NETLIST) flow/dwp_top.mk $(TOP_HOOKS) $(TOP_TOOL_STEPS) flow/write_def.tcl $(TOP_SDC) \
+  $(TOP_SDC_PARTS)
 	rm -rf $(TOP_WORK)
 	$(TOP_ORFS) synth
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place
@@ -111,16 +114,25 @@ top-constraints: $(TOP_BUILD)/placed.def
 	for mode in layout $(TOP_MODES); do \
 	  LAYOUT_IN=$(TOP_RESULTS)/3_5_place_dp.odb LAYOUT_SDC=constraints/dwp_top_$$mode.sdc \
 	  CHANNEL_LIB=$(TOP_CHANNEL_VIEW)/dwp_channel_ss.lib \
+	  CONSTRAINT_TIMED_INPUTS="$$([ $$mode = shift ] && echo $(TIMED_TEST_INPUTS))" \
 	  $(LAYOUT_RUN) flow/top_constraint_check.tcl > $(TOP_BUILD)/constraints_$$mode.log 2>&1 \
 	  || { tail -5 $(TOP_BUILD)/constraints_$$mode.log; exit 1; }; \
+	  grep -h 'constraint check: .* timed to' $(TOP_BUILD)/constraints_$$mode.log || true; \
 	  tail -1 $(TOP_BUILD)/constraints_$$mode.log; \
 	done
+
+# the shift mode with setup from scan_en cut must fail the timed-input check
+top-constraints-bad: $(TOP_BUILD)/placed.def
+	! LAYOUT_IN=$(TOP_RESULTS)/3_5_place_dp.odb LAYOUT_SDC=tests/cases/timed_inputs_bad/top_shift_scan_en_cut.sdc \
+	  CHANNEL_LIB=$(TOP_CHANNEL_VIEW)/dwp_channel_ss.lib CONSTRAINT_TIMED_INPUTS=scan_en \
+	  $(LAYOUT_RUN) flow/top_constraint_check.tcl > $(TOP_BUILD)/bad_scan_en_cut.log 2>&1
+	grep 'constraint check: scan_en starts no setup-timed path' $(TOP_BUILD)/bad_scan_en_cut.log
 
 # constraints and taps before routing, on the placed top
 early-top: $(TOP_BUILD)/placed.def
 	$(SIGNOFF) run signoff/dwp_top.toml --early $(TOP_BUILD)/placed.def
 
-top-ci: top-place top-constraints top-floorplan-check top-floorplan-check-bad early-top
+top-ci: top-place top-constraints top-constraints-bad top-floorplan-check top-floorplan-check-bad early-top
 
 # early static IR drop of the placed top at TT, with estimated power
 TOP_ACTIVITY ?= 0.1
@@ -145,7 +157,7 @@ $(TOP_BUILD)/ir/summary.txt: $(TOP_BUILD)/placed.def $(TOP_CHANNEL_VIEW)/dwp_cha
 # clock tree: trunk, register trees, balance to the partitions, SDC again, repair at both corners
 top-cts: $(TOP_RESULTS)/4_cts.def
 
-$(TOP_RESULTS)/4_cts.def: $(TOP_BUILD)/placed.def flow/top_clock_trunk.tcl flow/top_clock_balance.tcl
+$(TOP_RESULTS)/4_cts.def: $(TOP_BUILD)/placed.def flow/top_clock_trunk.tcl flow/top_clock_balance.tcl $(TOP_TOOL_STEPS)
 	rm -f $(TOP_RESULTS)/4_*
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc cts
 	LAYOUT_IN=$(TOP_RESULTS)/4_cts.odb LAYOUT_DEF=$@ \
@@ -154,7 +166,8 @@ $(TOP_RESULTS)/4_cts.def: $(TOP_BUILD)/placed.def flow/top_clock_trunk.tcl flow/
 # global route with repair at both corners, and its segments for the congestion map
 top-grt: $(TOP_RESULTS)/5_1_grt.def
 
-$(TOP_RESULTS)/5_1_grt.def: $(TOP_RESULTS)/4_cts.def flow/top_global_route.tcl flow/top_route_segments.tcl
+$(TOP_RESULTS)/5_1_grt.def: $(TOP_RESULTS)/4_cts.def flow/top_global_route.tcl flow/top_route_segments.tcl \
+  $(TOP_TOOL_STEPS)
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/route.guide
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc grt
 	LAYOUT_IN=$(TOP_RESULTS)/5_1_grt.odb LAYOUT_DEF=$@ LAYOUT_SEGMENTS=$(TOP_RESULTS)/5_1_grt.segments \
@@ -188,7 +201,7 @@ $(TOP_BUILD)/congestion.png: $(TOP_RESULTS)/5_1_grt.def flow/top_congestion_pict
 # detailed route, fill cells, and repair on extracted wires
 top-route: $(TOP_RESULTS)/5_route.def
 
-$(TOP_RESULTS)/5_route.def: $(TOP_RESULTS)/5_1_grt.def flow/top_route_repair.tcl
+$(TOP_RESULTS)/5_route.def: $(TOP_RESULTS)/5_1_grt.def flow/top_route_repair.tcl $(TOP_TOOL_STEPS)
 	rm -f $(TOP_RESULTS)/5_2* $(TOP_RESULTS)/5_3* $(TOP_RESULTS)/5_route.*
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc route
 	LAYOUT_IN=$(TOP_RESULTS)/5_route.odb LAYOUT_DEF=$@ \

@@ -9,6 +9,7 @@
 # on M6 and M7. The tree builder then builds only the register trees (and those of hclk and
 # tck), with the RC of M6 and M7 for its inner nets, which are kept to those layers.
 
+source [file join [file dirname [info script]] tool_steps.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -135,7 +136,7 @@ foreach net $nets {
   $net setSigType CLOCK
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers M6-M7 [lmap net $nets {$net getName}]
+tool_step net_layers M6-M7 [lmap net $nets {$net getName}]
 
 # inner nets of the register trees on M6 and M7, priced so
 set_routing_layers -clock M6-M7

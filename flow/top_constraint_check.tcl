@@ -65,5 +65,6 @@ if {[llength $findings] || [llength $unconstrained] || [llength $unclocked]} {
   puts "unclocked register pins: [join $unclocked {, }]"
   error "constraint check: $::env(LAYOUT_SDC) leaves gaps"
 }
+source [file join [file dirname [info script]] timed_input_check.tcl]
 puts "constraint check: $::tied_clock_pins register clock pins tied low (spare flops) left out"
 puts "constraint check: $::env(LAYOUT_SDC) names only what exists and constrains every endpoint ($open_scan unstitched scan inputs left out)"

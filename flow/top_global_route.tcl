@@ -3,6 +3,7 @@
 # The trunk nets keep their non-default rule from the clock tree step; their layers are given
 # again here because the routers take them from this session.
 
+source [file join [file dirname [info script]] tool_steps.tcl]
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 $::env(TOP_LAYER_ADJUSTMENT)
 
@@ -15,5 +16,5 @@ foreach net [[ord::get_db_block] getNets] {
 if {![llength $trunk]} {
   error "global route: no net carries the clock trunk's rule"
 }
-set_net_routing -layers M6-M7 $trunk
+tool_step net_layers M6-M7 $trunk
 puts "global route: [llength $trunk] trunk nets on M6-M7, layer adjustment $::env(TOP_LAYER_ADJUSTMENT)"

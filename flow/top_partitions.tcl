@@ -5,6 +5,7 @@
 # face the spine. Both rows are centred across the die. place_macro puts each copy on the
 # routing tracks, so the channels between partitions are measured again afterwards.
 
+source [file join [file dirname [info script]] tool_steps.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -68,5 +69,6 @@ puts [format "partition channels at most %.3f um, spine %.3f um tall" $widest \
   [expr {([$north yMin] - [$south yMax]) / double($dbu)}]]
 
 # Wires over and into the partitions get no cures against noise from their neighbours: the
-# sign-off has no noise check, and the cures took 5,600 buffers at global route.
-set_signoff_parts -noise_cures 0
+# sign-off has no noise check, and the cures took 5,600 buffers at global route (Tools, section
+# Files; integration notes, section Hand-off views).
+tool_step partition_noise_off

@@ -1,7 +1,8 @@
 # After detailed route: timing on extracted wires at both corners, repaired where it misses
 
+source [file join [file dirname [info script]] tool_steps.tcl]
+
 set_propagated_clock [all_clocks]
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -hold_margin $::env(TOP_HOLD_MARGIN) -skip_antennas
+tool_step routed_repair $::env(RCX_RULES) $::env(TOP_HOLD_MARGIN)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 source $::env(TOP_STAGE_REPORT)
