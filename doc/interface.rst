@@ -16,8 +16,8 @@ clock gates, SRAM enables and scan muxes, and ``rdreq_ready`` and ``wr_ready``, 
 only the register of their valid, through one gate. Every port is on the partition's spine edge.
 
 The clock column names the clock that launches or samples the port. The reset column gives an
-output's value from the third rising edge of ``clk`` with ``rst_n`` low until two cycles after
-``rst_n`` rises (see `Channel protocols`_). An output marked not reset keeps its last value,
+output's value from the third rising edge of ``clk`` with ``rst_n`` low (``bist_fail``: the
+fourth) until two cycles after ``rst_n`` rises (see `Channel protocols`_). An output marked not reset keeps its last value,
 which is unknown after power-up, and means something only with its valid or acknowledge.
 
 .. list-table::
@@ -78,7 +78,9 @@ which is unknown after power-up, and means something only with its valid or ackn
      - out
      - 32
      - ``clk``
-     - not reset; 0 outside a read's ``cfg_ack``
+     - not reset; 0 from the first reset on outside a read's ``cfg_ack``, except that a read
+       dropped by a reset shows its data for one cycle, three cycles after its ``cfg_req``,
+       without ``cfg_ack``
      - read data, valid with ``cfg_ack``; 0 for a write
    * - ``rdreq_valid``
      - out
@@ -218,7 +220,7 @@ which is unknown after power-up, and means something only with its valid or ackn
      - out
      - 10
      - ``clk``
-     - 0
+     - 0 from the fourth edge
      - sticky fail bit per macro: bits 0 to 7 banks 0 to 7, bit 8 mesh buffer, bit 9 reorder
        buffer
    * - ``test_mode``
@@ -314,11 +316,13 @@ input.
 
 Reset. ``rst_n`` passes the pin register and a register of the reset pipeline before it resets
 the channel's registers, so every output is idle from the third rising edge of ``clk`` with
-``rst_n`` low until two cycles after ``rst_n`` rises: the valids, ``cfg_ack``, ``irq``, ``busy``
-and ``bist_fail`` are low. At the first two edges the outputs may still change as in normal
-operation. A register access that is in flight when ``rst_n`` falls, or whose ``cfg_req`` comes
-while ``rst_n`` is low or in the first cycle that it is high again, is dropped without
-``cfg_ack``. ``rst_n`` must be low for at least four cycles with ``clk`` running. Every register
+``rst_n`` low until two cycles after ``rst_n`` rises: the valids, ``cfg_ack``, ``irq`` and
+``busy`` are low, and ``bist_fail`` is low from the fourth edge, since its port register copies
+the collars' fail bits. At the first two edges the outputs may still change as in normal
+operation. A register access that is in flight when ``rst_n`` falls either gets its ``cfg_ack``
+at one of those two edges or is dropped without it, and never gets it later; one whose
+``cfg_req`` comes while ``rst_n`` is low or in the first cycle that it is high again is dropped
+without ``cfg_ack``. ``rst_n`` must be low for at least four cycles with ``clk`` running. Every register
 takes its reset value, the coefficient table included.
 
 Channel registers
@@ -393,10 +397,10 @@ no field names read 0. Fields reset to 0 unless stated.
 
 A START clears DONE and leaves RD_ERR, WR_ERR and CFG_IGNORED as they are. Writes to indices
 0x002 to 0x009 and to COEF while BUSY is high are ignored and set CFG_IGNORED. A START written
-while BUSY is high is ignored too, writes IRQ_EN and, from release 1.4, sets CFG_IGNORED; release
-1.3 and earlier left CFG_IGNORED unchanged. Of the STARTs that reach the channel, exactly those
-that find BUSY high set CFG_IGNORED. A START is judged in its access cycle: one whose ``cfg_req``
-is high in cycle t is refused if ``busy`` is high in cycle t+1 and accepted otherwise. A START
+while BUSY is high is ignored too, writes IRQ_EN and sets CFG_IGNORED. Of the STARTs that reach
+the channel, exactly those that find BUSY high set CFG_IGNORED. A START is judged in its access
+cycle: one whose ``cfg_req`` is high in cycle t is refused if ``busy`` is high in cycle t+1 and
+accepted otherwise. Configuration and COEF writes are judged in the same way. A START
 whose access cycle is the one in which the frame ends therefore still finds BUSY high, is refused
 and sets CFG_IGNORED, while the frame's end sets DONE.
 
@@ -1010,9 +1014,12 @@ Where requests meet
    * - a configuration or COEF write to a busy channel
      - ignored, CFG_IGNORED set
    * - a START while busy, the cycle in which the frame ends included
-     - ignored, IRQ_EN written, CFG_IGNORED set (release 1.3 and earlier: unchanged)
+     - ignored, IRQ_EN written, CFG_IGNORED set
    * - a STATUS write that clears a bit in the cycle its event sets it
-     - the event wins and the bit stays set
+     - the event wins and the bit stays set. For RD_ERR and WR_ERR the event is the error beat
+       or the error's ``wr_done``, and it meets the STATUS access whose ``cfg_req`` is in the
+       same cycle t: a read in cycle t shows the errors of the cycles before t, and a clearing
+       write in cycle t clears those and leaves the bit set for an error in cycle t
    * - an access to a channel whose CHAN_EN bit is 0
      - ERROR, without reaching the channel
    * - CHAN_EN cleared while that channel is busy
@@ -1043,7 +1050,8 @@ Each domain can be reset alone, in the middle of traffic.
      - first access after it
    * - ``rst_n``
      - AXI valids and readies fall at once; AHB accesses get ERROR; the TAP works, and its
-       BIST_STATUS shows the reset values once they have crossed
+       BIST_STATUS keeps the copy taken before the reset until ``rst_n`` has ended and the
+       reset values have crossed
      - AXI transfers are abandoned, and the interconnect must reset its side of the link with
        the same ARESETn; an AHB access waiting on the engine is withdrawn and gets ERROR; a TAP
        BIST request not yet seen by the engine is dropped

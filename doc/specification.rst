@@ -757,7 +757,9 @@ Clocking
      - 1.0, 2.5, 20 ns
 
 Both levels define all four modes under these names. ``bist_mode`` is a register of the BIST
-controller and an input port of the channel.
+controller and an input port of the channel. The table gives each input's value while the mode
+runs; the shift mode's constraints leave ``scan_en`` free, since it falls ahead of each capture,
+so that its path to every scan enable is timed against that mode's 3 ns port budget.
 
 Clock gates. Gating is at two levels. The top has one channel-level gate per partition, beside
 its clock pin. Its enable is registered in the hub and is the channel's CHAN_EN bit, the
@@ -1052,9 +1054,10 @@ synchronizer's asynchronous output, so they fall at once. A transfer in progress
 The AHB side sees ``rst_n`` itself through a synchronizer: while it is low an access gets ERROR
 without raising a request, and a request already raised is withdrawn before ERROR is given. A
 request from before the reset is never carried out after it, because the engine side raises its
-link again only after it has seen the request low. The TAP keeps working, its BIST_STATUS shows
-the reset values once they have crossed, and a TAP BIST request that the engine has not yet seen
-is dropped.
+link again only after it has seen the request low. The TAP keeps working; its BIST_STATUS keeps
+the copy taken before the reset, since the engine sends none while in reset, and shows the reset
+values once ``rst_n`` has ended and they have crossed. A TAP BIST request that the engine has not
+yet seen is dropped.
 
 Each channel takes its reset from its hub, which registers the BIST controller's channel reset.
 An engine reset holds the channel reset low. After the engine reset ends the channels stay in
@@ -1063,7 +1066,7 @@ reset reaches every gated register. A register access that reached a channel sti
 pipeline would never be acknowledged, so channel register accesses are answered ERROR until this
 count has run out, after ``rst_n`` as after a BIST run. Inside the channel, ``rst_n`` passes a
 pin register and one register per unit, so the channel's outputs go idle from the third clock
-edge with ``rst_n`` low.
+edge with ``rst_n`` low, and ``bist_fail``, which copies the collars' fail bits, from the fourth.
 
 ``hresetn`` (AHB). The internal hclk reset is asserted through a two-flop synchronizer and
 released directly, because AHB-Lite allows ``hresetn`` to fall asynchronously but makes it rise
@@ -1138,7 +1141,9 @@ every register gate is forced on, and each SRAM gate opens for its collar's oper
 controller waits 8 cycles for the channel clocks, sends CLEAR, and then broadcasts one
 operation a cycle through the hubs. Each collar applies it to its macro at speed, skips
 addresses its macro lacks (the 32-word reorder buffer takes addresses 0 to 31 only) and compares
-the read data with the expected word. Each channel returns a sticky fail bit per macro.
+the read data with the expected word a cycle after the read. A CLEAR is applied at that compare
+stage, a cycle after it arrives, so that it follows the compare of a READ received just before
+it. Each channel returns a sticky fail bit per macro.
 
 March C- runs over addresses 0 to 255 on all 80 macros together, once with the solid background
 (all zeros) and once with the checkerboard (bit i of the word at address a is (i + a) mod 2),
@@ -1314,14 +1319,16 @@ which the flow bars, are left out. The top has room to spare in its spine and ta
 Clusters are centred on the registers' places after global placement. A greedy cover puts a centre
 on the register farthest from every centre so far, and each centre then moves toward the middle of
 its own registers as long as the largest distance does not grow. The greedy radius starts wide and
-narrows until the moved centres bring every register within 16 um, which takes fewer clusters than
-the greedy cover alone at 16 um. The cells of a cluster are put in two rows at the centre and
+narrows until the moved centres bring every register within the radius, 16 um in the channel and
+14 um at the top, which takes fewer clusters than the greedy cover alone at that radius. The cells of a cluster are put in two rows at the centre and
 legalized with the rest. At the top, the two hubs, the AXI master, the AHB slave, the TAP and the
 BIST controller each get a cluster at the middle of their registers before the cover starts, so the
 spares run along the whole spine. A cluster whose centre falls in a unit's placement region (see
 `Floorplan`_) joins that region, because legalization moves every other cell out of it. The final
-layout must keep every register within 20 um of a cluster's middle, which leaves 4 um for
-legalization and the clock tree's moves.
+layout must keep every register within 20 um of a cluster's middle, which leaves 4 um in the
+channel and 6 um at the top for legalization and the moves after the clock tree. The top's repair
+after the tree moves a few cells off the supply rails that sag most, one register by 10.6 um in
+run top-final-6, which at a 16 um radius left it 21.0 um from its cluster.
 
 The channel's count follows from its area. At 53% of the 23,423 um2 core the channel may use
 12,414 um2, and the routed channel of run so-ch-5 used 12,363 um2 (52.8%), which leaves about
@@ -1329,9 +1336,10 @@ The channel's count follows from its area. At 53% of the 23,423 um2 core the cha
 and 32.2 um2, or 0.14 points of utilization. That leaves about 19 um2 for the flow's own
 variation from one placement to the next. The channel has no logic over its bank block, so the
 clusters gather in the column west of the banks, in the strip along the spine and in the bank
-channels. The top has no utilization limit in its spine, and its cover of 2,266 registers
-(flops, latches and clock gates) needed 36 clusters when it was planned. The routed top of release
-1.3 has 37 clusters of 17 cells (629 cells), eight of them in placement regions.
+channels. The routed channel of release 1.5 (run so-ch-9) has 29 clusters, 348 cells, at 52.74%.
+The top has no utilization limit in its spine, and its cover of 2,266 registers (flops, latches
+and clock gates) needed 36 clusters when it was planned. The routed top of release 1.5 (run
+top-final-7) has 38 clusters of 17 cells (646 cells), seven of them in placement regions.
 
 From a cluster, a metal-only fix reaches any register within about 20 um. A 20 um wire adds about 3
 fF at the channel's mean of 0.16 fF per um of routed wire (run so-ch-5), the input load of three
@@ -1344,10 +1352,8 @@ The spare gates and ties are marked do-not-touch, so repair and sizing leave the
 spare flops are not marked, because the clock tree builder stops on a marked flop, and they take
 no clock tree since their clock pins are tied. They are not on a scan chain (see `Test`_).
 
-Release 1.4's ECO took three cells of the channel's cluster ``spare_00`` (see `Engineering change
-orders`_). That cluster keeps one inverter, its ``BUFx2``, both ``NAND2x1``, the ``AOI21x1``,
-``OAI21x1``, ``AO22x1`` and its flop, and the other 25 clusters are untouched, so 309 of the
-channel's 312 spare cells (ties counted) are free. The top's 629 spares are all free.
+Every spare cell of release 1.5 is free at both levels. Release 1.4's ECO took three cells of
+cluster ``spare_00`` of release 1.3's channel (see `Engineering change orders`_).
 
 Engineering change orders
 -------------------------
@@ -1358,6 +1364,11 @@ are, so that make still rebuilds its databases. The RTL and bench changes of an 
 ``eco/`` that make applies to a copy of the sources (``build/eco1/source`` for the first), and the
 layout change is one stage on the routed database. Each changed level has a sign-off configuration
 of its own, with the same limits, a frozen start and the ECO's own targets.
+
+ECO 1 below is release 1.4's, made on release 1.3's routed channel. Its stage, patches and
+sign-off configurations stay in the tree and run at that release's commit, ``4fa8393``. Its
+change stands in the RTL since release 1.5, which lays both levels out again, so the gates,
+distances and slacks below are those of release 1.4's layout.
 
 ECO 1: a START refused by BUSY sets CFG_IGNORED
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
