@@ -66,7 +66,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/top_scan_stitch.tcl
 
 # Spare cells for metal-only fixes, derived in the specification (Spare cells): a cluster at
 # each hub, the AXI master, the AHB slave, the TAP and the BIST controller, and more until
-# every register of the spine is within 16 um of one at global placement.
+# every register of the spine is within 14 um of one at global placement. The repair after the
+# clock tree moves a few cells off the supply rails that sag most, a register by up to 10.6 um
+# in run top-final-6, which with 16 um here left one 21.0 um from its cluster at the end, over
+# the 20 um that a metal-only fix reaches.
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/spare_cells.tcl
 export SPARE_PREFIX = spare
 export SPARE_TIE = TIELOx1_ASAP7_75t_R
@@ -74,7 +77,7 @@ export SPARE_CLUSTER = INVx2_ASAP7_75t_R:4 BUFx2_ASAP7_75t_R:2 NAND2x1_ASAP7_75t
   NOR2x1_ASAP7_75t_R:2 AOI21x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:1 AO22x1_ASAP7_75t_R:2 \
   DFFHQNx1_ASAP7_75t_R:2
 export SPARE_ANCHORS = u_hub_0* u_hub_1* u_axi_master* u_ahb_slave* u_tap* u_bist_ctrl*
-export SPARE_RADIUS = 16
+export SPARE_RADIUS = 14
 
 # Pins: AXI on the west edge, AHB, TAP and test on the east edge, all within the spine;
 # clk and rst_n at the middle of the north edge.

@@ -1,7 +1,9 @@
 # Checks of the channel's clock gating. The Makefile includes this after scripts/checks.mk.
 #
 # gating-ports runs every bench run of both levels on release 1.2's RTL and on this RTL and
-# compares the port traces and FIGURE lines. gating-registers runs every bench run twice on this
+# compares the port traces and FIGURE lines. The copy of release 1.2's RTL takes the functional
+# changes made since (tests/gating/functional_since_1_2.patch), and both RTLs run this bench, so
+# that the two differ in their clock gating alone. gating-registers runs every bench run twice on this
 # RTL, once with every channel gate held open, and compares every signal at every time step, so
 # that a gate closed on an edge that changes a register fails. gating-activity gives each gate's
 # share of the workload's edges.
@@ -29,9 +31,13 @@ checks-bad: gating-ports-bad gating-registers-bad
 
 gating-reference: $(GATING_REFERENCE)/rtl/dwp_channel.sv
 
-$(GATING_REFERENCE)/rtl/dwp_channel.sv:
+GATING_REFERENCE_PATCH = tests/gating/functional_since_1_2.patch
+
+$(GATING_REFERENCE)/rtl/dwp_channel.sv: $(GATING_REFERENCE_PATCH) $(wildcard tb/*.sv tb/models/*.sv)
 	rm -rf $(GATING_REFERENCE) && mkdir -p $(GATING_REFERENCE)
-	git archive $(GATING_REFERENCE_COMMIT) rtl tb | tar -x -C $(GATING_REFERENCE)
+	git archive $(GATING_REFERENCE_COMMIT) rtl | tar -x -C $(GATING_REFERENCE)
+	patch -d $(GATING_REFERENCE) -p1 --no-backup-if-mismatch < $(GATING_REFERENCE_PATCH)
+	cp -r tb $(GATING_REFERENCE)/tb
 
 # $(call compare_ports,LEVEL,CANDIDATE ROOT,OUT)
 compare_ports = python3 scripts/compare_ports.py --simulate "$(SIMULATE_SERIAL)" \
