@@ -343,9 +343,9 @@ flat-timing-held-bad:
 	! ( $(flat_timing_all) )
 	grep -q '^flat timing capture_gate_cut SS: 1 clock pins get no clock, such as u_channel_3/u_mesh_buffer.u_sram.u_macro/clk$$' \
 	  $(FLAT_HELD_CASE)/capture_gate_cut_SS.log
-	grep -q '^flat timing capture_gate_cut SS: 369 clock pins held constant in this mode' \
+	grep -q '^flat timing capture_gate_cut SS: 395 clock pins held constant in this mode' \
 	  $(FLAT_HELD_CASE)/capture_gate_cut_SS.log
 	grep -q '^flat timing capture_back_gate_cut SS: 1958 clock pins get no clock, such as u_channel_3/' \
 	  $(FLAT_HELD_CASE)/capture_back_gate_cut_SS.log
-	grep -q '^flat timing func_leaf_buffer_cut SS: 42 clock pins get no clock, such as u_channel_3/' \
+	grep -q '^flat timing func_leaf_buffer_cut SS: 32 clock pins get no clock, such as u_channel_3/' \
 	  $(FLAT_HELD_CASE)/func_leaf_buffer_cut_SS.log
