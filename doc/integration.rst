@@ -8,7 +8,8 @@ port, one AXI4 master port into the memory interconnect, a JTAG connection to th
 chain, scan access, and power from bumps over the whole die. The ports, registers and protocols
 are specified in the document Klondike-DWP interface, and the design in the Klondike-DWP
 specification. Every measured figure here names the run that made it. Both levels pass their whole
-sign-off runs (so-ch-6 and so-top-4) and the release runs of version 1.2.
+sign-off runs of release 1.5 (so-ch-10 and so-top-6) and its release runs (rel-ch-7 and
+rel-top-7).
 
 Instantiation
 -------------
@@ -149,7 +150,7 @@ reset asynchronously on ``tap_trst_n``, so TCK may stay stopped for as long as t
 The TAP then sits in Test-Logic-Reset with ``tap_tdo`` and ``tap_tdo_en`` low, and no BIST run
 can start. Four-state simulations with ``tap_trst_n`` low and TCK stopped from time zero, on the
 RTL and on the routed netlists, show every control output known and no channel in BIST over 400
-cycles of ``clk`` and ``hclk`` while both other resets pulse (run checks-2). The top bench's
+cycles of ``clk`` and ``hclk`` while both other resets pulse (run checks-7). The top bench's
 ``tap_boot`` run shows the same on the RTL.
 
 Port timing
@@ -184,9 +185,13 @@ and late derate on cells and nets.
      - ``tck``
      - 8 ns
    * - test
-     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``scan_in``, ``scan_out``
      - ``clk``
      - 300 ps (30% of the engine period)
+   * - test control
+     - ``test_mode``, ``scan_en``
+     - 
+     - held by each mode's case analysis, not timed in these modes (see below)
    * - engine reset
      - ``rst_n``
      - ``clk``
@@ -197,7 +202,19 @@ and late derate on cells and nets.
      - bounded like ``rst_n``; no hold check
 
 In the shift mode all three clocks have a period of 10 ns, and every port has 3 ns (30% of the
-period) on either side. ``tap_tdo`` and ``tap_tdo_en`` leave on the falling edge of TCK and are
+period) on either side. ``scan_en`` is timed there alone: it is left free, so its path from the
+pin across the spine to every scan flop's and clock gate's scan enable, the partitions' ``scan_en``
+pins included, is timed to the next edge against its 3 ns budget. In run so-top-6 at SS the worst
+of these paths has 0.86 ns of slack, to the two TAP flops that take the falling edge of
+``tap_tck``, and the paths to the partitions' pins and to every rising-edge enable at least 4.80 ns. The
+tester must therefore bring ``scan_en`` to its new value at its pin at least 2.2 ns before the rising
+edge of ``clk`` that captures (10 ns, less the 3 ns budget and the 4.80 ns of slack) and 1.14 ns
+before the falling edge of ``tap_tck``, both counted from the mean clock arrival at the block's
+registers, with the mode's 300 ps of setup uncertainty included. The path crosses the spine as a
+chain of buffers and inverters, 1.45 ns from the pin to partition 0's ``scan_en`` pin at SS (an
+own timing report on the routed top of run top-final-7).
+``test_mode`` selects the test modes and is timed by no mode: set it before the first shift and
+hold it through the test. ``tap_tdo`` and ``tap_tdo_en`` leave on the falling edge of TCK and are
 captured outside on the next rising edge, so the 8 ns of the logic outside come out of that half
 cycle of 10 ns. ``hresetn`` rises in step with ``hclk`` by the AHB protocol and so takes the AHB
 budget.
@@ -225,18 +242,18 @@ add, so the budget is split between them.
      - result
    * - inside a partition, from its M6 supply pins to its cells and macros
      - 0.4% (2.8 mV)
-     - 0.35% (2.48 mV, estimate) in run so-ch-6
+     - 0.30% (2.10 mV, estimate) in run so-ch-10
    * - the top's grid, from the bumps to the partition pins
      - 2.0% (14 mV); the top is held to 1.6%
-     - 1.32% (9.2 mV, estimate) in run so-top-4, at 385 mW
+     - 1.11% (7.75 mV, estimate) in run so-top-6, at 324 mW
    * - the package and the bumps
      - the chip's
      - 
 
 The plan put the workload power at about 0.23 W (estimate). The SRAMs' Liberty power (2.8 mW for
 a 256x64 and 5.5 mW for the 32x46) is above the figures the plan took for them, and the IR runs
-use it, so the block's sign-off power is higher than the plan's. A partition draws 47.0 mW
-(estimate, 30.8 mW of it in the SRAMs) in run so-ch-6. All power and IR figures rest on the
+use it, so the block's sign-off power is higher than the plan's. A partition draws 39.43 mW
+(estimate, 26.3 mW of it in the SRAMs) in run so-ch-10. All power and IR figures rest on the
 SRAMs' typical-only Liberty and are estimates.
 
 Hand-off views
@@ -293,6 +310,11 @@ The views rest on these assumptions:
 - The mode constraints, unlike the models, keep the ``BUFx4_ASAP7_75t_R`` driver on every input
   (the clock port included) and the 5 fF loads, as sign-off timed the block. The driving cell is
   written without a library, so each corner takes its own.
+- No crosstalk (noise) analysis was run at either level, and the sign-off has no noise check.
+  The top's wires over and into the partitions were routed without the router's crosstalk
+  buffering, which took 5,600 buffers at global route and overflowed the spine (Tools, section
+  Files, ``partition_noise_off``). A chip flow that checks noise should take the top's and the
+  partitions' SPEF together.
 - The kit has one set of extraction rules, which sign-off also takes at every corner. The three
   SPEF files of a level are therefore identical, as the manifest's checksums show for the
   hand-off built from runs so-ch-5 and top-final-2, and the corners differ only through their
@@ -396,11 +418,11 @@ STATUS (DONE, and RD_ERR, WR_ERR and CFG_IGNORED for trouble) and writes 0x0000_
 clear them, which lowers ``irq``. A channel's configuration stays in place, so the next frame needs
 only new base addresses and a START.
 
-From release 1.4 a START that finds the channel busy also sets CFG_IGNORED. A driver that queues a
+A START that finds the channel busy sets CFG_IGNORED. A driver that queues a
 frame by writing START as soon as it expects the last one to end clears CFG_IGNORED first, writes
 no configuration register while the channel is busy, and after the interrupt reads STATUS: DONE
 with CFG_IGNORED clear means its START ran, and CFG_IGNORED set means it was dropped and must be
-written again. Release 1.3 and earlier left the bit unchanged, so there the two cases look alike.
+written again.
 
 BIST
 ----
@@ -411,7 +433,7 @@ and no channel register access in flight, and it ends with a reset of every chan
 their registers, coefficient tables included, to their reset values. On the routed netlists a
 run takes 5,200 engine cycles from the request to DONE at the top and 5,145 cycles in a channel
 alone, against a limit of 10,000, and a stuck bit in bank 3 of channel 5 is reported as macro 53
-through AHB and the TAP alike (run checks-2).
+through AHB and the TAP alike (run checks-7).
 
 .. list-table:: BIST result
    :header-rows: 1
@@ -468,7 +490,7 @@ From the TAP, starting in Run-Test/Idle:
 A run takes about 5.2 us, some 260 TCK cycles at 50 MHz, so the first reads show RUNNING
 (bit 3). The TAP's status word is a copy that the engine refreshes whenever the TAP has taken
 the last one, so it can be a few TCK cycles old. On the routed netlists, once AHB had seen DONE,
-the first TAP read returned the same status word (run checks-2). Those runs request BIST over
+the first TAP read returned the same status word (run checks-7). Those runs request BIST over
 AHB, and the TAP's own request was simulated on the RTL only (top bench run ``bist``).
 
 Scan
@@ -476,7 +498,7 @@ Scan
 
 The block has 32 full mux-D scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs
 through a segment of 68 or 69 of the top's own flops, a lockup latch at the partition edge and
-chain k mod 4 of channel floor(k / 4), which has 1,790 or 1,791 flops. A top segment runs its
+chain k mod 4 of channel floor(k / 4), which has 1,793 or 1,794 flops. A top segment runs its
 ``clk`` flops first, then its ``hclk`` flops, then its ``tck`` flops, with a lockup latch
 wherever the clock changes ahead of a rising-edge flop. The two falling-edge TAP flops at the end
 of chain 15's segment need none. Every chain begins on ``clk`` flops and ends in its partition's
@@ -516,15 +538,15 @@ low keeps the TAP in Test-Logic-Reset, so scan can never request a BIST run. Twe
 on the chains, because they keep their asynchronous resets: the two of the ``rst_n``
 synchronizer and the TAP's controller, Test-Logic-Reset flag, instruction register and BIST
 request flop. The spare flops (see `Spare cells`_) are not on the chains either, since their
-clock pins are tied low. A load or unload takes 1,860 shift cycles, 18.6 us at 100 MHz.
+clock pins are tied low. A load or unload takes 1,863 shift cycles, 18.6 us at 100 MHz.
 
-The table lists every chain as stitched in run top-final-5, written by ``scripts/chain_table.py``
+The table lists every chain as stitched in run top-final-7, written by ``scripts/chain_table.py``
 from the stitch listing and the expectations of the scan shift check. In all there are 2,200 top
-flops and 46 lockup latches, and the chains are 1,858 to 1,860 bits long, 0.11% apart. A random
+flops and 45 lockup latches, and the chains are 1,861 to 1,863 bits long, 0.11% apart. A random
 pattern shifted through every chain of the routed netlist came out after the listed lag and with
-the listed inversion (run checks-5).
+the listed inversion (run checks-7).
 
-.. list-table:: Scan chains (run top-final-5)
+.. list-table:: Scan chains (run top-final-7)
    :header-rows: 1
    :widths: 6 12 12 16 7 9 9 13 8 8
 
@@ -543,18 +565,18 @@ the listed inversion (run checks-5).
      - ``scan_out[0]``
      - ``u_channel_0`` chain 0
      - 68
-     - 1,790
-     - 1,858
+     - 1,793
+     - 1,861
      - clk
      - 1
-     - no
+     - yes
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``u_channel_0`` chain 1
      - 69
-     - 1,791
-     - 1,860
+     - 1,793
+     - 1,862
      - clk
      - 1
      - no
@@ -563,8 +585,8 @@ the listed inversion (run checks-5).
      - ``scan_out[2]``
      - ``u_channel_0`` chain 2
      - 69
-     - 1,791
-     - 1,860
+     - 1,793
+     - 1,862
      - clk
      - 1
      - no
@@ -573,28 +595,28 @@ the listed inversion (run checks-5).
      - ``scan_out[3]``
      - ``u_channel_0`` chain 3
      - 69
-     - 1,791
-     - 1,860
+     - 1,794
+     - 1,863
      - clk
      - 1
-     - no
+     - yes
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``u_channel_1`` chain 0
      - 68
-     - 1,790
-     - 1,858
+     - 1,793
+     - 1,861
      - clk
      - 1
-     - no
+     - yes
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``u_channel_1`` chain 1
      - 69
-     - 1,791
-     - 1,860
+     - 1,793
+     - 1,862
      - clk
      - 1
      - no
@@ -603,8 +625,8 @@ the listed inversion (run checks-5).
      - ``scan_out[6]``
      - ``u_channel_1`` chain 2
      - 69
-     - 1,791
-     - 1,860
+     - 1,793
+     - 1,862
      - clk
      - 1
      - no
@@ -613,28 +635,28 @@ the listed inversion (run checks-5).
      - ``scan_out[7]``
      - ``u_channel_1`` chain 3
      - 69
-     - 1,791
-     - 1,860
+     - 1,794
+     - 1,863
      - clk
      - 1
-     - no
+     - yes
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
      - ``u_channel_2`` chain 0
      - 68
-     - 1,790
-     - 1,858
+     - 1,793
+     - 1,861
      - clk
      - 1
-     - no
+     - yes
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
      - ``u_channel_2`` chain 1
      - 69
-     - 1,791
-     - 1,860
+     - 1,793
+     - 1,862
      - clk
      - 1
      - no
@@ -643,8 +665,8 @@ the listed inversion (run checks-5).
      - ``scan_out[10]``
      - ``u_channel_2`` chain 2
      - 69
-     - 1,791
-     - 1,860
+     - 1,793
+     - 1,862
      - clk
      - 1
      - no
@@ -653,28 +675,28 @@ the listed inversion (run checks-5).
      - ``scan_out[11]``
      - ``u_channel_2`` chain 3
      - 69
-     - 1,791
-     - 1,860
+     - 1,794
+     - 1,863
      - clk, tck
      - 2
-     - no
+     - yes
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
      - ``u_channel_3`` chain 0
      - 68
-     - 1,790
-     - 1,858
+     - 1,793
+     - 1,861
      - clk, tck
      - 2
-     - no
+     - yes
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
      - ``u_channel_3`` chain 1
      - 69
-     - 1,791
-     - 1,860
+     - 1,793
+     - 1,862
      - clk, tck
      - 2
      - no
@@ -683,8 +705,8 @@ the listed inversion (run checks-5).
      - ``scan_out[14]``
      - ``u_channel_3`` chain 2
      - 69
-     - 1,791
-     - 1,860
+     - 1,793
+     - 1,862
      - clk, hclk, tck
      - 3
      - no
@@ -693,28 +715,28 @@ the listed inversion (run checks-5).
      - ``scan_out[15]``
      - ``u_channel_3`` chain 3
      - 69
-     - 1,791
-     - 1,860
+     - 1,794
+     - 1,863
      - clk, hclk, tck
      - 3
-     - no
+     - yes
    * - 16
      - ``scan_in[16]``
      - ``scan_out[16]``
      - ``u_channel_4`` chain 0
      - 68
-     - 1,790
-     - 1,858
+     - 1,793
+     - 1,861
      - clk
      - 1
-     - no
+     - yes
    * - 17
      - ``scan_in[17]``
      - ``scan_out[17]``
      - ``u_channel_4`` chain 1
      - 69
-     - 1,791
-     - 1,860
+     - 1,793
+     - 1,862
      - clk
      - 1
      - no
@@ -723,8 +745,8 @@ the listed inversion (run checks-5).
      - ``scan_out[18]``
      - ``u_channel_4`` chain 2
      - 69
-     - 1,791
-     - 1,860
+     - 1,793
+     - 1,862
      - clk
      - 1
      - no
@@ -733,28 +755,28 @@ the listed inversion (run checks-5).
      - ``scan_out[19]``
      - ``u_channel_4`` chain 3
      - 69
-     - 1,791
-     - 1,860
+     - 1,794
+     - 1,863
      - clk
      - 1
-     - no
+     - yes
    * - 20
      - ``scan_in[20]``
      - ``scan_out[20]``
      - ``u_channel_5`` chain 0
      - 68
-     - 1,790
-     - 1,858
+     - 1,793
+     - 1,861
      - clk
      - 1
-     - no
+     - yes
    * - 21
      - ``scan_in[21]``
      - ``scan_out[21]``
      - ``u_channel_5`` chain 1
      - 69
-     - 1,791
-     - 1,860
+     - 1,793
+     - 1,862
      - clk
      - 1
      - no
@@ -763,8 +785,8 @@ the listed inversion (run checks-5).
      - ``scan_out[22]``
      - ``u_channel_5`` chain 2
      - 69
-     - 1,791
-     - 1,860
+     - 1,793
+     - 1,862
      - clk
      - 1
      - no
@@ -773,28 +795,28 @@ the listed inversion (run checks-5).
      - ``scan_out[23]``
      - ``u_channel_5`` chain 3
      - 69
-     - 1,791
-     - 1,860
+     - 1,794
+     - 1,863
      - clk
      - 1
-     - no
+     - yes
    * - 24
      - ``scan_in[24]``
      - ``scan_out[24]``
      - ``u_channel_6`` chain 0
      - 68
-     - 1,790
-     - 1,858
+     - 1,793
+     - 1,861
      - clk
      - 1
-     - no
+     - yes
    * - 25
      - ``scan_in[25]``
      - ``scan_out[25]``
      - ``u_channel_6`` chain 1
      - 69
-     - 1,791
-     - 1,860
+     - 1,793
+     - 1,862
      - clk
      - 1
      - no
@@ -803,8 +825,8 @@ the listed inversion (run checks-5).
      - ``scan_out[26]``
      - ``u_channel_6`` chain 2
      - 69
-     - 1,791
-     - 1,860
+     - 1,793
+     - 1,862
      - clk
      - 1
      - no
@@ -813,28 +835,28 @@ the listed inversion (run checks-5).
      - ``scan_out[27]``
      - ``u_channel_6`` chain 3
      - 69
-     - 1,791
-     - 1,860
+     - 1,794
+     - 1,863
      - clk, tck
      - 2
-     - no
+     - yes
    * - 28
      - ``scan_in[28]``
      - ``scan_out[28]``
      - ``u_channel_7`` chain 0
      - 68
-     - 1,790
-     - 1,858
+     - 1,793
+     - 1,861
      - clk, tck
      - 2
-     - no
+     - yes
    * - 29
      - ``scan_in[29]``
      - ``scan_out[29]``
      - ``u_channel_7`` chain 1
      - 69
-     - 1,791
-     - 1,860
+     - 1,793
+     - 1,862
      - clk, tck
      - 2
      - no
@@ -843,8 +865,8 @@ the listed inversion (run checks-5).
      - ``scan_out[30]``
      - ``u_channel_7`` chain 2
      - 69
-     - 1,791
-     - 1,860
+     - 1,793
+     - 1,862
      - clk, hclk, tck
      - 3
      - no
@@ -853,11 +875,11 @@ the listed inversion (run checks-5).
      - ``scan_out[31]``
      - ``u_channel_7`` chain 3
      - 69
-     - 1,791
-     - 1,860
-     - clk, hclk, tck
-     - 3
-     - no
+     - 1,794
+     - 1,863
+     - clk, hclk
+     - 2
+     - yes
 
 Spare cells
 -----------
@@ -878,11 +900,11 @@ specification, section Spare cells.
      - clusters
      - cells of each cluster
    * - ``dwp_channel``
-     - 26
+     - 29
      - ``TIELOx1``, 2 ``INVx2``, ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI21x1``,
        ``OAI21x1``, ``AO22x1``, ``DFFHQNx1``
    * - ``dwp_top``
-     - 36
+     - 38
      - ``TIELOx1``, 4 ``INVx2``, 2 ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI21x1``,
        ``OAI21x1``, 2 ``AO22x1``, 2 ``DFFHQNx1``
 
@@ -891,7 +913,7 @@ them at the same place in its own outline (mirrored in y for the north row, chan
 under the copy's instance (``u_channel_5`` and so on). The top's clusters lie in the spine, with
 one at the middle of the registers of each hub, the AXI master, the AHB slave, the TAP and the
 BIST controller. The tables give each cluster's place as the mean of its cells' origins, in the
-level's own coordinates, from the final DEFs of runs so-ch-6 and so-top-4. They are written by
+level's own coordinates, from the final DEFs of runs so-ch-10 and so-top-6. They are written by
 ``scripts/spare_table.py``, and ``runs/channel_spares.png`` and ``runs/top_spares.png`` show
 them.
 
@@ -915,7 +937,7 @@ hold. The spare flops have no reset, and a gate of the cluster in front of ``D``
 synchronous one. The spare gates and ties are marked do-not-touch in the database, so a repair
 run on the ECO leaves the remaining spares as they are.
 
-.. list-table:: Spare clusters of the channel, partition coordinates (run so-ch-6)
+.. list-table:: Spare clusters of the channel, partition coordinates (run so-ch-10)
    :header-rows: 1
 
    * - cluster
@@ -928,88 +950,97 @@ run on the ECO leaves the remaining spares as they are.
      - x, y (um)
      - cells
    * - ``spare_00_*``
-     - 62.6, 102.9
-     - 12
-     - ``spare_09_*``
-     - 29.4, 109.1
-     - 12
-     - ``spare_18_*``
-     - 25.7, 48.4
-     - 12
-   * - ``spare_01_*``
-     - 25.5, 27.0
+     - 66.0, 97.0
      - 12
      - ``spare_10_*``
-     - 103.0, 115.0
-     - 12
-     - ``spare_19_*``
-     - 92.4, 96.1
-     - 12
-   * - ``spare_02_*``
-     - 131.6, 51.2
-     - 12
-     - ``spare_11_*``
-     - 89.7, 67.1
+     - 110.5, 112.6
      - 12
      - ``spare_20_*``
-     - 79.3, 119.3
+     - 129.5, 102.3
      - 12
-   * - ``spare_03_*``
-     - 119.8, 138.2
+   * - ``spare_01_*``
+     - 133.5, 40.8
      - 12
-     - ``spare_12_*``
-     - 48.8, 46.5
+     - ``spare_11_*``
+     - 48.7, 58.5
      - 12
      - ``spare_21_*``
-     - 42.2, 136.6
+     - 56.6, 35.7
      - 12
-   * - ``spare_04_*``
-     - 23.2, 133.4
+   * - ``spare_02_*``
+     - 45.0, 32.2
      - 12
-     - ``spare_13_*``
-     - 94.8, 138.7
+     - ``spare_12_*``
+     - 41.2, 97.5
      - 12
      - ``spare_22_*``
-     - 46.9, 28.7
+     - 36.3, 135.4
      - 12
-   * - ``spare_05_*``
-     - 136.0, 99.6
+   * - ``spare_03_*``
+     - 140.6, 121.5
      - 12
-     - ``spare_14_*``
-     - 50.6, 72.2
+     - ``spare_13_*``
+     - 25.9, 36.9
      - 12
      - ``spare_23_*``
-     - 115.7, 98.3
+     - 31.4, 52.9
      - 12
-   * - ``spare_06_*``
-     - 86.8, 33.3
+   * - ``spare_04_*``
+     - 26.2, 119.1
      - 12
-     - ``spare_15_*``
-     - 134.7, 76.9
+     - ``spare_14_*``
+     - 86.3, 81.4
      - 12
      - ``spare_24_*``
-     - 41.2, 93.7
+     - 75.8, 138.4
      - 12
-   * - ``spare_07_*``
-     - 32.4, 69.3
+   * - ``spare_05_*``
+     - 27.6, 74.8
      - 12
-     - ``spare_16_*``
-     - 129.3, 119.9
+     - ``spare_15_*``
+     - 70.7, 122.4
      - 12
      - ``spare_25_*``
-     - 79.5, 44.8
+     - 21.3, 99.2
      - 12
-   * - ``spare_08_*``
-     - 66.9, 138.7
+   * - ``spare_06_*``
+     - 98.3, 138.9
+     - 12
+     - ``spare_16_*``
+     - 122.0, 131.9
+     - 12
+     - ``spare_26_*``
+     - 97.1, 124.0
+     - 12
+   * - ``spare_07_*``
+     - 87.4, 47.8
      - 12
      - ``spare_17_*``
-     - 51.0, 120.4
+     - 84.6, 32.0
+     - 12
+     - ``spare_27_*``
+     - 84.5, 105.6
+     - 12
+   * - ``spare_08_*``
+     - 131.1, 74.8
+     - 12
+     - ``spare_18_*``
+     - 50.1, 113.8
+     - 12
+     - ``spare_28_*``
+     - 106.8, 91.9
+     - 12
+   * - ``spare_09_*``
+     - 53.3, 138.4
+     - 12
+     - ``spare_19_*``
+     - 50.2, 79.3
      - 12
      - 
      - 
      - 
 
-.. list-table:: Spare clusters of the top (run so-top-4)
+.. list-table:: Spare clusters of the top (run so-top-6)
    :header-rows: 1
 
    * - cluster
@@ -1022,113 +1053,122 @@ run on the ECO leaves the remaining spares as they are.
      - x, y (um)
      - cells
    * - ``spare_00_*``
-     - 212.7, 177.2
-     - 17
-     - ``spare_12_*``
-     - 86.6, 160.8
-     - 17
-     - ``spare_24_*``
-     - 105.6, 161.1
-     - 17
-   * - ``spare_01_*``
-     - 358.9, 189.9
+     - 236.4, 180.7
      - 17
      - ``spare_13_*``
-     - 262.8, 191.9
-     - 17
-     - ``spare_25_*``
-     - 51.3, 163.1
-     - 17
-   * - ``spare_02_*``
-     - 46.8, 185.3
-     - 17
-     - ``spare_14_*``
-     - 309.9, 194.2
+     - 435.9, 193.5
      - 17
      - ``spare_26_*``
-     - 227.5, 151.9
+     - 265.1, 173.7
      - 17
-   * - ``spare_03_*``
-     - 645.7, 191.9
+   * - ``spare_01_*``
+     - 375.9, 185.9
      - 17
-     - ``spare_15_*``
-     - 405.3, 161.0
+     - ``spare_14_*``
+     - 596.7, 198.0
      - 17
      - ``spare_27_*``
-     - 76.9, 181.0
+     - 547.3, 189.6
      - 17
-   * - ``spare_04_*``
-     - 642.2, 172.6
+   * - ``spare_02_*``
+     - 42.7, 176.8
      - 17
-     - ``spare_16_*``
-     - 619.9, 193.6
+     - ``spare_15_*``
+     - 308.2, 188.9
      - 17
      - ``spare_28_*``
-     - 252.5, 179.4
+     - 425.2, 180.3
      - 17
-   * - ``spare_05_*``
-     - 393.7, 174.8
+   * - ``spare_03_*``
+     - 640.9, 181.0
      - 17
-     - ``spare_17_*``
-     - 262.0, 163.1
+     - ``spare_16_*``
+     - 89.4, 191.2
      - 17
      - ``spare_29_*``
-     - 280.6, 188.7
+     - 56.3, 157.0
      - 17
-   * - ``spare_06_*``
-     - 513.0, 181.3
+   * - ``spare_04_*``
+     - 645.5, 162.5
      - 17
-     - ``spare_18_*``
-     - 563.3, 187.5
+     - ``spare_17_*``
+     - 246.8, 162.6
      - 17
      - ``spare_30_*``
-     - 431.6, 161.3
+     - 110.0, 154.5
      - 17
-   * - ``spare_07_*``
-     - 290.3, 162.8
+   * - ``spare_05_*``
+     - 400.3, 176.7
      - 17
-     - ``spare_19_*``
-     - 539.9, 174.5
+     - ``spare_18_*``
+     - 570.2, 194.0
      - 17
      - ``spare_31_*``
-     - 430.3, 203.1
+     - 73.2, 192.3
      - 17
-   * - ``spare_08_*``
-     - 154.4, 175.0
+   * - ``spare_06_*``
+     - 526.1, 194.1
      - 17
-     - ``spare_20_*``
-     - 620.3, 158.8
+     - ``spare_19_*``
+     - 166.2, 179.1
      - 17
      - ``spare_32_*``
-     - 643.0, 158.6
+     - 309.4, 167.5
      - 17
-   * - ``spare_09_*``
-     - 452.2, 179.4
+   * - ``spare_07_*``
+     - 124.9, 195.5
      - 17
-     - ``spare_21_*``
-     - 401.7, 191.6
+     - ``spare_20_*``
+     - 627.2, 153.7
      - 17
      - ``spare_33_*``
-     - 419.2, 178.9
+     - 200.1, 185.1
      - 17
-   * - ``spare_10_*``
-     - 592.9, 169.7
+   * - ``spare_08_*``
+     - 281.3, 161.0
      - 17
-     - ``spare_22_*``
-     - 58.6, 199.4
+     - ``spare_21_*``
+     - 402.8, 157.4
      - 17
      - ``spare_34_*``
-     - 240.1, 199.0
+     - 53.4, 198.4
      - 17
-   * - ``spare_11_*``
-     - 95.3, 202.9
+   * - ``spare_09_*``
+     - 569.4, 166.8
      - 17
-     - ``spare_23_*``
-     - 482.2, 177.8
+     - ``spare_22_*``
+     - 496.5, 179.8
      - 17
      - ``spare_35_*``
-     - 317.3, 174.3
+     - 290.7, 190.9
      - 17
+   * - ``spare_10_*``
+     - 437.1, 152.6
+     - 17
+     - ``spare_23_*``
+     - 404.2, 194.6
+     - 17
+     - ``spare_36_*``
+     - 359.1, 202.6
+     - 17
+   * - ``spare_11_*``
+     - 270.6, 189.7
+     - 17
+     - ``spare_24_*``
+     - 242.8, 191.8
+     - 17
+     - ``spare_37_*``
+     - 569.6, 183.0
+     - 17
+   * - ``spare_12_*``
+     - 82.4, 163.1
+     - 17
+     - ``spare_25_*``
+     - 641.2, 195.7
+     - 17
+     - 
+     - 
+     - 
 
 IDCODE manufacturer field
 -------------------------

@@ -169,3 +169,31 @@ Seven draws checked 1,759 of the top's 2,592 windows, 67.9%, two thirds, with no
 the rules that the kit's own blocks break too. Seed 11 took the same windows as release 1.3's
 drc-top-r13 and found 8 stock markers fewer (839,075 against 839,083). The 833 windows left are
 checked by no deck.
+
+Release 1.5
+-----------
+
+Release 1.5 lays both levels out again, so the draws of earlier layouts do not apply. The
+channel's draws ran on the layout of so-ch-9 (the same GDS as so-ch-10's), four of them side by
+side with the working runs (``signoff run signoff/dwp_channel.toml --only drc --seed N``):
+
+============================  =======  ===========  =========================================
+draw                          windows  new windows  result
+============================  =======  ===========  =========================================
+default (so-ch-9, so-ch-10)   51       51           PASS, 0 (30,971 stock markers, 12 rules)
+seed 11                       51       30           PASS, 0 (31,260, 12 rules)
+seed 12                       51       23           PASS, 0 (32,478, 12 rules)
+seed 13                       51       9            PASS, 0 (29,905, 12 rules)
+seed 14                       51       7            PASS, 0 (31,818, 12 rules)
+============================  =======  ===========  =========================================
+
+``scripts/drc_windows.py --total 255`` on the five runs' folders printed:
+
+.. code-block:: text
+
+   drc windows: 120 of 255 distinct windows checked, 47.1% of the die
+
+The top was drawn once, by the default draw of its working run so-top-6 (519 of 2,592 windows,
+20.0%; PASS, 841,409 stock markers in 15 rules, none beyond them), which the release run repeats.
+No further top draws were run on release 1.5's layout (a draw takes about an hour). 2,073 of the top's windows and 135
+of the channel's were checked by no deck on release 1.5's layouts.
