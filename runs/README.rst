@@ -87,6 +87,16 @@ handoff-5       both levels  hand-off views        n/a       n/a   n/a        n/
 ci-5            both levels  CI on a clean clone   n/a       n/a   n/a        n/a             n/a  pass in 17 min 58 s at 4fa8393, with bench-eco1
 drc-top-eco1    top          DRC, six more draws   n/a       n/a   n/a        n/a             0    seeds 11 to 16; 1,759 of 2,592 windows with the default
 ci-6            both levels  CI on a clean clone   n/a       n/a   n/a        n/a             n/a  pass in 12 min 26 s at 88b7693 (warm build caches)
+top-final-6     top          routed, merged GDS    -0.0 (1)  0     +8.3       none            0    on so-ch-9's views; a register 21.0 um from its spares
+top-final-7     top          routed, merged GDS    -0.0 (1)  0     +9.1       none            0    spare radius 14 um: 38 clusters, 14.3 um; GRT 96%
+so-ch-9         channel      whole sign-off, FAIL  +24.5     0     +6.7       none            0    record only (scan_en timed); 52.74%; 39.43 mW; IR 0.30%
+checks-7        both levels  own checks, PASS      0.0 (1)   0     +9.4       n/a             n/a  insertion 483.6-557.3 ps SS, skew 73.7 ps; gating fixed
+drc-ch-r15      channel      DRC, four more draws  n/a       n/a   n/a        n/a             0    seeds 11 to 14 on so-ch-9; 120 of 255 windows with the default
+so-top-6        top          whole sign-off        0.0 (1)   0     +7.5       none            0    28 pass; levels read so-ch-9; 324.3 mW; IR 1.11%; record
+so-ch-10        channel      whole sign-off, PASS  +24.5     0     +6.7       none            0    39.43 mW; IR 0.30%; mutants 30/30, 18/20; record
+ir-15-basis     both levels  power and IR          n/a       n/a   n/a        n/a             n/a  requirements' basis: channel 0.30% (bound), top 1.17%
+ci-7            both levels  CI on a clean clone   n/a       n/a   n/a        n/a             n/a  pass in 26 min 47 s at 5389335, beside the release run
+handoff-6       both levels  hand-off views        n/a       n/a   n/a        n/a             n/a  31 files, 513.2 MB, release 1.5's layouts (working tree)
 ==============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
 
 (1) The TCK lockup latches of the top's scan chains borrow time and show 0.0 ps; no endpoint
@@ -97,8 +107,9 @@ Records: ``first_synthesis.rst``, ``channel_placement.rst``, ``top_placement.rst
 ``top_congestion.rst``, ``flat_timing.rst``, ``final_netlist_sims.rst``, ``handoff.rst``,
 ``release.rst``, ``top_power_grid.rst``, ``worst_paths.rst``, ``drc_samples.rst``,
 ``spare_cells.rst``, ``clock_gating.rst``, ``eco1.rst``. Pictures: ``channel_placed.png``, ``top_placed.png``,
-``channel_routed.png`` (so-ch-8), ``top_routed.png`` and ``top_congestion.png`` (top-final-5),
-``top_ir_before.png``, ``top_ir_after.png``, ``channel_spares.png`` and ``top_spares.png`` (the
-spares of so-ch-8 and so-top-5), ``eco1_routed.png`` and ``eco1_area.png`` (the ECO's routed
+``channel_routed.png`` (so-ch-9 and so-ch-10, release 1.5), ``top_routed.png`` and
+``top_congestion.png`` (top-final-7, release 1.5), ``top_ir_before.png``, ``top_ir_after.png``,
+``channel_spares.png`` and ``top_spares.png`` (the spares of release 1.5's layouts: so-ch-10 and
+top-final-7), ``eco1_routed.png`` and ``eco1_area.png`` (the ECO's routed
 channel and the corner around cluster ``spare_00``, from the release clone's build, whose DEF
 rel-ch-eco1-1 judged).
