@@ -97,6 +97,8 @@ so-ch-10        channel      whole sign-off, PASS  +24.5     0     +6.7       no
 ir-15-basis     both levels  power and IR          n/a       n/a   n/a        n/a             n/a  requirements' basis: channel 0.30% (bound), top 1.17%
 ci-7            both levels  CI on a clean clone   n/a       n/a   n/a        n/a             n/a  pass in 26 min 47 s at 5389335, beside the release run
 handoff-6       both levels  hand-off views        n/a       n/a   n/a        n/a             n/a  31 files, 513.2 MB, release 1.5's layouts (working tree)
+rel-ch-7        channel      release, PASS         +24.5     0     +6.7       none            0    clean clone at 5389335; 29 checks; 30/30, 18/20
+rel-top-7       top          release, PASS         0.0 (1)   0     +7.5       none            0    same clone, alone; 30 checks; 27/30, 18/20; 174 min in all
 ==============  ===========  ====================  ========  ====  =========  ==============  ===  =====================================
 
 (1) The TCK lockup latches of the top's scan chains borrow time and show 0.0 ps; no endpoint

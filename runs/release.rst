@@ -1,3 +1,75 @@
+Release 1.5 (rel-ch-7 and rel-top-7)
+====================================
+
+Release 1.5 lays both levels out again from ``rtl/``, which now holds ECO 1's rule and the
+collar's CLEAR stage, with the top's tool-only steps behind ``tools/layout_hooks.tcl``, ``scan_en``
+free in both shift modes and the top's spare radius at 14 um. ``make signoff`` builds the channel
+and the top and signs off those two configurations; ECO 1's run at ``4fa8393``. A clean clone of
+``5389335``, with empty build caches and the CI run ci-7 beside it for its first 27 minutes, ran
+``make signoff SIGNOFF_FLAGS=--release`` from 21:24 to 00:18 (174 minutes) without an error. The build of both levels took
+10 minutes, the channel's run and the own checks ran side by side, then the top's run alone.
+The channel's figures equal those of the working run so-ch-10 (258,839.2 um of routed wire,
+400,711 vias, 30,971 stock DRC markers), and so do the top's and so-top-6's (636,199.5 um,
+166,738 vias, 324.3 mW, 1.11% drop, 841,409 stock markers), whose routed DEF the clone's equals,
+but for the mutants: rel-top-7's draw left survivor 16 as well (27 of 30, so-top-6 28 of 30).
+
+::
+
+    signoff run signoff/dwp_channel.toml --release        (clone at 5389335)
+    PASS  mutants      2 of 2 items passed, 1525 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS dwp_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/dwp_top.toml --release            (clone at 5389335)
+    PASS  mutants      2 of 2 items passed, 1438 s
+    PASS  drc          3 of 3 items passed, 3989 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dwp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The own checks in the same command (``make checks``), as printed:
+
+.. code-block:: text
+
+   scan shift dwp_channel: PASS 4 of 4 chains shift ([1793, 1793, 1793, 1794] flops, spread 0.06%)
+   scan shift dwp_top: PASS 32 of 32 chains shift (1861 to 1863 flops, spread 0.11%)
+   bist run dwp_top: PASS no failing macro through AHB and TAP alike, 5200 cycles from the AHB BIST_CTRL write to DONE (limit 10000)
+   bist run dwp_top: PASS no failing macro through AHB and TAP alike, 5210 cycles from the TAP BIST_CTRL update to DONE (limit 10000)
+   reset x dwp_top netlist: PASS 0 unknown or BIST samples over 400 cycles, BIST_STATUS[3:0] 0000
+   layout targets dwp_channel: PASS SLVT 6.8% of 38160 cells, utilization 52.7% of a 23423 um2 core, 29 spare clusters
+   layout targets dwp_top: PASS SLVT 3.7% of 16180 cells, 8 partitions, 6 channels of 9.480 to 9.528 um, 38 spare clusters
+   flat timing func SS: PASS setup -0.0 ps, hold 20.9 ps, clk insertion 483.6 to 557.3 ps, skew 73.7 ps over 59378 clock pins
+   flat timing func FF: PASS setup -0.0 ps, hold 9.4 ps, clk insertion 279.1 to 320.2 ps, skew 41.1 ps over 59378 clock pins
+   flat timing: PASS in 4 modes at SS TT FF
+   compare ports: 20 of 20 runs equal
+   compare ports: 24 of 24 runs equal
+
+========================  ==========  ==========  =========================================
+figure                    rel-ch-7    rel-top-7   note
+========================  ==========  ==========  =========================================
+bench                     13 of 13    17 of 17    0.921 and 0.864 pixel/cycle
+mutants, all              30 of 30    27 of 30    survivors in ``tb/README.rst``
+mutants, control          18 of 20    18 of 20
+setup at SS               +24.5 ps    0.0 ps      top: lockup latch; +113.2 on clk (so-top-6)
+hold at FF                +6.7 ps     +7.5 ps
+power in the workload     39.43 mW    324.3 mW    estimates
+static IR drop            0.30%       1.11%       estimates
+DRC beyond stock rules    0           0           the default draw of windows
+========================  ==========  ==========  =========================================
+
+Before the release: the channel's first whole run so-ch-9 passed every check but ``record``,
+which compared its figures with release 1.4's (67,032 timed endpoints against 59,762, since the
+shift mode now times ``scan_en``'s paths; 11 exceptions against 12; 2.4% more wire). so-ch-10
+recorded the new figures and passed. The top's first build, top-final-6, failed the own layout
+targets check (``u_hub_1.rdrsp_data_q[77]`` 21.0 um from its spare cluster, after the repair
+behind the clock tree moved it 10.6 um off a sagging rail); top-final-7 at a 14 um radius passed
+(14.3 um). Its run so-top-6 passed every check but ``levels``, which read so-ch-9, and recorded
+the top's figures. The own checks first failed ``gating-ports`` on the registers and bist runs
+(16 of 20 equal), since release 1.2's RTL and bench lack the two rule changes; with the reference
+taking them as a patch and this bench on both, 20 of 20 and 24 of 24 runs are equal (checks-7).
+The flat timing bad case ``func_leaf_buffer_cut`` named a leaf buffer of release 1.4's channel
+and passed; it now names one of the new channel and fails with 32 clock pins.
+
 Release 1.4 (rel-ch-6, rel-ch-eco1-1, rel-top-6 and rel-top-eco1-1)
 ====================================================================
 
