@@ -129,6 +129,10 @@ Still open or weak:
   times its setup at no mode, and its settling time, though inside the shift budget, is longer
   than a buffer tree would give. `test_mode` is timed by no mode; the integration notes ask that
   it be set before the first shift and held.
+- Margins are smaller on release 1.5's layouts: the channel's hold at FF is +6.7 ps (release
+  1.4: +14.1 ps), and over all levels the clock insertion reaches 557.3 ps of the 590 ps and the
+  skew 73.7 ps at SS (release 1.4: 507.1 and 40.8 ps), where the channel's bank write-data
+  registers sit on a late leaf (checks in the release).
 - No crosstalk (noise) analysis was run at either level, and the router's crosstalk buffering was
   off over the partitions; the integration notes (Hand-off views) say so.
 - With OpenROAD in place of the place-and-route tool the flow leaves out the three steps of
